@@ -1,0 +1,246 @@
+.. ==========================================================================
+.. spec.rst : Polegate-FFU design specification
+.. ==========================================================================
+
+================================
+Polegate-FFU design specification
+================================
+
+Polegate-FFU is the position and time feature-fusion unit that sits beside
+each matrix-engine cluster of a recommendation training accelerator. In the
+forward pass it turns each item of a jagged batch into three 6-bit indices
+(reverse position in its sequence, log-bucketed time delta, action), gathers
+three embedding rows, adds the item embedding in FP32, applies a
+per-dimension gain and sends the fused BF16 vector east. In the backward pass
+it scales each gradient by the same gain and scatter-adds it into FP32
+accumulators for the three tables. Both passes run at one item every four
+cycles, including runs in which every item hits the same index.
+
+The ports, registers, formats and ordering rules are in the Polegate-FFU
+interface specification, which is the reference for verification. This
+document gives the structure, clocking, floorplan and budgets.
+
+1 Structure
+===========
+
+The design has two levels. The top level ``ffu_top`` holds the index
+generation, the segment table, the register interface and the fan-out to and
+from four instances of the hardened partition ``ffu_slice`` (``u_slice0`` to
+``u_slice3``, west to east). Slice s owns dimensions 8b+2s and 8b+2s+1 of
+every beat b, which is bits 32s+31 to 32s of each beat. Each slice therefore
+takes and returns exactly 32 bits a cycle, and its two lanes each handle one
+dimension a cycle. The sizing parameter ``LANES`` is 2, because a slice needs
+8/LANES cycles an item and the target is four.
+
+2 Top units
+===========
+
+The top contains the following units, from west to east along the data flow.
+
+.. table:: Top units
+
+   ===================  ==================  ====================================================
+   Unit                 Module              Function
+   ===================  ==================  ====================================================
+   Input stage          ffu_input_stage     registers ``meta_*`` and ``emb_*``; embedding beat FIFO
+   Segment walker       ffu_seg_walker      reads both segment-table macros at one address,
+                                            prefetches the next entry, matches offsets
+   Index generator      ffu_index_gen       reverse position, time delta and bucket, action
+   Issue control        ffu_issue_ctrl      one operation at a time, output credits, round trip
+   Slice port stage     ffu_slice_port      one register stage each way, placed under its slice
+   Output reassembly    ffu_output_buffer   joins slice results into beats, drives ``fused_*``
+   Gradient input       ffu_grad_input      registers ``grad_*``, gradient beat FIFO
+   Table port engine    ffu_table_engine    decodes ``tbl_in``, writes the segment table,
+                                            forwards loads, returns drained words on ``tbl_out``
+   Register interface   ffu_axil_slave,     AXI4-Lite slave in ``axil_clk``; register file in
+                        ffu_regfile         ``core_clk``; gain accesses over the register bus
+   Reset and clocks     ffu_reset_ctrl,     reset synchronizers and sequence; divide-by-2 with
+                        ffu_clock_divider   test bypass
+   ===================  ==================  ====================================================
+
+2.1 Issue control and credits
+-----------------------------
+
+The slices have a fixed latency and no stall input. The issue control sends an
+item only when its four beats and its indices are ready, and when the output
+buffer has room for every beat in flight plus the four new ones. The same rule
+holds for drain words and the ``tbl_out`` buffer. The next operation starts
+only when a counter shows that 40 cycles have passed since the last beat or
+table word was sent to the slices. The counter covers the two port stages,
+the slice latency and the read-modify-write depth, and does not rest on any
+status returned by the slices.
+
+2.2 Output stage
+----------------
+
+``fused_ready`` arrives 765 ps into the cycle. It drives only the enable of the
+output registers and the read pointer of the output buffer in its own cycle.
+A registered copy returns credits to the issue control one cycle later.
+
+3 Slice
+=======
+
+3.1 Units
+---------
+
+Each slice has the following units.
+
+.. table:: Slice units
+
+   ===================  ==================  ====================================================
+   Unit                 Module              Function
+   ===================  ==================  ====================================================
+   Port registers       ffu_slice           every input registered at the pin, every output
+                                            driven from a register
+   Gain registers       ffu_gain_regs       8 FP32 gains, written and read over the register bus
+   Gather               ffu_gather          three 256x32 tables; word address {index, beat}
+   Datapath             ffu_lane            per lane: FP32 adders and multiplier shared by both
+                                            passes
+   Scatter-add control  ffu_scatter_ctrl    in-flight address check and merged-operand select
+   Table access         ffu_table_access    embedding loads, accumulator drain and clear
+   ===================  ==================  ====================================================
+
+3.2 Slice ports
+---------------
+
+The slice ports are given below. Every input is registered at the pin and
+every output comes from a register. Every data output is zero while its
+valid is low. A beat and a table command never arrive in the same cycle, and
+``in_data`` carries whichever of the two is valid.
+
+.. table:: Ports of ffu_slice
+
+   ===================  =====  =====  ====================================================
+   Port                 Dir    Bits   Description
+   ===================  =====  =====  ====================================================
+   ``clk``              in     1      core clock
+   ``rst``              in     1      synchronous reset, active high
+   ``scan_en``          in     1      scan shift enable, clock-gate test enable
+   ``scan_in``          in     8      scan chain inputs
+   ``scan_out``         out    8      scan chain outputs
+   ``beat_valid``       in     1      item beat valid
+   ``beat_num``         in     2      beat number b
+   ``beat_bwd``         in     1      1 in the backward pass
+   ``pos_index``        in     6      position index of the item
+   ``time_index``       in     6      time index of the item
+   ``action_index``     in     6      action index of the item
+   ``in_data``          in     32     beat data (lane 0 bits 15:0, lane 1 bits 31:16),
+                                      or table write data
+   ``tcmd_valid``       in     1      table command valid
+   ``tcmd_op``          in     2      0 write embedding word, 1 drain word, 2 clear word
+   ``tcmd_table``       in     2      0 position, 1 time, 2 action, 3 all (clear only)
+   ``tcmd_addr``        in     8      {row, beat}
+   ``reg_valid``        in     1      register bus access
+   ``reg_write``        in     1      1 write, 0 read
+   ``reg_index``        in     3      local gain {beat, lane}
+   ``reg_wdata``        in     32     write data
+   ``reg_rvalid``       out    1      read data valid
+   ``reg_rdata``        out    32     read data
+   ``out_valid``        out    1      fused result valid
+   ``out_data``         out    32     fused result (lane 0 bits 15:0, lane 1 bits 31:16)
+   ``drain_valid``      out    1      drained word valid
+   ``drain_data``       out    64     drained word (lane 0 bits 31:0, lane 1 bits 63:32)
+   ===================  =====  =====  ====================================================
+
+Dimension k of an item is lane k mod 2 of slice (k mod 8)/2, in beat k/8.
+Its gain is local gain {k/8, k mod 2} of that slice.
+
+3.3 Latencies
+-------------
+
+Latencies count from the cycle in which an input is at the slice pins (it is
+captured at the end of that cycle) to the cycle in which the result is at the
+output pins. They are fixed, and the top relies on them.
+
+.. table:: Slice latencies
+
+   ==============================  ========  =================================================
+   Path                            Cycles    Note
+   ==============================  ========  =================================================
+   beat to fused result            10        at most 13 by the architecture
+   drain command to drained word   6
+   register read to read data      3
+   beat to accumulator write       at most   read-modify-write, see 3.4
+                                   16
+   ==============================  ========  =================================================
+
+3.4 Scatter-add
+---------------
+
+Each table's accumulators occupy two 128x64 1R1W macros, one for beats 0 and 1
+and one for beats 2 and 3, with word address {index, beat[0]} and two FP32
+lanes in a word. The same address comes back every four cycles at most, while
+a read-modify-write takes five cycles from read to write. Every update that
+hits an address still in its pipeline takes the newest in-flight sum instead of
+the memory word. The comparison with the in-flight addresses and the operand
+select resolve in one cycle. Read and write of one address in the same cycle
+is never relied on. Forward and backward share the adders and multipliers, and
+only one pass runs at a time.
+
+4 Memories
+==========
+
+All 38 macros are the kit's fakeram and fakeregfile views, each behind its own
+wrapper module.
+
+.. table:: Memories
+
+   =====  =============================  ======================  =====  =============================
+   Level  Use                            Macro                   Count  Wrapper
+   =====  =============================  ======================  =====  =============================
+   Top    segment table: start, length   fakeram7_2048x39        1      ffu_sram_2048x39
+   Top    segment table: query time      fakeram7_2048x39        1      ffu_sram_2048x39
+   Slice  position, time, action tables  fakeram7_256x32         3x4    ffu_sram_256x32
+   Slice  FP32 accumulators              fakeregfile_128x64      6x4    ffu_regfile_128x64
+   =====  =============================  ======================  =====  =============================
+
+The kit's behavioural model of ``fakeregfile_128x64`` does not have the pins of
+its LEF and Liberty views, so the project keeps its own model with the
+Liberty pins (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``, ``wclk``,
+``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``). The macros have typical
+timing views only, so every figure that rests on them is an estimate.
+
+5 Clocks, resets and modes
+==========================
+
+The clocks and modes are named as follows.
+
+.. table:: Clocks
+
+   ============  ===============================================  ==========  ======
+   Clock         Source                                           Period      Mode
+   ============  ===============================================  ==========  ======
+   core_clk      port ``clk``                                     1.176 ns    func
+   axil_clk      divide-by-2 of core_clk, on the divider output   2.352 ns    func
+   scan_clk      port ``clk``                                     10.0 ns     shift
+   ============  ===============================================  ==========  ======
+
+``axil_clk`` drives only the AXI4-Lite protocol logic. Paths between core_clk
+and axil_clk are ordinary synchronous paths of one core period. The AXI domain
+holds the channel handshakes, one request register and one response register.
+A four-phase handshake moves each request to the core domain and its response
+back, and the core side drops a response whose request was withdrawn by an AXI
+reset.
+
+``rst_n`` and ``axil_aresetn`` pass through two-stage synchronizers. Every
+register then uses a synchronous reset, because the kit's scan flops have no
+asynchronous reset. The core reset sequence holds the core registers in reset
+a few cycles longer than the AXI logic at both ends, so that the AXI ready
+outputs are low before the register file resets and after it is released. The
+divider is cleared once, in the cycle after the first synchronizer stage
+releases, and then runs freely, so ``axil_clk`` has edges throughout the AXI
+domain's reset. Clock-gate enables are forced on while their domain is in
+reset.
+
+In mode ``shift``, ``scan_en`` = 1, ``test_mode`` = 1 and ``rst_n`` is inactive.
+In mode ``func``, ``scan_en`` = 0 and ``test_mode`` = 0.
+
+6 Test
+======
+
+The design is full scan with clock gating. Clock gates are the kit's ICG
+cells behind a wrapper, with the test enable driven by ``scan_en``. Each slice
+has 8 chains and the top 8 chains of its own, none longer than 800 flops.
+Slice chain k of slice s runs from top port ``scan_in[8+8s+k]`` to
+``scan_out[8+8s+k]``. The kit's scan flop has only an inverted output, so
+chains invert.
