@@ -1,0 +1,18 @@
+// ==========================================================================
+// ffu_clock_gate.v : integrated clock gate for register banks
+// ==========================================================================
+module ffu_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_R u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
