@@ -1,0 +1,123 @@
+# ==========================================================================
+# tools.mk : tool commands, synthesis and equivalence rules
+# ==========================================================================
+# Included by the root Makefile, which runs from the project root.
+
+# --------------------------------------------------------------------------
+# Tools
+# --------------------------------------------------------------------------
+SYNTH ?= gatesyn
+PNR   ?= laypnr
+SIM   ?= poppy
+EQ    ?= eqcheck
+
+SYNTH_THREADS ?= 8
+TOOL_THREADS  ?= 4
+
+# --------------------------------------------------------------------------
+# Libraries, slow corner
+# --------------------------------------------------------------------------
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# Synthesis mixes RVT and LVT. SLVT is left out.
+SYNTH_VTS  := RVT LVT
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+MACRO_NAMES := fakeram7_256x32 fakeregfile_128x64 fakeram7_2048x39
+MACRO_LIBS  := $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+# The platform's congestion list (*x1p*, *xp*) and the scan flops, plus every
+# flop or latch that has no scan twin (DFFHQx4, falling edge, set and clear).
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# --------------------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------------------
+rtl_files = $(sort $(filter %_pkg.sv,$(wildcard $(1)/*.sv))) \
+            $(sort $(filter-out %_pkg.sv,$(wildcard $(1)/*.sv $(1)/*.v)))
+
+COMMON_SOURCES := $(call rtl_files,rtl/common)
+SLICE_SOURCES  := $(COMMON_SOURCES) $(call rtl_files,rtl/slice)
+TOP_SOURCES    := $(SLICE_SOURCES) $(call rtl_files,rtl/top)
+
+SLICE_NETLIST := build/ffu_slice/synth/ffu_slice.v
+TOP_NETLIST   := build/ffu_top/synth/ffu_top.v
+
+# --------------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------------
+# The netlist takes the time at which synthesis started, so that a source
+# edited during the run is newer and the next make synthesizes again.
+# $(1) top, $(2) sources, $(3) constraints, $(4) black boxes
+define synthesize
+	mkdir -p $(@D)
+	touch $(@D)/started
+	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOX='$(4)' \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_OUT='$(@D)' SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -n 20 $(@D)/synth.log; exit 1; }
+	touch -r $(@D)/started $@
+	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log || true
+endef
+
+.PHONY: synth-slice synth-top
+
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(SLICE_NETLIST): $(SLICE_SOURCES) constraints/ffu_slice.func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,ffu_slice,$(SLICE_SOURCES),constraints/ffu_slice.func.sdc,)
+
+# The slice is a hardened block at the top, so it stays a black box there.
+$(TOP_NETLIST): $(TOP_SOURCES) constraints/ffu_top.func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,ffu_top,$(TOP_SOURCES),constraints/ffu_top.func.sdc,ffu_slice)
+
+# --------------------------------------------------------------------------
+# Equivalence, synthesized netlist against the RTL
+# --------------------------------------------------------------------------
+# eqcheck refuses paths through links and inputs in its working folder, so
+# each check runs in the real build folder with its inputs in in/. Where the
+# RTL leaves values open (x, undriven nets, full_case), the netlist may take
+# any value there, so the job then treats an x of the RTL as don't care.
+EQ_ROOT := $(shell realpath -m build)/eq
+EQ_WALL ?= 3600
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQ_LIBS := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SYNTH_LIBS) $(MACRO_LIBS))))
+
+# $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) control rule
+define equivalence
+	rm -rf $(EQ_ROOT)/$(1)
+	mkdir -p $(EQ_ROOT)/$(1)/in
+	cp $(3) $(EQ_ROOT)/$(1)/in/net.v
+	cp -r $(dir $(3))stages $(EQ_ROOT)/$(1)/in/stages
+	$(SYNTH) ref --top $(1) --threads $(TOOL_THREADS) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  $(foreach module,$(4),--blackbox $(module)) \
+	  -o $(EQ_ROOT)/$(1)/in/ref.v --findings $(EQ_ROOT)/$(1)/in/ref.findings $(2) \
+	  > $(EQ_ROOT)/$(1)/ref.log 2>&1 || { tail -n 20 $(EQ_ROOT)/$(1)/ref.log; exit 1; }
+	golden_x=free; \
+	  grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_ROOT)/$(1)/in/ref.findings && golden_x=dont_care; \
+	  echo "$(1): golden_x $$golden_x"; \
+	  sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CONTROL@|$(5)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	      -e "s|@WALL@|$(EQ_WALL)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
+	      tools/eqcheck/job.yaml.in > $(EQ_ROOT)/$(1)/job.yaml
+	cd $(EQ_ROOT)/$(1) && $(EQ) --config job.yaml > eq.log 2>&1; status=$$?; \
+	  grep -E 'Verdict' eq.log; exit $$status
+endef
+
+.PHONY: eq-slice eq-top
+
+eq-slice: $(SLICE_NETLIST)
+	$(call equivalence,ffu_slice,$(SLICE_SOURCES),$(SLICE_NETLIST),,on)
+
+eq-top: $(TOP_NETLIST)
+	$(call equivalence,ffu_top,$(TOP_SOURCES),$(TOP_NETLIST),ffu_slice,off)
