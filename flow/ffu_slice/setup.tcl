@@ -1,0 +1,53 @@
+# ==========================================================================
+# setup.tcl : settings and design loading of the slice
+# ==========================================================================
+
+source [file dirname [info script]]/../lib/common.tcl
+source [file dirname [info script]]/../lib/floorplan.tcl
+source [file dirname [info script]]/../lib/checks.tcl
+
+set ::ffu::block ffu_slice
+set ::ffu::build $::ffu::root/build/ffu_slice
+
+# --------------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------------
+
+set ::ffu::netlist $::ffu::root/build/ffu_slice/synth/ffu_slice.v
+set ::ffu::sdc     $::ffu::root/constraints/ffu_slice.func.sdc
+set ::ffu::macro_masters {fakeram7_256x32 fakeregfile_128x64}
+
+# Macros of each table; accumulator k belongs to table k.  Bus brackets
+# may come escaped in instance names.
+set ::ffu::table_patterns {
+    pos    {{u_gather\.u_pos\.} {accumulator\\?\[0\\?\]}}
+    time   {{u_gather\.u_time\.} {accumulator\\?\[1\\?\]}}
+    action {{u_gather\.u_action\.} {accumulator\\?\[2\\?\]}}
+}
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+set ::ffu::utilization   0.53
+set ::ffu::max_layer     M6
+set ::ffu::signal_layers M2-M6
+set ::ffu::clock_layers  M4-M6
+set ::ffu::scan_chains   8
+set ::ffu::chain_limit   800
+set ::ffu::pin_layer     M5
+
+# no synchronizers inside the slice
+set ::ffu::sync_first_stages {}
+
+proc ffu::open_netlist {} {
+    ffu::read_physical $::ffu::macro_masters
+    ffu::read_timing $::ffu::macro_masters
+    read_verilog $::ffu::netlist
+    link_design $::ffu::block
+}
+
+proc ffu::open_stage {stage} {
+    ffu::load_stage $stage
+    ffu::read_timing $::ffu::macro_masters
+}

@@ -1,0 +1,243 @@
+# ==========================================================================
+# common.tcl : libraries, stage databases and constraint reading
+# ==========================================================================
+
+namespace eval ffu {
+    variable platform $::env(FLOW_HOME)/platforms/asap7
+    variable root     [file normalize [file dirname [info script]]/../..]
+    variable vts      {R L}
+}
+
+# --------------------------------------------------------------------------
+# Library files
+# --------------------------------------------------------------------------
+
+# Cell libraries of one corner (SS or FF) for every threshold flavour in use
+proc ffu::cell_libs {corner} {
+    variable platform
+    variable vts
+    set files {}
+    foreach vt $vts {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend files $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
+        }
+        lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+proc ffu::read_physical {macros {block_lefs {}}} {
+    variable platform
+    variable vts
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $vts {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+    foreach lef $block_lefs {
+        read_lef $lef
+    }
+}
+
+# Slow corner for setup and fast corner for hold, unless other corners are
+# named (name and library tag pairs).  The macros have a typical view only,
+# which stands in at every corner.
+proc ffu::read_timing {macros {block_libs {}} {corners {slow SS fast FF}}} {
+    variable platform
+    define_corners {*}[dict keys $corners]
+    dict for {corner tag} $corners {
+        foreach lib [ffu::cell_libs $tag] {
+            read_liberty -corner $corner $lib
+        }
+        foreach macro $macros {
+            read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+        }
+        if {[dict exists $block_libs $corner]} {
+            foreach lib [dict get $block_libs $corner] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    }
+}
+
+# --------------------------------------------------------------------------
+# Stage databases
+# --------------------------------------------------------------------------
+
+proc ffu::stage_file {stage {ext odb}} {
+    return $::ffu::build/$stage.$ext
+}
+
+proc ffu::load_stage {stage} {
+    read_db [ffu::stage_file $stage]
+}
+
+proc ffu::save_stage {stage} {
+    file mkdir $::ffu::build
+    write_db [ffu::stage_file $stage]
+    write_def [ffu::stage_file $stage def]
+    puts "saved stage $stage"
+}
+
+proc ffu::fail {message} {
+    puts stderr "FLOW FAIL: $message"
+    exit 1
+}
+
+# --------------------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------------------
+
+# Every warning while the SDC is read counts as an error, so that a name
+# that matches nothing stops the stage instead of dropping a constraint.
+proc ffu::read_constraints {sdc} {
+    utl::teeStringBegin
+    set failed [catch {read_sdc $sdc} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        ffu::fail "reading $sdc: $message"
+    }
+    set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-[0-9]+\].*$} $log]
+    if {[llength $warnings] > 0} {
+        ffu::fail "[llength $warnings] warnings while reading $sdc, first: [lindex $warnings 0]"
+    }
+}
+
+proc ffu::set_wire_values {} {
+    source $::ffu::platform/setRC.tcl
+}
+
+# --------------------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------------------
+
+# Unconstrained endpoints, less the SI pins of scan flops whose chain is not
+# stitched yet, when asked to leave those out.  check_setup also lists pins
+# timed by a set_max_delay alone, such as the first stage of a reset
+# synchronizer, so each pin it names is held to the timer: one with a
+# reported path is constrained.
+proc ffu::unconstrained_endpoints {{skip_open_scan_inputs 0}} {
+    utl::redirectStringBegin
+    check_setup -verbose -unconstrained_endpoints
+    set log [utl::redirectStringEnd]
+    set count 0
+    set skipped 0
+    set timed 0
+    foreach line [split $log "\n"] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match "Warning:*" $pin] || [string match {\[*} $pin]} {
+            continue
+        }
+        if {$skip_open_scan_inputs && [string match */SI $pin]} {
+            set iterm [[ord::get_db_block] findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+                incr skipped
+                continue
+            }
+        }
+        set object [expr {[string first / $pin] >= 0 ? [get_pins -quiet $pin] : [get_ports -quiet $pin]}]
+        set path ""
+        if {[llength $object] > 0} {
+            utl::redirectStringBegin
+            report_checks -path_delay max -to $object -format end
+            set path [utl::redirectStringEnd]
+        }
+        if {[regexp {\(MET\)|\(VIOLATED\)} $path]} {
+            incr timed
+            continue
+        }
+        if {$count < 20} {
+            puts "unconstrained endpoint: $pin"
+        }
+        incr count
+    }
+    if {$skipped > 0} {
+        puts "unconstrained endpoints: $skipped open scan inputs left out"
+    }
+    if {$timed > 0} {
+        puts "unconstrained endpoints: $timed listed by check_setup but timed by an exception"
+    }
+    return $count
+}
+
+proc ffu::report_timing_summary {label} {
+    puts "timing $label"
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "  %-4s setup worst %8.1f ps TNS %10.1f ps   hold worst %8.1f ps TNS %10.1f ps" \
+            $corner \
+            [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+            [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+            [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+    }
+}
+
+proc ffu::report_area {label} {
+    set cells 0
+    set cell_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP CORE_SPACER}} {
+            incr cells
+            set cell_area [expr {$cell_area + [ffu::master_area $master]}]
+        }
+    }
+    puts [format "area %-10s cells %6d  cell area %9.1f um2  macro area %8.1f um2" \
+        $label $cells $cell_area [ffu::macro_area]]
+}
+
+# --------------------------------------------------------------------------
+# Session set-up for stages that place, repair or time
+# --------------------------------------------------------------------------
+
+# Weak xp cells, scan flops, clock gates and flops without a scan twin are
+# kept out of every cell that repair adds or resizes.
+proc ffu::prepare_timing {} {
+    ffu::read_constraints $::ffu::sdc
+    ffu::set_wire_values
+    source $::ffu::root/flow/$::ffu::block/clock.tcl
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
+    set_routing_layers -signal $::ffu::signal_layers -clock $::ffu::clock_layers
+}
+
+proc ffu::report_fanout {net_name} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    puts "net $net_name drives $loads pins directly"
+}
+
+# Cells and memories over the region that holds them
+proc ffu::report_utilization {} {
+    lassign [ffu::cell_region] x1 y1 x2 y2
+    set region_area [expr {[ffu::um [expr {$x2 - $x1}]] * [ffu::um [expr {$y2 - $y1}]]}]
+    set cell_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set cell_area [expr {$cell_area + [ffu::master_area $master]}]
+        }
+    }
+    set memory_area [ffu::macro_area {fake*}]
+    puts [format "utilization: region %.1f um2, cells %.1f um2, memories %.1f um2, %.1f%%" \
+        $region_area $cell_area $memory_area \
+        [expr {100.0 * ($cell_area + $memory_area) / $region_area}]]
+}
+
+# Worst setup path at the slow corner and worst hold path at the fast one
+proc ffu::report_paths {label} {
+    file mkdir $::ffu::build/reports
+    report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 \
+        > $::ffu::build/reports/${label}_setup_slow.rpt
+    report_checks -path_delay min -corner fast -digits 1 \
+        > $::ffu::build/reports/${label}_hold_fast.rpt
+    report_checks -path_delay max -corner slow -group_path_count 20 -format end \
+        > $::ffu::build/reports/${label}_setup_ends.rpt
+}

@@ -1,0 +1,102 @@
+# ==========================================================================
+# trials.tcl : routed trials that test a floorplan before it is trusted
+# ==========================================================================
+
+# Each trial prints one line that starts with "trial", and the details go
+# to a report of its own under build/<level>/reports.
+
+proc ffu::trial_report {name} {
+    file mkdir $::ffu::build/reports
+    return $::ffu::build/reports/trial_$name.rpt
+}
+
+# Supply nets with the placed cells
+proc ffu::trial_power_grid {} {
+    foreach net {VDD VSS} {
+        set failed [catch {check_power_grid -net $net -error_file [ffu::trial_report grid_$net]} message]
+        puts "trial power_grid $net: [expr {$failed ? "FAILED $message" : "connected"}]"
+    }
+}
+
+# Access points for every pin of every instance
+proc ffu::trial_pin_access {} {
+    utl::teeStringBegin
+    set failed [catch {pin_access} message]
+    set log [utl::teeStringEnd]
+    set report [open [ffu::trial_report pin_access] w]
+    puts $report $log
+    close $report
+    set missing 0
+    regexp {#stdCellPinNoAp\s*=\s*([0-9]+)} $log -> missing
+    puts "trial pin_access: $missing pins without access points ([expr {$failed ? "failed" : "passed"}])"
+}
+
+# Global route of the placed design, with the overflow of each layer and
+# the congested gcells that lie inside a box of interest (microns)
+proc ffu::trial_global_route {label box} {
+    set congestion [ffu::trial_report ${label}_congestion]
+    file delete $congestion
+    utl::teeStringBegin
+    global_route -allow_congestion -verbose -congestion_report_file $congestion
+    set log [utl::teeStringEnd]
+    set report [open [ffu::trial_report $label] w]
+    puts $report $log
+    close $report
+
+    set overflow unknown
+    set usage unknown
+    regexp {Total\s+[0-9]+\s+[0-9]+\s+([0-9.]+%)\s+([0-9]+)\s*/\s*([0-9]+)\s*/\s*([0-9]+)} $log -> usage h v overflow
+    set tightest unknown
+    regexp {Tightest area ([^\n]*)} $log -> tightest
+
+    lassign $box x1 y1 x2 y2
+    set inside 0
+    if {[file exists $congestion]} {
+        set file [open $congestion]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)} $line -> a b c d]} {
+                if {$a < $x2 && $c > $x1 && $b < $y2 && $d > $y1} {
+                    incr inside
+                }
+            }
+        }
+        close $file
+    }
+    puts "trial $label: usage $usage, total overflow $overflow, congested gcells in [format {%.1f %.1f %.1f %.1f} {*}$box]: $inside; tightest $tightest"
+}
+
+# Detailed route of the nets on the given macros alone: every other signal
+# net is dropped from this session, so the route shows how the macro pins
+# are reached through the channels.
+proc ffu::trial_route_macro_nets {label macros} {
+    set block [ord::get_db_block]
+    set keep [dict create]
+    foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set keep [$net getName] 1
+            }
+        }
+    }
+    set dropped 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK RESET SCAN ANALOG TIEOFF} && ![dict exists $keep [$net getName]]} {
+            odb::dbNet_destroy $net
+            incr dropped
+        }
+    }
+    global_route -allow_congestion
+    set drc [ffu::trial_report ${label}_drc]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc -droute_end_iter 20 -no_timing} message]
+    set log [utl::teeStringEnd]
+    set report [open [ffu::trial_report $label] w]
+    puts $report $log
+    close $report
+    set counts [regexp -all -inline {Number of violations = ([0-9]+)} $log]
+    set violations [expr {[llength $counts] ? [lindex $counts end] : "unknown"}]
+    set kinds ""
+    regexp {Violations left: ([^\n]*)} $log -> kinds
+    puts "trial $label: [dict size $keep] macro nets routed alone ($dropped others dropped), $violations violations left $kinds[expr {$failed ? ", route failed: $message" : ""}]"
+}
