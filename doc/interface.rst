@@ -47,8 +47,8 @@ The ports are listed below by interface. Direction is seen from the block.
    ``axil_aresetn``    in     1      AXI4-Lite protocol reset, asynchronous, active low
    ``scan_en``         in     1      scan shift enable, 0 in functional use
    ``test_mode``       in     1      test mode (clock divider bypass), 0 in functional use
-   ``scan_in``         in     40     scan chain inputs
-   ``scan_out``        out    40     scan chain outputs
+   ``scan_in``         in     44     scan chain inputs
+   ``scan_out``        out    44     scan chain outputs
    ``meta_valid``      in     1      item metadata valid
    ``meta_ready``      out    1      item metadata ready
    ``meta_data``       in     64     item metadata word (section 3)
@@ -146,11 +146,12 @@ starts wait, and are indexed from the table as it stands at the start.
 
 Items must arrive in ascending offset order, with the items of each sequence
 together. At the start of each pass the walker selects entry 0. For each item
-with offset o, while the current entry c has ``o >= start[c] + length[c]``
-and entry c+1 exists, the walker moves to entry c+1, at most once for each
-item. If after that step the item still lies beyond the end of entry c, the
-item skipped a sequence or lies beyond the last one, and ``STATUS.SEQ_ERR``
-is set. The item is still processed with entry c.
+with offset o, if the current entry c has ``o >= start[c] + length[c]`` and
+entry c+1 exists, the walker moves to entry c+1. It moves at most one entry
+for each item. If the item then still lies at or beyond the end of the
+selected entry, the item skipped a sequence or lies beyond the last one, and
+``STATUS.SEQ_ERR`` is set. The item is still processed with the selected
+entry.
 
 The three indices of an item are formed from entry c as follows.
 
@@ -380,21 +381,25 @@ running. The table below gives its effect.
 
 .. table:: State after rst_n
 
-   ====================================  ==================================================
-   State                                 After rst_n
-   ====================================  ==================================================
-   Registers (CTRL, STATUS, BOUND, GAIN)  reset values of section 7
-   SEQ_COUNT, ITEM_TOTAL                 0, so the segment table is empty
-   Passes, table operations, FIFOs       idle and empty; words in flight are dropped
-   AXI protocol logic                    reset, with any transaction dropped
-   Embedding tables and accumulators     keep their contents; they are not cleared
-   ====================================  ==================================================
+   ======================================  ==================================================
+   State                                   After rst_n
+   ======================================  ==================================================
+   Registers (CTRL, STATUS, BOUND, GAIN)   reset values of section 7
+   SEQ_COUNT, ITEM_TOTAL                   0, so the segment table is empty
+   Passes, table operations, FIFOs         idle and empty; words in flight are dropped
+   AXI protocol logic                      reset, with any transaction dropped
+   Embedding tables and accumulators       keep their contents; they are not cleared
+   ======================================  ==================================================
 
-No port accepts a transfer while the logic behind it is in reset. Every ready
-and valid output is low from the first ``clk`` edge after ``rst_n`` falls
-until the block is out of reset. The AXI ready outputs fall before the core
-registers are reset. The core ports are ready again within 16 cycles of
-``rst_n`` rising, and the AXI ports within 24 cycles.
+Both reset inputs are asynchronous and reach the logic only through two-stage
+synchronizers, so a reset takes effect at the second or third ``clk`` edge
+after its pin falls (``axil_clk`` edges for ``axil_aresetn``). Until then the
+block runs on. No port accepts a transfer while the logic behind it is in
+reset: every ready and valid output of a domain is low from the edge at which
+that domain's reset takes effect until the domain is out of reset. The AXI
+ready outputs fall before the core registers are reset. The core ports are
+ready again within 16 cycles of ``rst_n`` rising, and the AXI ports within 24
+cycles.
 
 9.2 AXI reset
 -------------

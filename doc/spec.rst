@@ -2,9 +2,9 @@
 .. spec.rst : Polegate-FFU design specification
 .. ==========================================================================
 
-================================
+=================================
 Polegate-FFU design specification
-================================
+=================================
 
 Polegate-FFU is the position and time feature-fusion unit that sits beside
 each matrix-engine cluster of a recommendation training accelerator. In the
@@ -240,7 +240,7 @@ In mode ``func``, ``scan_en`` = 0 and ``test_mode`` = 0.
 
 The design is full scan with clock gating. Clock gates are the kit's ICG
 cells behind a wrapper, with the test enable driven by ``scan_en``. Each slice
-has 8 chains and the top 8 chains of its own, none longer than 800 flops.
-Slice chain k of slice s runs from top port ``scan_in[8+8s+k]`` to
-``scan_out[8+8s+k]``. The kit's scan flop has only an inverted output, so
-chains invert.
+has 8 chains and the top 12 chains of its own, none longer than 800 flops.
+The top's own chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``, and
+slice chain k of slice s from ``scan_in[12+8s+k]`` to ``scan_out[12+8s+k]``.
+The kit's scan flop has only an inverted output, so chains invert.

@@ -1,0 +1,114 @@
+.. ==========================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ==========================================================================
+
+==========================
+Polegate-FFU design review
+==========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each fault below was shown with a failing
+case. The tables give the case, its severity, the fix taken into the
+specification, and the test or run that covers it. Testbench runs are named
+by their plusargs, and layout runs by their record in runs/.
+
+1 First review
+==============
+
+The first review found the following faults.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - An output register that uses only a registered ``fused_ready`` sends a beat twice, loses one, or halves throughput.
+     - high
+     - ``fused_ready`` drives the output register enable and the buffer read pointer in its own cycle; a registered copy returns credits.
+     - Runs ``test=ready`` (patterns 1010, 1100, random, beat scoreboard) and ``test=workload``; placed timing of the ``fused_ready`` paths at SS (R02).
+   * - R2
+     - The divider is held in core reset, so with both resets released together ``axil_clk`` has no edge and the AXI registers stay X.
+     - high
+     - The divider is cleared by a pulse and runs freely; clock-gate enables are forced on in reset; the AXI reset is also driven by the core reset.
+     - Run ``test=reset``; the four-state reset check.
+   * - R3
+     - A drain right after the last gradient beat reads a word that a late update then overwrites.
+     - high
+     - The next operation waits for a fixed 40-cycle round-trip count, not for a returned idle flag.
+     - Run ``test=opswitch``.
+   * - R4
+     - Drained words are lost while ``tbl_out_ready`` is low.
+     - medium
+     - Credit rule on ``tbl_out`` with a buffer that covers every word in flight.
+     - Run ``test=drain``.
+   * - R5
+     - Runs of empty sequences stall the walker or give items the wrong sequence.
+     - medium
+     - The segment-table write skips empty sequences.
+     - Runs ``test=workload`` and ``test=segtable`` (0 to 8 empty, 2,048 length-1).
+   * - R6
+     - The top area is understated and the south strip too thin for 53%.
+     - high
+     - Cell area planned from flop counts; top utilization counted over its own region; gains moved into the slices.
+     - First synthesis of each level (R01); floorplan check per region.
+   * - R7
+     - The nine slice macros do not fit along the slice edges with their pins inward.
+     - medium
+     - Macros in columns with pin channels; the outline follows from that arrangement.
+     - Slice floorplan with a routed trial of the macro nets (R02, R03).
+   * - R8
+     - Rotated segment-table macros put M4 pins and stripes across the usual directions, and cover the middle of the south edge.
+     - medium
+     - Pin access and the macro grid to be proved by a routed trial. The trial failed (177 pins without access), so the macros stand upright with their pins toward the logic.
+     - Routed trials of the macro nets and ``check_power_grid`` (R02 failed, R03).
+   * - R9
+     - West-east tracks across a 25 um strip overflow.
+     - medium
+     - The strip is widened and the table engine sits in its middle.
+     - Global route after the top placement, overflow across the strip (R02, R03).
+   * - R10
+     - ``axil_phase`` leaves about 200 ps inside the AXI budget.
+     - low
+     - ``axil_phase`` is driven straight from a register placed at its pin.
+     - Placed timing of ``axil_phase`` and ``fused_*`` at SS (R02).
+
+2 Second review
+===============
+
+A second review of the plan found four more cases, all of which held for the
+plan. Each is fixed in the interface specification and covered as follows.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - Metadata accepted before its pass starts is indexed from the previous batch's table, and a segment-table write can overwrite the table during a pass.
+     - high
+     - ``meta_ready`` stays low until the pass starts; the walker reloads entry 0 at each start; the segment-table write is an exclusive operation of the issue control.
+     - Run ``test=opswitch`` (metadata offered before START, table rewritten before the pass).
+   * - S2
+     - After an AXI-only reset, the response of a dropped gain read answers the next read.
+     - high
+     - The core side drops the response of a withdrawn request and stays busy until it is done; no new request is taken before that.
+     - Run ``test=reset`` (AXI reset swept over a GAIN read in flight).
+   * - S3
+     - The AXI port accepts a write in the cycles after ``rst_n`` has reset the register file.
+     - high
+     - On ``rst_n`` the AXI logic enters reset first and the core registers follow a few cycles later; release keeps the order.
+     - Run ``test=reset`` (``rst_n`` swept over an AXI write).
+   * - S4
+     - A segment table written in several bursts, with empty sequences skipped, leaves stale entries.
+     - medium
+     - The start address is removed from segment-table writes; one header carries the whole table from entry 0.
+     - Run ``test=segtable`` (second write over a longer table).
