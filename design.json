@@ -60,9 +60,7 @@
       "tb/ffu_tb_source.sv",
       "tb/ffu_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "plusargs": [
       "+test=workload",
       "+test=stalls",
@@ -73,7 +71,9 @@
       "+test=reset",
       "+test=fp",
       "+test=index",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

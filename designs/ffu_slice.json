@@ -53,9 +53,7 @@
       "tb/ffu_tb_source.sv",
       "tb/ffu_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
@@ -67,7 +65,9 @@
       "+test=reset",
       "+test=fp",
       "+test=index",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
