@@ -131,7 +131,9 @@ start as the sum of the lengths before it.
 A write of 1 to ``CTRL.START`` requests a pass in the direction given by
 ``CTRL.BACKWARD`` in the same write. The pass starts when no table operation
 is running or waiting and the previous operation's round trip has ended
-(section 6). A pass takes exactly ``ITEM_TOTAL`` items. A pass requested with
+(section 6). A pass takes exactly ``ITEM_TOTAL`` items, and is running until
+its last beat has been sent to the slices. Its round trip then follows, and
+``STATUS.PASS_BUSY`` does not include it. A pass requested with
 ``ITEM_TOTAL`` equal to 0 ends at once and takes nothing. A START written while
 a pass is requested or running is ignored.
 
@@ -358,8 +360,9 @@ All arithmetic is IEEE 754 binary32 with these rules:
 * Rounding is to nearest, ties to even, in every operation.
 * BF16 values widen to FP32 exactly, by appending 16 zero bits.
 * A subnormal input is taken as zero of the same sign.
-* A result whose magnitude after rounding is below 2^-126 is replaced by zero
-  of the sign of the exact result. Overflow gives infinity.
+* A result is first rounded to a 24-bit significand with an unbounded
+  exponent. If its magnitude is then below 2^-126, it is replaced by zero of
+  the sign of the exact result. Overflow gives infinity.
 * Any NaN result is the canonical quiet NaN, 0x7FC00000 in FP32 and 0x7FC0 in
   BF16. Infinity minus infinity and zero times infinity give NaN.
 * The exact sum of two values of opposite sign that cancel is +0.
@@ -411,7 +414,7 @@ handshakes both completed before the reset takes effect. A read or write that
 was not taken has no effect. The register file, passes and table operations
 go on unchanged. No new AXI transaction is taken until the block has finished
 with the dropped one. The AXI ports are ready again within 24 cycles of ``clk``
-after ``axil_aresetn`` rises, once that is done.
+after ``axil_aresetn`` rises, counted from the rise.
 
 9.3 Both resets
 ---------------

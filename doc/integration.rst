@@ -1,0 +1,100 @@
+.. ==========================================================================
+.. integration.rst : notes for chip integration
+.. ==========================================================================
+
+=================================
+Polegate-FFU integration notes
+=================================
+
+Polegate-FFU is delivered as one hard macro, ``ffu_top``, which contains four
+copies of the hardened slice ``ffu_slice``. The chip carries sixteen of them,
+one beside each matrix-engine cluster. This document gives what the chip
+needs to place, clock, reset, time, test and power the block. Ports,
+registers and formats are in the Polegate-FFU interface specification.
+
+1 Clocks
+========
+
+``clk`` is the only clock input. It carries core_clk at 850 MHz (1.176 ns)
+in functional mode and scan_clk at 100 MHz in shift mode. The block divides
+core_clk by two for its AXI4-Lite channels, and marks the divided clock's
+phase on ``axil_phase``.
+
+The bus master outside runs on ``clk``. It launches AXI inputs at the
+``clk`` edge that follows a cycle with ``axil_phase`` high, and samples AXI
+outputs at the same edges. Both ends therefore use one edge of ``clk`` out of
+two, and all AXI paths are single-cycle paths of the divided clock, with the
+940 ps budget of section 3 outside the block.
+
+``test_mode`` bypasses the divider, so that every register is clocked by
+``clk`` during scan. It must be 0 in functional use.
+
+2 Resets
+========
+
+``rst_n`` and ``axil_aresetn`` are asynchronous, active low, and pass through
+two-stage synchronizers inside the block. The minimum lengths, the ready-again
+times and the effect of each reset alone are in the interface specification,
+section 9. The chip may assert and release them in any order. ``clk`` must
+run while either reset is low, because every register has a synchronous
+reset.
+
+3 Port timing
+=============
+
+Every port is timed against the mean clock arrival at the block's registers.
+The budgets below are the time outside the block, of one core_clk period
+(1,176 ps), except for the AXI4-Lite channels, which use the divided clock's
+period. Minimum delays outside are 0 ps on every port.
+
+.. table:: Port budgets outside the block
+
+   ===========================  ==================  ===================================
+   Ports                        Outside (ps)        Clock
+   ===========================  ==================  ===================================
+   ``meta_*``, ``emb_*``        530                 core_clk
+   ``grad_*``                   590                 core_clk
+   ``fused_*``                  765                 core_clk
+   ``tbl_*``                    530                 core_clk
+   ``axil_*`` channels          940 of 2,352        axil_clk
+   ``axil_phase``               940 of 1,176        core_clk
+   ``scan_*`` in shift mode     5,000 of 10,000     scan_clk
+   all others, functional       765                 core_clk
+   ===========================  ==================  ===================================
+
+Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R`` and outputs loaded with
+5 fF. ``fused_ready`` reaches only the output register enable and the buffer
+read pointer in its own cycle, because it arrives 765 ps into the cycle.
+
+4 Test
+======
+
+The block is full scan with clock gating. In shift mode ``scan_en`` = 1,
+``test_mode`` = 1 and ``rst_n`` = 1. There are 44 chains: the top's own on
+``scan_in[11:0]`` to ``scan_out[11:0]``, and chain k of slice s on
+``scan_in[12+8s+k]`` to ``scan_out[12+8s+k]``. No chain is longer than 800
+flops. The kit's scan flop has only an inverted output, so a chain inverts
+once for each flop.
+
+5 Hand-off views
+================
+
+The hand-off views are built by make from the repository. Each is written by
+the flow, never edited by hand.
+
+.. table:: Hand-off views
+
+   ============================  ===============================================
+   View                          Content
+   ============================  ===============================================
+   GDS                           slice, and the assembled top with the slices
+   LEF                           slice abstract, supply pins on M6
+   Liberty                       slice timing views at SS, TT and FF
+   Netlist                       final netlists of the slice and of the top
+   SPEF                          parasitics of each level
+   SDC                           constraints by level and mode
+   ============================  ===============================================
+
+The slice's Liberty views are written from an SDC without driving cells, one
+corner a session. The macros have typical timing views only, so every figure
+that rests on them is an estimate.
