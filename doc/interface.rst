@@ -395,12 +395,29 @@ running. The table below gives its effect.
    ======================================  ==================================================
 
 Both reset inputs are asynchronous and reach the logic only through two-stage
-synchronizers, so a reset takes effect at the second or third ``clk`` edge
-after its pin falls (``axil_clk`` edges for ``axil_aresetn``). Until then the
-block runs on. No port accepts a transfer while the logic behind it is in
-reset: every ready and valid output of a domain is low from the edge at which
-that domain's reset takes effect until the domain is out of reset. The AXI
-ready outputs fall before the core registers are reset. The core ports are
+synchronizers, so the block runs on for a few edges after a reset pin falls.
+No port accepts a transfer while the logic behind it is in reset. The table
+below gives the last edge at which a port may still take a transfer, counted
+from the first ``clk`` edge that sees the pin low. One more edge is allowed
+when the synchronizer's first stage goes metastable.
+
+.. table:: Port closing after a reset pin falls
+
+   ====================  ======================================  ==================================
+   Reset                 Ports                                   Closed from
+   ====================  ======================================  ==================================
+   ``rst_n``             core ports (``meta``, ``emb``,          4th ``clk`` edge
+                         ``grad``, ``tbl_in``, ``fused``,
+                         ``tbl_out``)
+   ``rst_n``             AXI4-Lite ports                         6th ``clk`` edge
+   ``rst_n``             core registers reset                    11th ``clk`` edge
+   ``axil_aresetn``      AXI4-Lite ports                         4th ``axil_clk`` edge
+   ====================  ======================================  ==================================
+
+Every ready and valid output then stays low until its domain is out of
+reset, so the AXI ports are closed before the core registers are reset. From
+an all-X power-up, the AXI outputs are known from 8 cycles after both resets
+are released, since ``axil_clk`` starts only at the release. The core ports are
 ready again within 16 cycles of ``rst_n`` rising, and the AXI ports within 24
 cycles.
 

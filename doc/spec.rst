@@ -75,7 +75,22 @@ status returned by the slices.
 
 ``fused_ready`` arrives 765 ps into the cycle. It drives only the enable of the
 output registers and the read pointer of the output buffer in its own cycle.
-A registered copy returns credits to the issue control one cycle later.
+The output register bank and its prefetch register each sit behind a clock
+gate whose enable is ``fused_ready`` or not ``fused_valid``, so the port
+reaches three cells and no data flop. A registered copy of the handshake
+returns credits to the issue control one cycle later. The buffer holds 18
+beats and the two output registers two more, which is the smallest depth that
+sustains one beat a cycle.
+
+2.3 Segment walker
+------------------
+
+Each segment-table macro registers its read data in its wrapper, so an entry
+reaches the walker two cycles after its address, and the start plus length
+sum takes one more stage. The walker streams entries in order through three
+registers (current, next and spare), so that two moves may follow each other
+back to back, as runs of length-1 sequences need. The macros may therefore
+stand far from the walker.
 
 3 Slice
 =======
@@ -222,11 +237,14 @@ A four-phase handshake moves each request to the core domain and its response
 back, and the core side drops a response whose request was withdrawn by an AXI
 reset.
 
-``rst_n`` and ``axil_aresetn`` pass through two-stage synchronizers. Every
-register then uses a synchronous reset, because the kit's scan flops have no
-asynchronous reset. The core reset sequence holds the core registers in reset
-a few cycles longer than the AXI logic at both ends, so that the AXI ready
-outputs are low before the register file resets and after it is released. The
+``rst_n`` and ``axil_aresetn`` pass through two-stage synchronizers, and
+nothing else samples the pins. Every register then uses a synchronous reset,
+because the kit's scan flops have no asynchronous reset. The synchronized
+core reset first clears the core port registers, then reaches the AXI domain
+through a core register that changes only where ``axil_clk`` falls, and
+reaches the other core registers eight cycles later. The AXI ready outputs
+are therefore low before the register file resets. At release the core
+registers come out first and the AXI domain after them. The
 divider is cleared once, in the cycle after the first synchronizer stage
 releases, and then runs freely, so ``axil_clk`` has edges throughout the AXI
 domain's reset. Clock-gate enables are forced on while their domain is in

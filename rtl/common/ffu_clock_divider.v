@@ -21,12 +21,13 @@ module ffu_clock_divider (
     end
 
     // Phase flags
-    // Both copies are high in the core cycle that ends in a rising edge of
-    // axil_clk, and low while hold is high. The first drives only the pin,
-    // the second the core logic.
+    // Both are high in the core cycle that ends in a rising edge of
+    // axil_clk. The pin copy is held low while hold is high. The core copy
+    // is never held, because core registers that the AXI domain reads must
+    // not change at a rising edge of axil_clk, in reset too.
     always @(posedge clk) begin
         axil_phase <= ~hold & (clear | divided);
-        phase <= ~hold & (clear | divided);
+        phase <= clear | divided;
     end
 
     // Test bypass

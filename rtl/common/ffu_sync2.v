@@ -7,8 +7,8 @@ module ffu_sync2 (
     output wire sync_rst
 );
 
-    reg stage1;
-    reg stage2;
+    (* async_reg = "true" *) reg stage1;
+    (* async_reg = "true" *) reg stage2;
 
     always @(posedge clk) begin
         stage1 <= ~async_n;

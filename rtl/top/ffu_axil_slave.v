@@ -2,13 +2,9 @@
 // ffu_axil_slave.v : AXI4-Lite channel handshakes in axil_clk
 // ==========================================================================
 module ffu_axil_slave (
-    input  wire        clk,
     input  wire        axil_clk,
-    input  wire        phase,
-    input  wire        core_rst,
     input  wire        axil_rst,
-    input  wire        axil_closed,
-    input  wire        axil_closed_view,
+    input  wire        axil_port_rst,
     input  wire        axil_awvalid,
     output wire        axil_awready,
     input  wire [11:0] axil_awaddr,
@@ -37,15 +33,6 @@ module ffu_axil_slave (
     input  wire [31:0] response_data
 );
 
-    reg         aw_valid;
-    reg         w_valid;
-    reg         ar_valid;
-    reg         b_ready;
-    reg         r_ready;
-    reg  [9:0]  aw_addr;
-    reg  [9:0]  ar_addr;
-    reg  [31:0] w_data;
-    reg  [3:0]  w_strobe;
     reg         write_ready;
     reg         read_ready;
     reg         b_valid;
@@ -61,68 +48,35 @@ module ffu_axil_slave (
     wire        r_taken;
     wire        answer;
 
-    // Input samples on clk
-    // The master changes the AXI inputs on the clk edges that are rising
-    // edges of axil_clk. They are sampled on the clk edges between, where
-    // they are stable, and the axil_clk logic reads the samples. Sampling
-    // at the pins from axil_clk would take the new values in simulation,
-    // where axil_clk follows the divider flop by a delta cycle.
-    always @(posedge clk) begin
-        if (core_rst) begin
-            aw_valid <= 1'b0;
-            w_valid <= 1'b0;
-            ar_valid <= 1'b0;
-            b_ready <= 1'b0;
-            r_ready <= 1'b0;
-        end else if (~phase) begin
-            aw_valid <= axil_awvalid;
-            w_valid <= axil_wvalid;
-            ar_valid <= axil_arvalid;
-            b_ready <= axil_bready;
-            r_ready <= axil_rready;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (~phase) begin
-            aw_addr <= axil_awaddr[11:2];
-            ar_addr <= axil_araddr[11:2];
-            w_data <= axil_wdata;
-            w_strobe <= axil_wstrb;
-        end
-    end
-
     // Port outputs
-    // Response data is held at zero while no response is valid, so only the
-    // closing flop gates the pins.
-    assign axil_awready = write_ready & ~axil_closed;
-    assign axil_wready = write_ready & ~axil_closed;
-    assign axil_arready = read_ready & ~axil_closed;
-    assign axil_bvalid = b_valid & ~axil_closed;
-    assign axil_rvalid = r_valid & ~axil_closed;
-    assign axil_bresp = {b_error & ~axil_closed, 1'b0};
-    assign axil_rresp = {r_error & ~axil_closed, 1'b0};
-    assign axil_rdata = r_data & {32{~axil_closed}};
+    assign axil_awready = write_ready;
+    assign axil_wready = write_ready;
+    assign axil_arready = read_ready;
+    assign axil_bvalid = b_valid;
+    assign axil_rvalid = r_valid;
+    assign axil_bresp = {b_error, 1'b0};
+    assign axil_rresp = {r_error, 1'b0};
+    assign axil_rdata = r_data;
 
     // Address acceptance
     // Ready rises for one cycle after both AW and W are seen, so that the
     // two handshakes fall in the same cycle. A write offered with a read
     // goes first.
     assign idle = ~write_ready & ~read_ready & ~request & ~core_ack & ~core_busy & ~b_valid & ~r_valid;
-    assign write_offered = aw_valid & w_valid;
-    assign write_taken = write_ready & ~axil_closed_view & write_offered;
-    assign read_taken = read_ready & ~axil_closed_view & ar_valid;
-    assign b_taken = b_valid & ~axil_closed_view & b_ready;
-    assign r_taken = r_valid & ~axil_closed_view & r_ready;
+    assign write_offered = axil_awvalid & axil_wvalid;
+    assign write_taken = write_ready & write_offered;
+    assign read_taken = read_ready & axil_arvalid;
+    assign b_taken = b_valid & axil_bready;
+    assign r_taken = r_valid & axil_rready;
     assign answer = request & core_ack;
 
     always @(posedge axil_clk) begin
-        if (axil_rst) begin
+        if (axil_port_rst) begin
             write_ready <= 1'b0;
             read_ready <= 1'b0;
         end else begin
             write_ready <= idle & write_offered;
-            read_ready <= idle & ar_valid & ~write_offered;
+            read_ready <= idle & axil_arvalid & ~write_offered;
         end
     end
 
@@ -140,18 +94,20 @@ module ffu_axil_slave (
     always @(posedge axil_clk) begin
         if (write_taken) begin
             request_write <= 1'b1;
-            request_addr <= aw_addr;
-            request_wdata <= w_data;
-            request_full_strobe <= &w_strobe;
+            request_addr <= axil_awaddr[11:2];
+            request_wdata <= axil_wdata;
+            request_full_strobe <= &axil_wstrb;
         end else if (read_taken) begin
             request_write <= 1'b0;
-            request_addr <= ar_addr;
+            request_addr <= axil_araddr[11:2];
         end
     end
 
     // Response register
+    // Response data is zero while no response is valid, so the pins need
+    // no gating.
     always @(posedge axil_clk) begin
-        if (axil_rst) begin
+        if (axil_port_rst) begin
             b_valid <= 1'b0;
             r_valid <= 1'b0;
             b_error <= 1'b0;

@@ -8,7 +8,7 @@ module ffu_beat_queue #(
 ) (
     input  wire                  clk,
     input  wire                  rst,
-    input  wire                  closed,
+    input  wire                  port_rst,
     input  wire                  scan_en,
     input  wire                  open,
     input  wire [23:0]           item_total,
@@ -29,7 +29,7 @@ module ffu_beat_queue #(
     wire        closed_next;
     wire        space_next;
 
-    assign in_ready = ready_q & ~closed;
+    assign in_ready = ready_q;
     assign push = in_valid & in_ready;
 
     // Beats still to take in this pass
@@ -51,7 +51,7 @@ module ffu_beat_queue #(
     assign space_next = (count < NEAR) | ((count == NEAR) & (~push | pop)) | ((count == FULL) & pop & ~push);
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (port_rst) begin
             ready_q <= 1'b0;
         end else begin
             ready_q <= ~closed_next & space_next;
@@ -72,7 +72,8 @@ module ffu_beat_queue #(
         .push_data (in_data),
         .pop       (pop),
         .head      (head),
-        .count     (count)
+        .count     (count),
+        .filled    ()
     );
 
 endmodule

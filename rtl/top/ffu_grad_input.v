@@ -8,7 +8,7 @@ module ffu_grad_input #(
 ) (
     input  wire                       clk,
     input  wire                       rst,
-    input  wire                       closed,
+    input  wire                       port_rst,
     input  wire                       scan_en,
     input  wire                       pass_start,
     input  wire                       pass_backward,
@@ -28,7 +28,7 @@ module ffu_grad_input #(
     ) u_grad_queue (
         .clk        (clk),
         .rst        (rst),
-        .closed     (closed),
+        .port_rst   (port_rst),
         .scan_en    (scan_en),
         .open       (pass_start & pass_backward),
         .item_total (item_total),

@@ -35,10 +35,8 @@ module ffu_index_gen (
     wire        delta_free;
     wire [25:0] reverse_cur;
     wire [25:0] reverse_next;
-    wire [25:0] reverse;
     wire [32:0] difference_cur;
     wire [32:0] difference_next;
-    wire [32:0] difference;
     wire [62:0] reached;
     wire [31:0] groups;
 
@@ -51,12 +49,18 @@ module ffu_index_gen (
     // Stage 1: reverse position and time delta
     // Both entries are worked out while the walker compares, and its move
     // picks one. The reverse position end - 1 - offset is end + ~offset.
+    // The clamped results are kept as nets, because synthesis otherwise
+    // shares one adder behind the move, which puts the walker's compare
+    // in series with the sum.
     assign reverse_cur = {1'b0, cur_end} + {2'b11, ~item_offset};
     assign reverse_next = {1'b0, next_end} + {2'b11, ~item_offset};
-    assign reverse = advance ? reverse_next : reverse_cur;
     assign difference_cur = {1'b0, cur_query} - {1'b0, item_timestamp};
     assign difference_next = {1'b0, next_query} - {1'b0, item_timestamp};
-    assign difference = advance ? difference_next : difference_cur;
+
+    (* keep *) wire [5:0]  position_cur = reverse_cur[25] ? 6'd0 : ((|reverse_cur[24:6]) ? 6'd63 : reverse_cur[5:0]);
+    (* keep *) wire [5:0]  position_next = reverse_next[25] ? 6'd0 : ((|reverse_next[24:6]) ? 6'd63 : reverse_next[5:0]);
+    (* keep *) wire [31:0] delta_cur = difference_cur[32] ? 32'd0 : difference_cur[31:0];
+    (* keep *) wire [31:0] delta_next = difference_next[32] ? 32'd0 : difference_next[31:0];
 
     always @(posedge clk) begin
         if (rst) begin
@@ -68,9 +72,9 @@ module ffu_index_gen (
 
     always @(posedge clk) begin
         if (delta_free) begin
-            delta_position <= reverse[25] ? 6'd0 : ((|reverse[24:6]) ? 6'd63 : reverse[5:0]);
+            delta_position <= advance ? position_next : position_cur;
             delta_action <= item_action;
-            delta <= difference[32] ? 32'd0 : difference[31:0];
+            delta <= advance ? delta_next : delta_cur;
         end
     end
 

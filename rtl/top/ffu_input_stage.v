@@ -8,7 +8,7 @@ module ffu_input_stage #(
 ) (
     input  wire                      clk,
     input  wire                      rst,
-    input  wire                      closed,
+    input  wire                      port_rst,
     input  wire                      scan_en,
     input  wire                      pass_start,
     input  wire                      pass_backward,
@@ -35,7 +35,7 @@ module ffu_input_stage #(
     wire        meta_full_next;
     wire        meta_closed_next;
 
-    assign meta_ready = meta_ready_q & ~closed;
+    assign meta_ready = meta_ready_q;
     assign meta_push = meta_valid & meta_ready;
 
     // Metadata register
@@ -71,7 +71,7 @@ module ffu_input_stage #(
     assign meta_closed_next = pass_start ? (item_total == 24'd0) : ((meta_left == 24'd0) | ((meta_left == 24'd1) & meta_push));
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (port_rst) begin
             meta_ready_q <= 1'b0;
         end else begin
             meta_ready_q <= ~meta_closed_next & ~meta_full_next;
@@ -86,7 +86,7 @@ module ffu_input_stage #(
     ) u_emb_queue (
         .clk        (clk),
         .rst        (rst),
-        .closed     (closed),
+        .port_rst   (port_rst),
         .scan_en    (scan_en),
         .open       (pass_start & ~pass_backward),
         .item_total (item_total),

@@ -111,21 +111,19 @@ module ffu_issue_ctrl #(
             table_pending <= 1'b0;
             pass_older <= 1'b0;
         end else begin
+            if (pass_accept | start_pass) begin
+                pass_pending <= pass_accept;
+            end
             if (pass_accept) begin
-                pass_pending <= 1'b1;
                 pending_backward <= pass_request_backward;
-            end else if (start_pass) begin
-                pass_pending <= 1'b0;
             end
             if (table_request) begin
                 table_pending <= 1'b1;
             end else if (start_table) begin
                 table_pending <= 1'b0;
             end
-            if (table_request & pass_pending) begin
-                pass_older <= 1'b1;
-            end else if (pass_accept) begin
-                pass_older <= 1'b0;
+            if ((table_request & pass_pending) | pass_accept) begin
+                pass_older <= table_request & pass_pending;
             end
         end
     end
@@ -150,10 +148,8 @@ module ffu_issue_ctrl #(
             end
             case (state)
                 IDLE: begin
-                    if (start_pass) begin
-                        state <= PASS;
-                    end else if (start_table) begin
-                        state <= TABLE;
+                    if (start_pass | start_table) begin
+                        state <= start_pass ? PASS : TABLE;
                     end
                 end
                 PASS: begin
@@ -197,10 +193,8 @@ module ffu_issue_ctrl #(
     always @(posedge clk) begin
         if (rst) begin
             items_left <= 24'd0;
-        end else if (start_pass) begin
-            items_left <= item_total;
-        end else if (issue_item) begin
-            items_left <= items_left - 1'b1;
+        end else if (start_pass | issue_item) begin
+            items_left <= start_pass ? item_total : items_left - 1'b1;
         end
     end
 
@@ -208,13 +202,11 @@ module ffu_issue_ctrl #(
         if (rst) begin
             beat_valid <= 1'b0;
             beat_num <= 2'd0;
-        end else if (issue_item) begin
-            beat_valid <= 1'b1;
-            beat_num <= 2'd0;
-        end else if (beat_valid & (beat_num != 2'd3)) begin
-            beat_num <= beat_num + 1'b1;
         end else begin
-            beat_valid <= 1'b0;
+            beat_valid <= issue_item | (beat_valid & (beat_num != 2'd3));
+            if (issue_item | (beat_valid & (beat_num != 2'd3))) begin
+                beat_num <= issue_item ? 2'd0 : beat_num + 1'b1;
+            end
         end
     end
 

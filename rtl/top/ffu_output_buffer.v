@@ -8,7 +8,7 @@ module ffu_output_buffer #(
 ) (
     input  wire         clk,
     input  wire         rst,
-    input  wire         closed,
+    input  wire         port_rst,
     input  wire         scan_en,
     input  wire [3:0]   slice_valid,
     input  wire [127:0] slice_data,
@@ -18,16 +18,18 @@ module ffu_output_buffer #(
     output reg          credit
 );
 
-    wire [127:0]          head;
-    wire [COUNT_BITS-1:0] count;
-    wire                  filled;
-    reg                   out_valid;
-    reg  [127:0]          out_data;
-    reg                   next_valid;
-    reg  [127:0]          next_data;
-    wire                  out_load;
-    wire                  next_load;
-    wire                  pop;
+    wire [127:0] head;
+    wire         filled;
+    wire         out_load;
+    wire         next_load;
+    wire         pop;
+    wire         out_clk;
+    wire         next_clk;
+    wire         out_fill;
+    reg          out_valid;
+    reg  [127:0] out_data;
+    reg          next_valid;
+    reg  [127:0] next_data;
 
     // Beat buffer
     ffu_reg_fifo #(
@@ -43,45 +45,48 @@ module ffu_output_buffer #(
         .push_data (slice_data),
         .pop       (pop),
         .head      (head),
-        .count     (count)
+        .count     (),
+        .filled    (filled)
     );
 
-    assign filled = count != {COUNT_BITS{1'b0}};
-
     // Two-entry output stage
-    // fused_ready arrives late in the cycle, so it only enables the two
-    // registers and moves the read pointer. The output register reloads
-    // from the prefetched beat, never from the buffer mux, and holds zero
-    // data while it is empty.
-    assign fused_valid = out_valid & ~closed;
-    assign out_load = ~out_valid | (fused_ready & ~closed);
+    // fused_ready arrives late in the cycle. It reaches only the enables of
+    // the two clock gates, the read pointer and the credit register, so
+    // the data registers see no fanout from the pin. The output register
+    // reloads from the prefetched beat, never from the buffer mux, and
+    // clears itself when it empties.
+    assign fused_valid = out_valid;
+    assign fused_data = out_data;
+
+    assign out_load = ~out_valid | fused_ready;
     assign next_load = ~next_valid | out_load;
     assign pop = next_load & filled;
 
-    always @(posedge clk) begin
-        if (rst) begin
-            out_valid <= 1'b0;
-            next_valid <= 1'b0;
-        end else begin
-            if (out_load) begin
-                out_valid <= next_valid;
-            end
-            if (next_load) begin
-                next_valid <= filled;
-            end
-        end
+    ffu_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_load | port_rst),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    ffu_clock_gate u_next_gate (
+        .clk         (clk),
+        .enable      (next_load | rst),
+        .test_enable (scan_en),
+        .gated_clk   (next_clk)
+    );
+
+    assign out_fill = next_valid & ~port_rst;
+
+    always @(posedge out_clk) begin
+        out_valid <= out_fill;
+        out_data <= next_data & {128{out_fill}};
     end
 
-    always @(posedge clk) begin
-        if (out_load) begin
-            out_data <= next_data & {128{next_valid}};
-        end
-        if (next_load) begin
-            next_data <= head;
-        end
+    always @(posedge next_clk) begin
+        next_valid <= filled & ~rst;
+        next_data <= head;
     end
-
-    assign fused_data = out_data & {128{~closed}};
 
     // Credit return
     always @(posedge clk) begin

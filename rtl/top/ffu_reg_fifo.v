@@ -14,7 +14,8 @@ module ffu_reg_fifo #(
     input  wire [WIDTH-1:0]      push_data,
     input  wire                  pop,
     output wire [WIDTH-1:0]      head,
-    output reg  [COUNT_BITS-1:0] count
+    output reg  [COUNT_BITS-1:0] count,
+    output wire                  filled
 );
 
     localparam [31:0]           LAST_WIDE = DEPTH - 1;
@@ -22,32 +23,51 @@ module ffu_reg_fifo #(
 
     reg  [INDEX_BITS-1:0] write_index;
     reg  [INDEX_BITS-1:0] read_index;
+    reg                   write_lap;
+    reg                   read_lap;
     wire [INDEX_BITS-1:0] write_following;
     wire [INDEX_BITS-1:0] read_following;
+    wire                  write_wraps;
+    wire                  read_wraps;
     wire [COUNT_BITS-1:0] count_pushed;
     wire [COUNT_BITS-1:0] count_popped;
     wire [WIDTH-1:0]      entry [0:DEPTH-1];
+    wire [WIDTH-1:0]      picked [0:DEPTH];
 
     // Pointers and fill level
     // pop may arrive late, so it only selects between prepared values.
-    assign write_following = (write_index == LAST) ? {INDEX_BITS{1'b0}} : write_index + 1'b1;
-    assign read_following = (read_index == LAST) ? {INDEX_BITS{1'b0}} : read_index + 1'b1;
+    // The lap bits tell a full FIFO from an empty one, so that filled
+    // comes from the pointers alone and pop loads nothing but the read
+    // pointer.
+    assign write_wraps = write_index == LAST;
+    assign read_wraps = read_index == LAST;
+    assign write_following = write_wraps ? {INDEX_BITS{1'b0}} : write_index + 1'b1;
+    assign read_following = read_wraps ? {INDEX_BITS{1'b0}} : read_index + 1'b1;
     assign count_pushed = push ? count + 1'b1 : count;
     assign count_popped = push ? count : count - 1'b1;
+    assign filled = (write_index != read_index) | (write_lap != read_lap);
 
     always @(posedge clk) begin
         if (rst) begin
             write_index <= {INDEX_BITS{1'b0}};
-            read_index <= {INDEX_BITS{1'b0}};
+            write_lap <= 1'b0;
             count <= {COUNT_BITS{1'b0}};
         end else begin
             if (push) begin
                 write_index <= write_following;
-            end
-            if (pop) begin
-                read_index <= read_following;
+                write_lap <= write_lap ^ write_wraps;
             end
             count <= pop ? count_popped : count_pushed;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_index <= {INDEX_BITS{1'b0}};
+            read_lap <= 1'b0;
+        end else if (pop) begin
+            read_index <= read_following;
+            read_lap <= read_lap ^ read_wraps;
         end
     end
 
@@ -75,6 +95,19 @@ module ffu_reg_fifo #(
         end
     endgenerate
 
-    assign head = entry[read_index];
+    // Head select
+    // An AND-OR over the real entries only, so an index past the last
+    // entry reads zero instead of an entry that does not exist.
+    assign picked[0] = {WIDTH{1'b0}};
+
+    generate
+        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_pick
+            localparam [INDEX_BITS-1:0] SLOT = slot;
+
+            assign picked[slot+1] = picked[slot] | (entry[slot] & {WIDTH{read_index == SLOT}});
+        end
+    endgenerate
+
+    assign head = picked[DEPTH];
 
 endmodule

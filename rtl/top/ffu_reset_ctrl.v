@@ -8,10 +8,9 @@ module ffu_reset_ctrl (
     input  wire rst_n,
     input  wire axil_aresetn,
     output wire core_rst,
-    output reg  core_closed,
-    output wire axil_rst,
-    output reg  axil_closed,
-    output reg  axil_closed_view,
+    output wire core_port_rst,
+    output reg  axil_rst,
+    output wire axil_port_rst,
     output wire phase_hold,
     output wire divider_clear
 );
@@ -19,11 +18,12 @@ module ffu_reset_ctrl (
     localparam DELAY = 8;
 
     wire             core_early;
+    wire             core_hold;
     reg              early_last;
     reg  [DELAY-1:0] delay;
-    reg              core_seen;
-    wire             axil_request_n;
-    wire             axil_close;
+    wire             axil_pin_rst;
+    reg              axil_hold;
+    wire             axil_request;
 
     // Core synchronizer
     ffu_sync2 u_core_sync (
@@ -38,6 +38,7 @@ module ffu_reset_ctrl (
     end
 
     assign divider_clear = early_last & ~core_early;
+    assign phase_hold = core_early;
 
     // Delayed core reset
     always @(posedge clk) begin
@@ -46,39 +47,39 @@ module ffu_reset_ctrl (
 
     assign core_rst = delay[DELAY-1];
 
-    // AXI synchronizer
-    // The core resets are folded in so that the AXI logic enters reset
-    // before the core registers and leaves it after them.
-    assign axil_request_n = axil_aresetn & ~core_early & ~core_rst;
+    // Core reset from the synchronizer to the end of the delay line
+    // The ready and valid registers of the core ports take it, so the
+    // ports close as soon as the synchronized reset arrives and open again
+    // together with the other core registers.
+    assign core_hold = core_early | (|delay);
+    assign core_port_rst = core_hold;
 
+    // AXI synchronizer
     ffu_sync2 u_axil_sync (
         .clk      (axil_clk),
-        .async_n  (axil_request_n),
-        .sync_rst (axil_rst)
+        .async_n  (axil_aresetn),
+        .sync_rst (axil_pin_rst)
     );
 
-    // Port closing
-    // The ports must close at the first clk edge that sees a reset pin low,
-    // before the synchronizers pass it on, so these flops also sample the
-    // pins. They only close ports, and they stay set until the synchronized
-    // resets have been released, which times the release.
-    assign axil_close = ~rst_n | ~axil_aresetn | core_early | core_rst;
-
-    always @(posedge clk) begin
-        core_seen <= ~rst_n;
-        core_closed <= ~rst_n | core_early | core_rst;
-        axil_closed <= axil_close;
-    end
-
-    // The AXI handshake logic reads a copy that changes only at edges where
-    // axil_clk falls, which equals what the master saw at each axil_clk
-    // edge, also in simulation.
+    // Core reset seen by the AXI domain
+    // The AXI logic enters reset before the core registers and leaves it
+    // after them. The copy changes only at core edges where axil_clk
+    // falls, which keeps simulation and cells in step.
     always @(posedge clk) begin
         if (~phase) begin
-            axil_closed_view <= axil_close;
+            axil_hold <= core_hold;
         end
     end
 
-    assign phase_hold = core_seen | core_early;
+    assign axil_request = axil_pin_rst | axil_hold;
+
+    always @(posedge axil_clk) begin
+        axil_rst <= axil_request;
+    end
+
+    // The AXI port registers take the request itself, one axil_clk cycle
+    // ahead of axil_rst, so the AXI ports are already low in the first
+    // cycle in which axil_rst is high.
+    assign axil_port_rst = axil_request | axil_rst;
 
 endmodule

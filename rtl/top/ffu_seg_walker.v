@@ -1,5 +1,5 @@
 // ==========================================================================
-// ffu_seg_walker.v : segment-table walk with next-entry prefetch
+// ffu_seg_walker.v : segment-table walk with a two-entry prefetch
 // ==========================================================================
 module ffu_seg_walker (
     input  wire        clk,
@@ -29,25 +29,33 @@ module ffu_seg_walker (
     input  wire [38:0] ram_rdata_b
 );
 
+    localparam [1:0] SLOTS = 2'd3;
+
     reg         cur_valid;
     reg         next_valid;
-    reg         next_exists;
-    reg  [11:0] next_index;
-    reg         fetch_second;
+    reg         spare_valid;
+    reg  [24:0] spare_end;
+    reg  [31:0] spare_query;
+    reg  [11:0] left;
+    reg  [11:0] fetch_index;
+    reg  [1:0]  room;
     reg         read_issue;
-    reg         read_to_cur;
     reg  [10:0] read_addr;
-    reg         capture;
-    reg         capture_cur;
+    reg         read_macro;
+    reg         read_back;
+    reg         arrive;
+    reg  [24:0] arrive_end;
+    reg  [31:0] arrive_query;
     wire        ready;
+    wire        next_exists;
     wire        beyond_cur;
     wire        beyond_next;
     wire        move;
-    wire [11:0] following;
-    wire        following_exists;
-    wire [24:0] read_end;
+    wire        fetch;
+    wire        first;
 
     // Offset match
+    assign next_exists = left != 12'd0;
     assign ready = cur_valid & (next_valid | ~next_exists);
     assign item_take = item_valid & ready & stage_ready;
 
@@ -55,9 +63,6 @@ module ffu_seg_walker (
     assign beyond_next = {1'b0, item_offset} >= next_end;
     assign advance = beyond_cur & next_exists;
     assign move = item_take & advance;
-
-    assign following = next_index + 1'b1;
-    assign following_exists = following < seq_count;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -67,86 +72,107 @@ module ffu_seg_walker (
         end
     end
 
-    // Read requests
-    // Entry 0 and entry 1 are fetched at every pass start, and each move
-    // fetches the entry after the new next one.
+    // Entry reads
+    // Entries are read in order from entry 0 at each pass start. The three
+    // entry registers (current, next, spare) hold at most three entries,
+    // counting those still on their way from the macros, and each move
+    // frees one. A read takes five cycles from the fetch to the entry
+    // registers (address, macro, read data register, end sum). With the
+    // spare, two moves can follow each other, and one move every four
+    // cycles is sustained.
+    assign fetch = (room != 2'd0) & (fetch_index < seq_count);
+
     always @(posedge clk) begin
-        if (rst) begin
-            read_issue <= 1'b0;
-            read_to_cur <= 1'b0;
-            fetch_second <= 1'b0;
-            capture <= 1'b0;
-            capture_cur <= 1'b0;
+        if (rst | pass_start) begin
+            fetch_index <= 12'd0;
+            room <= SLOTS;
         end else begin
-            capture <= read_issue;
-            capture_cur <= read_to_cur;
-            if (pass_start) begin
-                read_issue <= 1'b1;
-                read_to_cur <= 1'b1;
-                fetch_second <= seq_count > 12'd1;
-            end else if (fetch_second) begin
-                read_issue <= 1'b1;
-                read_to_cur <= 1'b0;
-                fetch_second <= 1'b0;
-            end else begin
-                read_issue <= move & following_exists;
-                read_to_cur <= 1'b0;
+            if (fetch) begin
+                fetch_index <= fetch_index + 1'b1;
             end
+            room <= room - {1'b0, fetch} + {1'b0, move};
         end
     end
 
     always @(posedge clk) begin
-        if (pass_start) begin
-            read_addr <= 11'd0;
-        end else if (fetch_second) begin
-            read_addr <= 11'd1;
+        if (rst | pass_start) begin
+            read_issue <= 1'b0;
+            read_macro <= 1'b0;
+            read_back <= 1'b0;
+            arrive <= 1'b0;
         end else begin
-            read_addr <= following[10:0];
+            read_issue <= fetch;
+            read_macro <= read_issue;
+            read_back <= read_macro;
+            arrive <= read_back;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fetch) begin
+            read_addr <= fetch_index[10:0];
+        end
+    end
+
+    // End sum
+    // Each entry keeps its end, start plus length, which is one past its
+    // last offset. The sum has a cycle of its own.
+    always @(posedge clk) begin
+        if (read_back) begin
+            arrive_end <= {1'b0, ram_rdata_a[23:0]} + {10'b0, ram_rdata_a[38:24]};
+            arrive_query <= ram_rdata_b[31:0];
         end
     end
 
     // Entry registers
-    // Each entry keeps its end, start plus length, which is one past its
-    // last offset.
-    assign read_end = {1'b0, ram_rdata_a[23:0]} + {10'b0, ram_rdata_a[38:24]};
+    // A move shifts next into current and spare into next, and an arriving
+    // entry fills the first free register.
+    assign first = arrive & ~cur_valid;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst | pass_start) begin
             cur_valid <= 1'b0;
             next_valid <= 1'b0;
-            next_exists <= 1'b0;
-            next_index <= 12'd0;
-        end else if (pass_start) begin
-            cur_valid <= 1'b0;
-            next_valid <= 1'b0;
-            next_exists <= seq_count > 12'd1;
-            next_index <= 12'd1;
-        end else begin
-            if (capture & capture_cur) begin
-                cur_valid <= 1'b1;
-            end
-            if (capture & ~capture_cur) begin
-                next_valid <= 1'b1;
-            end
-            if (move) begin
-                next_valid <= 1'b0;
-                next_exists <= following_exists;
-                next_index <= following;
-            end
+            spare_valid <= 1'b0;
+        end else if (move) begin
+            next_valid <= spare_valid | arrive;
+            spare_valid <= spare_valid & arrive;
+        end else if (arrive) begin
+            cur_valid <= 1'b1;
+            next_valid <= cur_valid;
+            spare_valid <= next_valid;
         end
     end
 
     always @(posedge clk) begin
-        if (capture & capture_cur) begin
-            cur_end <= read_end;
-            cur_query <= ram_rdata_b[31:0];
-        end else if (move) begin
-            cur_end <= next_end;
-            cur_query <= next_query;
+        if (rst) begin
+            left <= 12'd0;
+        end else if (first | move) begin
+            left <= (move ? left : seq_count) - 1'b1;
         end
-        if (capture & ~capture_cur) begin
-            next_end <= read_end;
-            next_query <= ram_rdata_b[31:0];
+    end
+
+    always @(posedge clk) begin
+        if (first | move) begin
+            cur_end <= move ? next_end : arrive_end;
+            cur_query <= move ? next_query : arrive_query;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (move ? ~spare_valid : (arrive & cur_valid & ~next_valid)) begin
+            next_end <= arrive_end;
+            next_query <= arrive_query;
+        end else if (move) begin
+            next_end <= spare_end;
+            next_query <= spare_query;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (arrive & (move ? spare_valid : next_valid)) begin
+            spare_end <= arrive_end;
+            spare_query <= arrive_query;
         end
     end
 

@@ -8,7 +8,7 @@ module ffu_table_engine #(
 ) (
     input  wire         clk,
     input  wire         rst,
-    input  wire         closed,
+    input  wire         port_rst,
     input  wire         scan_en,
     input  wire         tbl_in_valid,
     output wire         tbl_in_ready,
@@ -82,7 +82,7 @@ module ffu_table_engine #(
     wire        accept_more;
     wire        row_end;
 
-    assign tbl_in_ready = ready_q & ~closed;
+    assign tbl_in_ready = ready_q;
     assign push = tbl_in_valid & tbl_in_ready;
     assign running = state == RUN;
     assign data_op = op_segment | op_load;
@@ -184,7 +184,7 @@ module ffu_table_engine #(
     assign accept_more = (accept_left > 12'd1) | ((accept_left == 12'd1) & ~(push & running));
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (port_rst) begin
             ready_q <= 1'b0;
         end else begin
             ready_q <= ~full_next & ((state_next == IDLE) | ((state_next == RUN) & data_op & accept_more));
@@ -273,7 +273,6 @@ module ffu_table_engine #(
     // Drained words
     wire [63:0]               drained;
     wire [63:0]               out_head;
-    wire [OUT_COUNT_BITS-1:0] out_count;
     wire                      out_filled;
     wire                      out_load;
     wire                      out_pop;
@@ -295,32 +294,33 @@ module ffu_table_engine #(
         .push_data (drained),
         .pop       (out_pop),
         .head      (out_head),
-        .count     (out_count)
+        .count     (),
+        .filled    (out_filled)
     );
 
-    assign out_filled = out_count != {OUT_COUNT_BITS{1'b0}};
-    assign out_load = ~out_valid | (tbl_out_ready & ~closed);
+    // Output register, zero while empty
+    assign out_load = ~out_valid | tbl_out_ready;
     assign out_pop = out_load & out_filled;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (port_rst) begin
             out_valid <= 1'b0;
-            drain_credit <= 1'b0;
-        end else begin
-            if (out_load) begin
-                out_valid <= out_filled;
-            end
-            drain_credit <= out_pop;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (out_load) begin
+            out_data <= 64'd0;
+        end else if (out_load) begin
+            out_valid <= out_filled;
             out_data <= out_head & {64{out_filled}};
         end
     end
 
-    assign tbl_out_valid = out_valid & ~closed;
-    assign tbl_out_data = out_data & {64{~closed}};
+    always @(posedge clk) begin
+        if (rst) begin
+            drain_credit <= 1'b0;
+        end else begin
+            drain_credit <= out_pop;
+        end
+    end
+
+    assign tbl_out_valid = out_valid;
+    assign tbl_out_data = out_data;
 
 endmodule

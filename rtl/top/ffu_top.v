@@ -7,8 +7,8 @@ module ffu_top (
     input  wire         axil_aresetn,
     input  wire         scan_en,
     input  wire         test_mode,
-    input  wire [39:0]  scan_in,
-    output wire [39:0]  scan_out,
+    input  wire [43:0]  scan_in,
+    output wire [43:0]  scan_out,
     input  wire         meta_valid,
     output wire         meta_ready,
     input  wire [63:0]  meta_data,
@@ -61,27 +61,25 @@ module ffu_top (
     // Clocks and resets
     wire axil_clk;
     wire core_rst;
-    wire core_closed;
+    wire core_port_rst;
     wire axil_rst;
-    wire axil_closed;
-    wire axil_closed_view;
+    wire axil_port_rst;
     wire phase_hold;
     wire divider_clear;
     wire core_phase;
 
     ffu_reset_ctrl u_reset_ctrl (
-        .clk              (clk),
-        .axil_clk         (axil_clk),
-        .phase            (core_phase),
-        .rst_n            (rst_n),
-        .axil_aresetn     (axil_aresetn),
-        .core_rst         (core_rst),
-        .core_closed      (core_closed),
-        .axil_rst         (axil_rst),
-        .axil_closed      (axil_closed),
-        .axil_closed_view (axil_closed_view),
-        .phase_hold       (phase_hold),
-        .divider_clear    (divider_clear)
+        .clk           (clk),
+        .axil_clk      (axil_clk),
+        .phase         (core_phase),
+        .rst_n         (rst_n),
+        .axil_aresetn  (axil_aresetn),
+        .core_rst      (core_rst),
+        .core_port_rst (core_port_rst),
+        .axil_rst      (axil_rst),
+        .axil_port_rst (axil_port_rst),
+        .phase_hold    (phase_hold),
+        .divider_clear (divider_clear)
     );
 
     ffu_clock_divider u_clock_divider (
@@ -121,13 +119,9 @@ module ffu_top (
     wire [127:0]  reg_rdata;
 
     ffu_axil_slave u_axil_slave (
-        .clk                 (clk),
         .axil_clk            (axil_clk),
-        .phase               (core_phase),
-        .core_rst            (core_rst),
         .axil_rst            (axil_rst),
-        .axil_closed         (axil_closed),
-        .axil_closed_view    (axil_closed_view),
+        .axil_port_rst       (axil_port_rst),
         .axil_awvalid        (axil_awvalid),
         .axil_awready        (axil_awready),
         .axil_awaddr         (axil_awaddr),
@@ -220,7 +214,7 @@ module ffu_top (
     ) u_input_stage (
         .clk            (clk),
         .rst            (core_rst),
-        .closed         (core_closed),
+        .port_rst       (core_port_rst),
         .scan_en        (scan_en),
         .pass_start     (pass_start),
         .pass_backward  (pass_backward),
@@ -284,6 +278,7 @@ module ffu_top (
 
     ffu_sram_2048x39 u_seg_ram_a (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (ram_ce),
         .we_in   (ram_we),
         .addr_in (ram_addr),
@@ -293,6 +288,7 @@ module ffu_top (
 
     ffu_sram_2048x39 u_seg_ram_b (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (ram_ce),
         .we_in   (ram_we),
         .addr_in (ram_addr),
@@ -328,7 +324,7 @@ module ffu_top (
     ) u_grad_input (
         .clk           (clk),
         .rst           (core_rst),
-        .closed        (core_closed),
+        .port_rst      (core_port_rst),
         .scan_en       (scan_en),
         .pass_start    (pass_start),
         .pass_backward (pass_backward),
@@ -497,8 +493,8 @@ module ffu_top (
         .clk          (clk),
         .rst          (s0_rst),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[15:8]),
-        .scan_out     (scan_out[15:8]),
+        .scan_in      (scan_in[19:12]),
+        .scan_out     (scan_out[19:12]),
         .beat_valid   (s0_beat_valid),
         .beat_num     (s0_beat_num),
         .beat_bwd     (s0_beat_bwd),
@@ -596,8 +592,8 @@ module ffu_top (
         .clk          (clk),
         .rst          (s1_rst),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[23:16]),
-        .scan_out     (scan_out[23:16]),
+        .scan_in      (scan_in[27:20]),
+        .scan_out     (scan_out[27:20]),
         .beat_valid   (s1_beat_valid),
         .beat_num     (s1_beat_num),
         .beat_bwd     (s1_beat_bwd),
@@ -695,8 +691,8 @@ module ffu_top (
         .clk          (clk),
         .rst          (s2_rst),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[31:24]),
-        .scan_out     (scan_out[31:24]),
+        .scan_in      (scan_in[35:28]),
+        .scan_out     (scan_out[35:28]),
         .beat_valid   (s2_beat_valid),
         .beat_num     (s2_beat_num),
         .beat_bwd     (s2_beat_bwd),
@@ -794,8 +790,8 @@ module ffu_top (
         .clk          (clk),
         .rst          (s3_rst),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[39:32]),
-        .scan_out     (scan_out[39:32]),
+        .scan_in      (scan_in[43:36]),
+        .scan_out     (scan_out[43:36]),
         .beat_valid   (s3_beat_valid),
         .beat_num     (s3_beat_num),
         .beat_bwd     (s3_beat_bwd),
@@ -820,7 +816,7 @@ module ffu_top (
     );
 
     // Scan chains of the top are stitched after synthesis
-    assign scan_out[7:0] = 8'd0;
+    assign scan_out[11:0] = 12'd0;
 
     // Results
     ffu_output_buffer #(
@@ -830,7 +826,7 @@ module ffu_top (
     ) u_output_buffer (
         .clk         (clk),
         .rst         (core_rst),
-        .closed      (core_closed),
+        .port_rst    (core_port_rst),
         .scan_en     (scan_en),
         .slice_valid (out_valid),
         .slice_data  ({return_data[223:192], return_data[159:128], return_data[95:64], return_data[31:0]}),
@@ -847,7 +843,7 @@ module ffu_top (
     ) u_table_engine (
         .clk             (clk),
         .rst             (core_rst),
-        .closed          (core_closed),
+        .port_rst        (core_port_rst),
         .scan_en         (scan_en),
         .tbl_in_valid    (tbl_in_valid),
         .tbl_in_ready    (tbl_in_ready),

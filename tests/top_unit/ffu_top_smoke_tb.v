@@ -14,8 +14,8 @@ module ffu_top_smoke_tb;
     reg          axil_aresetn = 1'b1;
     reg          scan_en = 1'b0;
     reg          test_mode = 1'b0;
-    reg  [39:0]  scan_in = 40'd0;
-    wire [39:0]  scan_out;
+    reg  [43:0]  scan_in = 44'd0;
+    wire [43:0]  scan_out;
     reg          meta_valid = 1'b0;
     wire         meta_ready;
     reg  [63:0]  meta_data = 64'd0;
@@ -53,7 +53,19 @@ module ffu_top_smoke_tb;
     wire [1:0]   axil_rresp;
     wire         axil_phase;
 
-    always #0.588 clk = ~clk;
+    // Inputs change a quarter period after the clock edge, clear of the
+    // divided clock, which rises a delta after clk in simulation.
+    localparam real PERIOD = 1.176;
+    localparam real DRIVE  = PERIOD / 4.0;
+
+    // Reset times of the interface and of this design, in clk edges
+    localparam CORE_READY   = 16;
+    localparam AXI_READY    = 24;
+    localparam CORE_CLOSE   = 3;
+    localparam AXI_CLOSE    = 5;
+    localparam AXI_ALONE    = 6;
+
+    always #(PERIOD / 2.0) clk = ~clk;
 
     ffu_top dut (
         .clk           (clk),
@@ -120,35 +132,108 @@ module ffu_top_smoke_tb;
         $finish;
     end
 
-    // Outputs in every cycle: no unknown control, data zero while idle,
-    // ports closed from the second edge of a core reset.
-    integer core_low = 0;
+    // Synchronized resets behind the ports
+    wire core_rst = dut.u_reset_ctrl.core_rst;
+    wire axil_rst = dut.u_reset_ctrl.axil_rst;
 
-    always @(posedge clk) begin
-        core_low <= (rst_n === 1'b1) ? 0 : core_low + 1;
+    // Control outputs
+    localparam CONTROLS = 16;
+
+    wire [CONTROLS-1:0] controls = {axil_phase, axil_rresp, axil_bresp, axil_rvalid, axil_bvalid,
+                                    axil_arready, axil_wready, axil_awready,
+                                    tbl_out_valid, fused_valid, tbl_in_ready, grad_ready, emb_ready, meta_ready};
+    wire [CONTROLS-1:0] axil_side = 16'b1111_1111_1100_0000;
+    wire [10:0]         handshakes = {axil_rvalid, axil_bvalid, axil_arready, axil_wready, axil_awready,
+                                      tbl_out_valid, fused_valid, tbl_in_ready, grad_ready, emb_ready, meta_ready};
+
+    function [8*14-1:0] control_name(input integer index);
+        case (index)
+            0:  control_name = "meta_ready";
+            1:  control_name = "emb_ready";
+            2:  control_name = "grad_ready";
+            3:  control_name = "tbl_in_ready";
+            4:  control_name = "fused_valid";
+            5:  control_name = "tbl_out_valid";
+            6:  control_name = "axil_awready";
+            7:  control_name = "axil_wready";
+            8:  control_name = "axil_arready";
+            9:  control_name = "axil_bvalid";
+            10: control_name = "axil_rvalid";
+            11: control_name = "axil_bresp[0]";
+            12: control_name = "axil_bresp[1]";
+            13: control_name = "axil_rresp[0]";
+            14: control_name = "axil_rresp[1]";
+            default: control_name = "axil_phase";
+        endcase
+    endfunction
+
+    // Power-up record: the last cycle in which each control output was
+    // unknown, up to some cycles past the ready-again time
+    integer release_cycle = -1;
+    integer unknown_last [0:CONTROLS-1];
+    integer bit_index;
+
+    initial begin
+        for (bit_index = 0; bit_index < CONTROLS; bit_index = bit_index + 1) unknown_last[bit_index] = -1;
     end
 
     always @(posedge clk) begin
-        if (core_low >= 1) begin
-            if ({meta_ready, emb_ready, grad_ready, tbl_in_ready, fused_valid, tbl_out_valid,
-                 axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid} !== 11'd0) begin
-                $display("FAIL cycle %0d: a ready or valid output is not low in reset", cycle);
-                errors = errors + 1;
+        if (release_cycle < 0 || cycle - release_cycle <= AXI_READY + 8) begin
+            for (bit_index = 0; bit_index < CONTROLS; bit_index = bit_index + 1) begin
+                if ($isunknown(controls[bit_index])) unknown_last[bit_index] = cycle;
             end
         end
-        if (watching) begin
-            if (^{meta_ready, emb_ready, grad_ready, tbl_in_ready, fused_valid, tbl_out_valid, axil_awready,
-                  axil_wready, axil_arready, axil_bvalid, axil_rvalid, axil_phase, scan_out} === 1'bx) begin
-                $display("FAIL cycle %0d: unknown control output", cycle);
+    end
+
+    // Checks in every cycle, of the values in the cycle that this edge ends
+    always @(posedge clk) begin
+        // known and low from the edge at which each domain's reset acts
+        if (core_rst === 1'b1 && handshakes[5:0] !== 6'd0) begin
+            $display("FAIL cycle %0d: a core ready or valid output is %b while core_rst is high", cycle, handshakes[5:0]);
+            errors = errors + 1;
+        end
+        // In the power-up reset the AXI domain has no clock until the
+        // divider is cleared at release, so only its own reset counts there.
+        if ((axil_rst === 1'b1 || (core_rst === 1'b1 && release_cycle >= 0 && cycle > release_cycle + AXI_READY))
+            && handshakes[10:6] !== 5'd0) begin
+            $display("FAIL cycle %0d: an AXI ready or valid is %b while axil_rst is high", cycle, handshakes[10:6]);
+            errors = errors + 1;
+        end
+
+        // known once the resets have been released for the ready-again time
+        if (watching && release_cycle >= 0) begin
+            if (cycle - release_cycle > CORE_READY && ^(controls & ~axil_side) === 1'bx) begin
+                $display("FAIL cycle %0d: unknown core control output %b", cycle, controls);
                 errors = errors + 1;
             end
-            if ((fused_valid !== 1'b1 && fused_data !== 128'd0) || (tbl_out_valid !== 1'b1 && tbl_out_data !== 64'd0) ||
-                (axil_rvalid !== 1'b1 && {axil_rresp, axil_rdata} !== 34'd0) || (axil_bvalid !== 1'b1 && axil_bresp !== 2'd0)) begin
+            if (cycle - release_cycle > AXI_READY && (^controls === 1'bx || ^scan_out === 1'bx)) begin
+                $display("FAIL cycle %0d: unknown control output %b", cycle, controls);
+                errors = errors + 1;
+            end
+            if (cycle - release_cycle > AXI_READY &&
+                ((fused_valid !== 1'b1 && fused_data !== 128'd0) || (tbl_out_valid !== 1'b1 && tbl_out_data !== 64'd0) ||
+                 (axil_rvalid !== 1'b1 && {axil_rresp, axil_rdata} !== 34'd0) || (axil_bvalid !== 1'b1 && axil_bresp !== 2'd0))) begin
                 $display("FAIL cycle %0d: data output not zero while its valid is low", cycle);
                 errors = errors + 1;
             end
         end
     end
+
+    task report_unknowns;
+        begin
+            for (bit_index = 0; bit_index < CONTROLS; bit_index = bit_index + 1) begin
+                if (unknown_last[bit_index] < 0) begin
+                    $display("power-up: %0s never unknown", control_name(bit_index));
+                end else if (unknown_last[bit_index] < release_cycle) begin
+                    $display("power-up: %0s unknown in cycles 0 to %0d of the reset, released in cycle %0d",
+                             control_name(bit_index), unknown_last[bit_index], release_cycle);
+                end else begin
+                    $display("power-up: %0s unknown from cycle 0 to release + %0d",
+                             control_name(bit_index), unknown_last[bit_index] - release_cycle);
+                end
+            end
+        end
+    endtask
 
     // ======================================================================
     // AXI4-Lite master on clk, aligned to axil_phase
@@ -166,11 +251,11 @@ module ffu_top_smoke_tb;
     task axi_write(input [11:0] addr, input [31:0] data, input [3:0] strobe, output [1:0] resp);
         begin
             axil_edge;
-            axil_awvalid <= #0.1 1'b1;
-            axil_awaddr <= #0.1 addr;
-            axil_wvalid <= #0.1 1'b1;
-            axil_wdata <= #0.1 data;
-            axil_wstrb <= #0.1 strobe;
+            axil_awvalid <= #DRIVE 1'b1;
+            axil_awaddr <= #DRIVE addr;
+            axil_wvalid <= #DRIVE 1'b1;
+            axil_wdata <= #DRIVE data;
+            axil_wstrb <= #DRIVE strobe;
             axil_edge;
             while (axil_awready !== 1'b1) axil_edge;
             if (axil_wready !== 1'b1) begin
@@ -178,34 +263,34 @@ module ffu_top_smoke_tb;
                 errors = errors + 1;
             end
             axi_handshake_cycle = cycle;
-            axil_awvalid <= #0.1 1'b0;
-            axil_wvalid <= #0.1 1'b0;
-            axil_awaddr <= #0.1 $random;
-            axil_wdata <= #0.1 $random;
-            axil_bready <= #0.1 1'b1;
+            axil_awvalid <= #DRIVE 1'b0;
+            axil_wvalid <= #DRIVE 1'b0;
+            axil_awaddr <= #DRIVE $random;
+            axil_wdata <= #DRIVE $random;
+            axil_bready <= #DRIVE 1'b1;
             axil_edge;
             while (axil_bvalid !== 1'b1) axil_edge;
             resp = axil_bresp;
-            axil_bready <= #0.1 1'b0;
+            axil_bready <= #DRIVE 1'b0;
         end
     endtask
 
     task axi_read(input [11:0] addr, output [31:0] data, output [1:0] resp);
         begin
             axil_edge;
-            axil_arvalid <= #0.1 1'b1;
-            axil_araddr <= #0.1 addr;
+            axil_arvalid <= #DRIVE 1'b1;
+            axil_araddr <= #DRIVE addr;
             axil_edge;
             while (axil_arready !== 1'b1) axil_edge;
             axi_handshake_cycle = cycle;
-            axil_arvalid <= #0.1 1'b0;
-            axil_araddr <= #0.1 $random;
-            axil_rready <= #0.1 1'b1;
+            axil_arvalid <= #DRIVE 1'b0;
+            axil_araddr <= #DRIVE $random;
+            axil_rready <= #DRIVE 1'b1;
             axil_edge;
             while (axil_rvalid !== 1'b1) axil_edge;
             data = axil_rdata;
             resp = axil_rresp;
-            axil_rready <= #0.1 1'b0;
+            axil_rready <= #DRIVE 1'b0;
         end
     endtask
 
@@ -241,12 +326,12 @@ module ffu_top_smoke_tb;
 
     task tbl_send(input [63:0] word);
         begin
-            tbl_in_valid <= #0.1 1'b1;
-            tbl_in_data <= #0.1 word;
+            tbl_in_valid <= #DRIVE 1'b1;
+            tbl_in_data <= #DRIVE word;
             @(posedge clk);
             while (tbl_in_ready !== 1'b1) @(posedge clk);
-            tbl_in_valid <= #0.1 1'b0;
-            tbl_in_data <= #0.1 64'd0;
+            tbl_in_valid <= #DRIVE 1'b0;
+            tbl_in_data <= #DRIVE 64'd0;
         end
     endtask
 
@@ -428,30 +513,30 @@ module ffu_top_smoke_tb;
             fork
                 begin
                     for (item = 0; item < item_count; item = item + 1) begin
-                        meta_valid <= #0.1 1'b1;
-                        meta_data <= #0.1 {2'b11, item_offset[item][23:0], item_action[item], item_stamp[item]};
+                        meta_valid <= #DRIVE 1'b1;
+                        meta_data <= #DRIVE {2'b11, item_offset[item][23:0], item_action[item], item_stamp[item]};
                         @(posedge clk);
                         while (meta_ready !== 1'b1) @(posedge clk);
                         meta_cycle[item] = cycle;
                     end
-                    meta_valid <= #0.1 1'b0;
+                    meta_valid <= #DRIVE 1'b0;
                 end
                 begin
                     for (beat = 0; beat < 4 * item_count; beat = beat + 1) begin
                         if (backward) begin
-                            grad_valid <= #0.1 1'b1;
-                            grad_data <= #0.1 item_beat[beat];
+                            grad_valid <= #DRIVE 1'b1;
+                            grad_data <= #DRIVE item_beat[beat];
                             @(posedge clk);
                             while (grad_ready !== 1'b1) @(posedge clk);
                         end else begin
-                            emb_valid <= #0.1 1'b1;
-                            emb_data <= #0.1 item_beat[beat];
+                            emb_valid <= #DRIVE 1'b1;
+                            emb_data <= #DRIVE item_beat[beat];
                             @(posedge clk);
                             while (emb_ready !== 1'b1) @(posedge clk);
                         end
                     end
-                    emb_valid <= #0.1 1'b0;
-                    grad_valid <= #0.1 1'b0;
+                    emb_valid <= #DRIVE 1'b0;
+                    grad_valid <= #DRIVE 1'b0;
                 end
             join
         end
@@ -554,27 +639,49 @@ module ffu_top_smoke_tb;
     reg [31:0] saved;
     reg [37:0] sample;
 
-    // Stimulus changes 0.1 ns after the clock edge, so that every simulator
-    // samples it at the next edge whatever order it runs processes in.
+    integer edge_count;
+    integer axi_closed_edge;
+    integer core_closed_edge;
+    integer ready_edge;
+
+    // Edges after a reset pin falls, until the AXI response and the table
+    // port ready have both dropped
+    task close_edges(input integer limit);
+        begin
+            axi_closed_edge = -1;
+            core_closed_edge = -1;
+            for (edge_count = 1; edge_count <= limit; edge_count = edge_count + 1) begin
+                @(posedge clk);
+                #(PERIOD / 2.0);
+                if (axi_closed_edge < 0 && axil_bvalid === 1'b0) axi_closed_edge = edge_count;
+                if (core_closed_edge < 0 && tbl_in_ready === 1'b0) core_closed_edge = edge_count;
+            end
+        end
+    endtask
+
+    // Stimulus changes a quarter period after the clock edge, so that every
+    // simulator samples it at the next edge whatever order it runs
+    // processes in.
     initial begin
         // ------------------------------------------------------------------
         // Reset from an all-X start, both resets at minimum length and
         // released together
         // ------------------------------------------------------------------
         repeat (8) @(posedge clk);
-        axil_aresetn <= #0.1 1'b0;
+        axil_aresetn <= #DRIVE 1'b0;
         repeat (8) @(posedge clk);
         start_cycle = cycle;
+        release_cycle = cycle;
         watching <= 1'b1;
-        rst_n <= #0.1 1'b1;
-        axil_aresetn <= #0.1 1'b1;
+        rst_n <= #DRIVE 1'b1;
+        axil_aresetn <= #DRIVE 1'b1;
         fork
             begin
                 // read in the first axil_clk cycle after release
                 expect_read(12'h000, 32'd0, 2'd0);
                 $display("reset: first read taken %0d cycles after release", axi_handshake_cycle - start_cycle);
                 checks = checks + 1;
-                if (axi_handshake_cycle - start_cycle > 25) begin
+                if (axi_handshake_cycle - start_cycle > AXI_READY) begin
                     $display("FAIL: AXI ready again after %0d cycles", axi_handshake_cycle - start_cycle);
                     errors = errors + 1;
                 end
@@ -585,7 +692,7 @@ module ffu_top_smoke_tb;
                 tbl_ready_cycle = cycle;
                 $display("reset: tbl_in_ready high %0d cycles after release", tbl_ready_cycle - start_cycle);
                 checks = checks + 1;
-                if (tbl_ready_cycle - start_cycle > 16) begin
+                if (tbl_ready_cycle - start_cycle > CORE_READY) begin
                     $display("FAIL: table port ready again after %0d cycles", tbl_ready_cycle - start_cycle);
                     errors = errors + 1;
                 end
@@ -596,6 +703,7 @@ module ffu_top_smoke_tb;
         expect_read(12'h00C, 32'd0, 2'd0);
         expect_read(12'h100, 32'd0, 2'd0);
         expect_read(12'h27C, 32'h3F80_0000, 2'd0);
+        report_unknowns;
         $display("reset: done at cycle %0d, %0d errors", cycle, errors);
 
         // ------------------------------------------------------------------
@@ -623,15 +731,15 @@ module ffu_top_smoke_tb;
 
         // write and read offered together: the write goes first
         axil_edge;
-        axil_awvalid <= #0.1 1'b1;
-        axil_awaddr <= #0.1 12'h11C;
-        axil_wvalid <= #0.1 1'b1;
-        axil_wdata <= #0.1 32'hCAFE_0001;
-        axil_wstrb <= #0.1 4'hF;
-        axil_arvalid <= #0.1 1'b1;
-        axil_araddr <= #0.1 12'h11C;
-        axil_bready <= #0.1 1'b1;
-        axil_rready <= #0.1 1'b1;
+        axil_awvalid <= #DRIVE 1'b1;
+        axil_awaddr <= #DRIVE 12'h11C;
+        axil_wvalid <= #DRIVE 1'b1;
+        axil_wdata <= #DRIVE 32'hCAFE_0001;
+        axil_wstrb <= #DRIVE 4'hF;
+        axil_arvalid <= #DRIVE 1'b1;
+        axil_araddr <= #DRIVE 12'h11C;
+        axil_bready <= #DRIVE 1'b1;
+        axil_rready <= #DRIVE 1'b1;
         saved = 32'd0;
         index = 0;
         while (index < 200 && saved[6:3] != 4'b1111) begin
@@ -639,22 +747,22 @@ module ffu_top_smoke_tb;
             sample = {axil_awready, axil_arready, axil_bvalid, axil_rvalid, axil_rresp, axil_rdata};
             if (sample[37] === 1'b1 && !saved[3]) begin
                 saved[3] = 1'b1;
-                axil_awvalid <= #0.1 1'b0;
-                axil_wvalid <= #0.1 1'b0;
+                axil_awvalid <= #DRIVE 1'b0;
+                axil_wvalid <= #DRIVE 1'b0;
                 if (saved[4]) saved[0] = 1'b1;
             end
             if (sample[36] === 1'b1 && !saved[4]) begin
                 saved[4] = 1'b1;
-                axil_arvalid <= #0.1 1'b0;
+                axil_arvalid <= #DRIVE 1'b0;
                 if (!saved[3]) saved[1] = 1'b1;
             end
             if (sample[35] === 1'b1 && !saved[5]) begin
                 saved[5] = 1'b1;
-                axil_bready <= #0.1 1'b0;
+                axil_bready <= #DRIVE 1'b0;
             end
             if (sample[34] === 1'b1 && !saved[6]) begin
                 saved[6] = 1'b1;
-                axil_rready <= #0.1 1'b0;
+                axil_rready <= #DRIVE 1'b0;
                 if (sample[33:0] !== {2'd0, 32'hCAFE_0001}) saved[2] = 1'b1;
             end
             index = index + 1;
@@ -668,15 +776,15 @@ module ffu_top_smoke_tb;
         // an AXI reset while a gain read is at the slice drops that read,
         // and the next read gets its own data
         axil_edge;
-        axil_arvalid <= #0.1 1'b1;
-        axil_araddr <= #0.1 12'h224;
+        axil_arvalid <= #DRIVE 1'b1;
+        axil_araddr <= #DRIVE 12'h224;
         axil_edge;
         while (axil_arready !== 1'b1) axil_edge;
-        axil_arvalid <= #0.1 1'b0;
+        axil_arvalid <= #DRIVE 1'b0;
         @(posedge clk);
-        axil_aresetn <= #0.1 1'b0;
+        axil_aresetn <= #DRIVE 1'b0;
         repeat (8) @(posedge clk);
-        axil_aresetn <= #0.1 1'b1;
+        axil_aresetn <= #DRIVE 1'b1;
         repeat (4) @(posedge clk);
         checks = checks + 1;
         if (axil_rvalid === 1'b1) begin
@@ -867,6 +975,104 @@ module ffu_top_smoke_tb;
         checks = checks + 1;
         if (meta_ready !== 1'b0 || emb_ready !== 1'b0) begin
             $display("FAIL: ports opened for an empty pass");
+            errors = errors + 1;
+        end
+
+        // ------------------------------------------------------------------
+        // Core reset while running: the table port closes at the third
+        // edge, the AXI response soon after, and both stay closed while
+        // the core registers are in reset
+        // ------------------------------------------------------------------
+        expect_write(12'h114, 32'h0000_5555, 4'hF, 2'd0);
+        axil_edge;
+        axil_awvalid <= #DRIVE 1'b1;
+        axil_awaddr <= #DRIVE 12'h118;
+        axil_wvalid <= #DRIVE 1'b1;
+        axil_wdata <= #DRIVE 32'h0000_00AA;
+        axil_wstrb <= #DRIVE 4'hF;
+        axil_edge;
+        while (axil_awready !== 1'b1) axil_edge;
+        axil_awvalid <= #DRIVE 1'b0;
+        axil_wvalid <= #DRIVE 1'b0;
+        axil_edge;
+        while (axil_bvalid !== 1'b1) axil_edge;
+        repeat (3) @(posedge clk);
+        checks = checks + 1;
+        if (axil_bvalid !== 1'b1 || tbl_in_ready !== 1'b1) begin
+            $display("FAIL: no held write response or table port closed before the reset");
+            errors = errors + 1;
+        end
+        rst_n <= #DRIVE 1'b0;
+        close_edges(12);
+        $display("core reset: AXI response dropped at edge %0d, table port closed at edge %0d after rst_n fell",
+                 axi_closed_edge, core_closed_edge);
+        checks = checks + 1;
+        if (axi_closed_edge < CORE_CLOSE || axi_closed_edge > AXI_CLOSE || core_closed_edge != CORE_CLOSE) begin
+            $display("FAIL: core reset closed the AXI port at edge %0d and the core port at edge %0d, expected %0d to %0d and %0d",
+                     axi_closed_edge, core_closed_edge, CORE_CLOSE, AXI_CLOSE, CORE_CLOSE);
+            errors = errors + 1;
+        end
+        repeat (4) @(posedge clk);
+        start_cycle = cycle;
+        rst_n <= #DRIVE 1'b1;
+        fork
+            begin
+                expect_read(12'h114, 32'd0, 2'd0);
+                $display("core reset: first read taken %0d cycles after release", axi_handshake_cycle - start_cycle);
+                checks = checks + 1;
+                if (axi_handshake_cycle - start_cycle > AXI_READY) begin
+                    $display("FAIL: AXI ready again after %0d cycles", axi_handshake_cycle - start_cycle);
+                    errors = errors + 1;
+                end
+            end
+            begin
+                @(posedge clk);
+                while (tbl_in_ready !== 1'b1) @(posedge clk);
+                ready_edge = cycle;
+                $display("core reset: tbl_in_ready high %0d cycles after release", ready_edge - start_cycle);
+                checks = checks + 1;
+                if (ready_edge - start_cycle > CORE_READY) begin
+                    $display("FAIL: table port ready again after %0d cycles", ready_edge - start_cycle);
+                    errors = errors + 1;
+                end
+            end
+        join
+        expect_read(12'h118, 32'd0, 2'd0);
+        expect_read(12'h27C, 32'h3F80_0000, 2'd0);
+
+        // ------------------------------------------------------------------
+        // AXI reset alone: the response drops, the core runs on and keeps
+        // the write that was taken
+        // ------------------------------------------------------------------
+        axil_edge;
+        axil_awvalid <= #DRIVE 1'b1;
+        axil_awaddr <= #DRIVE 12'h11C;
+        axil_wvalid <= #DRIVE 1'b1;
+        axil_wdata <= #DRIVE 32'h0000_0777;
+        axil_wstrb <= #DRIVE 4'hF;
+        axil_edge;
+        while (axil_awready !== 1'b1) axil_edge;
+        axil_awvalid <= #DRIVE 1'b0;
+        axil_wvalid <= #DRIVE 1'b0;
+        axil_edge;
+        while (axil_bvalid !== 1'b1) axil_edge;
+        axil_aresetn <= #DRIVE 1'b0;
+        close_edges(AXI_ALONE + 4);
+        $display("AXI reset: response dropped at edge %0d after axil_aresetn fell, table port %0s",
+                 axi_closed_edge, core_closed_edge < 0 ? "open throughout" : "closed");
+        checks = checks + 1;
+        if (axi_closed_edge < 2 || axi_closed_edge > AXI_ALONE || core_closed_edge >= 0) begin
+            $display("FAIL: AXI reset closed the AXI port at edge %0d and the core port at edge %0d",
+                     axi_closed_edge, core_closed_edge);
+            errors = errors + 1;
+        end
+        axil_aresetn <= #DRIVE 1'b1;
+        start_cycle = cycle;
+        expect_read(12'h11C, 32'h0000_0777, 2'd0);
+        $display("AXI reset: first read taken %0d cycles after release", axi_handshake_cycle - start_cycle);
+        checks = checks + 1;
+        if (axi_handshake_cycle - start_cycle > AXI_READY) begin
+            $display("FAIL: AXI ready again after %0d cycles", axi_handshake_cycle - start_cycle);
             errors = errors + 1;
         end
 
