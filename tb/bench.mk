@@ -24,7 +24,24 @@ RTL_TOP   := $(call design_field,design.json,d['files'])
 RTL_SLICE := $(call design_field,designs/ffu_slice.json,d['files'])
 RUNS      := $(call design_field,design.json,a.replace(' ', '') for a in d['bench']['plusargs'])
 
-VERILATE := verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps
+# Verilator options and C++ optimization exactly as sign-off builds the bench
+VERILATOR_FLAGS := --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+                   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+                   --cc --main --exe --x-initial unique --x-assign unique \
+                   --output-groups 4 --output-split-cfuncs 1000
+VERILATOR_OPT   := OPT_FAST=-O1 OPT_GLOBAL=-O1
+
+# extra plusargs of every run, such as a start state for the simulator's
+# variables: make -f tb/bench.mk runs PLUSARGS='+verilator+rand+reset+2 +verilator+seed+7'
+PLUSARGS ?=
+
+# $(1) top module, $(2) file list, $(3) object folder, $(4) build log
+define verilate
+	rm -rf $(3)
+	verilator $(VERILATOR_FLAGS) --prefix V$(1) --top-module $(1) -Mdir $(3) -f $(2) > $(4) 2>&1 \
+	  && $(MAKE) -s -C $(3) -f V$(1).mk -j $(JOBS) $(VERILATOR_OPT) >> $(4) 2>&1 \
+	  || { grep -E '%Error|error:' $(4) | head -n 20; exit 1; }
+endef
 
 # the four-state simulator's command line comes from tools/tools.mk
 check_sim = $(if $(value sim_run),,$(error tools/tools.mk defines no sim_run))
@@ -62,8 +79,8 @@ vectors:
 	python3 tests/cases/gen_fp_vectors.py
 
 model: $(OUT)/model.f
-	$(VERILATE) --top-module ffu_model_check_tb -Mdir $(OUT)/model -f $< > $(OUT)/model.build.log 2>&1
-	$(OUT)/model/Vffu_model_check_tb | tee $(OUT)/model.log | grep -E 'ERROR|BENCH|checks'
+	$(call verilate,ffu_model_check_tb,$<,$(OUT)/model,$(OUT)/model.build.log)
+	$(OUT)/model/Vffu_model_check_tb $(PLUSARGS) | tee $(OUT)/model.log | grep -E 'ERROR|BENCH|checks'
 	@grep -v '^- ' $(OUT)/model.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 model-sim: $(OUT)/model.f
@@ -76,8 +93,7 @@ model-sim: $(OUT)/model.f
 # ==========================================================================
 
 $(OUT)/vl/Vffu_tb: $(OUT)/ffu_tb.f $(BENCH_FILES) $(RTL_TOP) $(MODELS)
-	$(VERILATE) --top-module ffu_tb -Mdir $(OUT)/vl -f $< > $(OUT)/bench.build.log 2>&1 \
-	  || { grep -E '%Error' $(OUT)/bench.build.log; exit 1; }
+	$(call verilate,ffu_tb,$<,$(OUT)/vl,$(OUT)/bench.build.log)
 
 bench: $(OUT)/vl/Vffu_tb
 
@@ -87,7 +103,7 @@ runs: $(OUT)/vl/Vffu_tb
 	@failed=0; for run in $(RUNS); do \
 	  name=$$(echo $$run | sed 's/^+//; s/+/,/g'); \
 	  start=$$(date +%s.%N); \
-	  $(OUT)/vl/Vffu_tb $$(echo $$run | tr '+' ' ' | sed 's/ / +/g') +period_ns=$(PERIOD) \
+	  $(OUT)/vl/Vffu_tb $$(echo $$run | tr '+' ' ' | sed 's/ / +/g') $(PLUSARGS) +period_ns=$(PERIOD) \
 	    > $(OUT)/runs/$$name.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $(OUT)/runs/$$name.log | tail -n 1); \
@@ -116,9 +132,8 @@ runs-sim: $(OUT)/ffu_tb.f
 # ==========================================================================
 
 slice: $(OUT)/slice.f
-	$(VERILATE) --top-module slice_latency_tb -Mdir $(OUT)/slice -f $< > $(OUT)/slice.build.log 2>&1 \
-	  || { grep -E '%Error' $(OUT)/slice.build.log; exit 1; }
-	$(OUT)/slice/Vslice_latency_tb +period_ns=$(PERIOD) | tee $(OUT)/slice.log | grep -E 'ERROR|BENCH|cycles|checked'
+	$(call verilate,slice_latency_tb,$<,$(OUT)/slice,$(OUT)/slice.build.log)
+	$(OUT)/slice/Vslice_latency_tb $(PLUSARGS) +period_ns=$(PERIOD) | tee $(OUT)/slice.log | grep -E 'ERROR|BENCH|cycles|checked'
 	@grep -v '^- ' $(OUT)/slice.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 slice-sim: $(OUT)/slice.f

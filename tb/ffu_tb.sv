@@ -13,7 +13,7 @@ module ffu_tb;
   localparam int AXIL_RESET_MIN = 8;
   localparam int CORE_READY_MAX = 16;
   localparam int AXI_READY_MAX  = 24;
-  localparam int AXIL_GRACE     = 2;
+  localparam int AXI_KNOWN      = 8;
   localparam int AXI_WAIT       = 300;
   localparam int MAX_ERRORS     = 25;
 
@@ -31,6 +31,7 @@ module ffu_tb;
   logic   axil_aresetn = 1'b0;
   longint cycle = 0;
   bit     checking = 1'b0;
+  bit     axi_checking = 1'b0;
   int     errors = 0;
 
   initial begin
@@ -46,8 +47,8 @@ module ffu_tb;
 
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [39:0]  scan_in = '0;
-  wire  [39:0]  scan_out;
+  logic [43:0]  scan_in = '0;
+  wire  [43:0]  scan_out;
   wire          meta_valid;
   wire          meta_ready;
   wire  [63:0]  meta_data;
@@ -189,7 +190,10 @@ module ffu_tb;
 
   // A pass queued behind table words takes no metadata before their round trip
   // ends, and a drain queued behind a pass returns nothing before the pass's.
+  // A pass takes nothing before the round trip of the pass before it ends.
   longint    tbl_hs_count = 0;
+  longint    previous_pass_end = -ROUND_TRIP;
+  bit        pass_opened = 1'b1;
   longint    meta_wait_count = -1;
   longint    meta_wait_cycle = 0;
   bit        drain_after_pass = 1'b0;
@@ -198,15 +202,17 @@ module ffu_tb;
   longint    first_meta_cycle = 0;
   longint    last_meta_cycle = 0;
   int        pass_meta_count = 0;
-  longint    last_beat_cycle = 0;
+  longint    last_beat_cycle = -ROUND_TRIP;
   longint    last_tbl_cycle = 0;
   int        passes_started = 0;
   longint    fused_seen = 0;
   longint    drained_seen = 0;
   longint    beat_cycles[$];
 
-  // no operation in flight
+  // No operation in flight once the round trip after idle_cycle has passed.
+  // STATUS shows a pass idle before its round trip ends.
   bit        known_idle = 1'b1;
+  longint    idle_cycle = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -226,11 +232,37 @@ module ffu_tb;
   int axil_low = 0;
   int both_high = 0;
 
+  // Pin samples at the last six clk edges and the last three axil_clk
+  // edges, newest in bit 0 (1 for high).
+  bit [5:0] core_pin_seen = '1;
+  bit [2:0] axil_pin_seen = '1;
+
   always @(posedge clk) begin
     core_low  <= (rst_n === 1'b1) ? 0 : core_low + 1;
     axil_low  <= (axil_aresetn === 1'b1) ? 0 : axil_low + 1;
     both_high <= (rst_n === 1'b1 && axil_aresetn === 1'b1) ? both_high + 1 : 0;
+
+    core_pin_seen <= {core_pin_seen[4:0], rst_n === 1'b1};
+    if (rst_n !== 1'b1) axil_pin_seen <= '1;
+    else if (axil_phase === 1'b1) axil_pin_seen <= {axil_pin_seen[1:0], axil_aresetn === 1'b1};
   end
+
+  // Ports closed at this edge. Counted from the first edge that sees a pin
+  // low, rst_n closes the core ports from the 4th clk edge and the AXI ports
+  // from the 6th, and axil_aresetn the AXI ports from the 4th axil_clk edge.
+  // Every port stays closed until the second edge after the pin rises, the
+  // earliest release through two synchronizer stages. axil_phase is held low
+  // in a core reset, so from the 7th clk edge on the AXI ports are judged at
+  // every edge.
+  function automatic bit core_closed();
+    return !core_pin_seen[2] && !core_pin_seen[1];
+  endfunction
+
+  function automatic bit axil_closed();
+    if (!core_pin_seen[1] && (!core_pin_seen[5] || (axil_phase === 1'b1 && !core_pin_seen[4])))
+      return 1'b1;
+    return axil_phase === 1'b1 && !axil_pin_seen[2] && !axil_pin_seen[1];
+  endfunction
 
   function automatic bit core_live();
     return checking && rst_n === 1'b1;
@@ -262,14 +294,19 @@ module ffu_tb;
   always @(posedge clk) if (checking) begin
     check_idle_data("fused", fused_valid, fused_data);
     check_idle_data("tbl_out", tbl_out_valid, {64'd0, tbl_out_data});
-    check_idle_data("axil_r", axil_rvalid, {94'd0, axil_rresp, axil_rdata});
-    check_idle_data("axil_b", axil_bvalid, {126'd0, axil_bresp});
-    if ($isunknown({meta_ready, emb_ready, grad_ready, tbl_in_ready, axil_awready, axil_wready,
-                    axil_arready, axil_phase}))
-      fail("a ready output or axil_phase is unknown");
+    if ($isunknown({meta_ready, emb_ready, grad_ready, tbl_in_ready}))
+      fail("a core ready output is unknown");
+    if (axi_checking) begin
+      check_idle_data("axil_r", axil_rvalid, {94'd0, axil_rresp, axil_rdata});
+      check_idle_data("axil_b", axil_bvalid, {126'd0, axil_bresp});
+      if ($isunknown({axil_awready, axil_wready, axil_arready}))
+        fail("an AXI ready output is unknown");
+    end
+    if (both_high >= AXI_READY_MAX && $isunknown(axil_phase))
+      fail("axil_phase is unknown");
 
     // quiet while in reset
-    if (core_low >= 1 && rst_n !== 1'b1) begin
+    if (core_closed()) begin
       check_low("meta_ready", meta_ready);
       check_low("emb_ready", emb_ready);
       check_low("grad_ready", grad_ready);
@@ -277,7 +314,7 @@ module ffu_tb;
       check_low("fused_valid", fused_valid);
       check_low("tbl_out_valid", tbl_out_valid);
     end
-    if ((core_low >= 1 && rst_n !== 1'b1) || (axil_low >= AXIL_GRACE && axil_aresetn !== 1'b1)) begin
+    if (axi_checking && axil_closed()) begin
       check_low("axil_awready", axil_awready);
       check_low("axil_wready", axil_wready);
       check_low("axil_arready", axil_arready);
@@ -308,6 +345,14 @@ module ffu_tb;
   // ========================================================================
 
   always @(posedge clk) if (core_live()) begin
+    if (!pass_opened && ((meta_valid && meta_ready === 1'b1) || (emb_valid && emb_ready === 1'b1) ||
+                         (grad_valid && grad_ready === 1'b1))) begin
+      if (cycle < previous_pass_end + ROUND_TRIP)
+        fail($sformatf("pass started %0d cycles after the last beat of the pass before",
+                       cycle - previous_pass_end));
+      pass_opened = 1'b1;
+    end
+
     if (meta_valid && meta_ready === 1'b1) begin
       if (meta_budget <= 0) fail("metadata word taken with no pass waiting for it");
       else meta_budget--;
@@ -421,7 +466,9 @@ module ffu_tb;
     if (model.pass_busy) return;
     model.pass_busy = 1'b1;
     passes_started++;
-    pass_meta_count = 0;
+    pass_meta_count   = 0;
+    previous_pass_end = last_beat_cycle;
+    pass_opened       = 1'b0;
     beat_cycles.delete();
     meta_budget += int'(model.item_total);
     if (model.backward) grad_budget += 4 * int'(model.item_total);
@@ -554,7 +601,7 @@ module ffu_tb;
 
   // Done is 0 when a reset dropped the transaction.
   task automatic axi_write_raw(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strb,
-                               input int hold_b, input int epoch, output bit [1:0] resp,
+                               input int epoch, output bit [1:0] resp,
                                output bit done);
     int waited;
 
@@ -588,14 +635,6 @@ module ffu_tb;
     axil_awaddr  = 12'(rng_axi.next());
     axil_wdata   = rng_axi.next();
 
-    if (hold_b > 0) begin
-      for (int i = 0; i < hold_b; i++) begin
-        axi_edge();
-        if (epoch != axi_epoch) return;
-      end
-      drive_point();
-      if (epoch != axi_epoch) return;
-    end
     axil_bready = 1'b1;
     waited = 0;
     do begin
@@ -614,7 +653,7 @@ module ffu_tb;
     if (epoch == axi_epoch) axil_bready = 1'b0;
   endtask
 
-  task automatic axi_read_raw(input bit [11:0] addr, input int hold_r, input int epoch,
+  task automatic axi_read_raw(input bit [11:0] addr, input int epoch,
                               output bit [31:0] data, output bit [1:0] resp, output bit done);
     int waited;
 
@@ -643,14 +682,6 @@ module ffu_tb;
     axil_arvalid = 1'b0;
     axil_araddr  = 12'(rng_axi.next());
 
-    if (hold_r > 0) begin
-      for (int i = 0; i < hold_r; i++) begin
-        axi_edge();
-        if (epoch != axi_epoch) return;
-      end
-      drive_point();
-      if (epoch != axi_epoch) return;
-    end
     axil_rready = 1'b1;
     waited = 0;
     do begin
@@ -702,9 +733,9 @@ module ffu_tb;
         request = axi_requests[0];
         data    = '0;
         if (request.write)
-          axi_write_raw(request.addr, request.data, request.strb, 0, int'(request.epoch), resp, done);
+          axi_write_raw(request.addr, request.data, request.strb, int'(request.epoch), resp, done);
         else
-          axi_read_raw(request.addr, 0, int'(request.epoch), data, resp, done);
+          axi_read_raw(request.addr, int'(request.epoch), data, resp, done);
         axi_results.push_back({done, resp, data});
         void'(axi_requests.pop_front());
         axi_served++;
@@ -712,15 +743,22 @@ module ffu_tb;
     end
   end
 
+  function automatic longint axi_submit(bit write, bit [11:0] addr, bit [31:0] wdata,
+                                        bit [3:0] strb);
+    axi_requests.push_back({write, addr, wdata, strb, 32'(axi_epoch)});
+    return axi_tickets++;
+  endfunction
+
+  task automatic axi_collect(input longint ticket, output bit [31:0] rdata, output bit [1:0] resp,
+                             output bit done);
+    while (axi_served <= ticket) @(posedge clk);
+    {done, resp, rdata} = axi_results.pop_front();
+  endtask
+
   task automatic axi_call(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                           input bit [3:0] strb, output bit [31:0] rdata, output bit [1:0] resp,
                           output bit done);
-    longint ticket;
-
-    ticket = axi_tickets++;
-    axi_requests.push_back({write, addr, wdata, strb, 32'(axi_epoch)});
-    while (axi_served <= ticket) @(posedge clk);
-    {done, resp, rdata} = axi_results.pop_front();
+    axi_collect(axi_submit(write, addr, wdata, strb), rdata, resp, done);
   endtask
 
   task automatic reg_write(bit [11:0] addr, bit [31:0] data);
@@ -756,23 +794,34 @@ module ffu_tb;
   longint release_cycle = 0;
 
   // The master sees the reset at once, but its inputs change only after the
-  // next axil_clk edge like every other change, or after the next clk edge
-  // when the divider is held in reset and gives none.
+  // next axil_clk edge like every other change, or after the second clk edge
+  // when axil_phase is held low in reset.
+  bit axi_drop_armed = 1'b0;
+  int axi_drop_edges = 0;
+
   task automatic drop_axi_master();
     axi_epoch++;
-    fork
-      begin
-        @(posedge clk);
-        if (axil_phase !== 1'b1) @(posedge clk);
-        drive_point();
-        axil_awvalid = 1'b0;
-        axil_wvalid  = 1'b0;
-        axil_arvalid = 1'b0;
-        axil_bready  = 1'b0;
-        axil_rready  = 1'b0;
-      end
-    join_none
+    if (!axi_drop_armed) axi_drop_edges = 0;
+    axi_drop_armed = 1'b1;
   endtask
+
+  initial begin : axi_dropper
+    forever begin
+      @(posedge clk);
+      if (axi_drop_armed) begin
+        axi_drop_edges++;
+        if (axil_phase === 1'b1 || axi_drop_edges >= 2) begin
+          axi_drop_armed = 1'b0;
+          drive_point();
+          axil_awvalid = 1'b0;
+          axil_wvalid  = 1'b0;
+          axil_arvalid = 1'b0;
+          axil_bready  = 1'b0;
+          axil_rready  = 1'b0;
+        end
+      end
+    end
+  end
 
   task automatic drop_core_traffic();
     u_meta.flush();
@@ -791,7 +840,9 @@ module ffu_tb;
     meta_wait_count  = -1;
     drain_after_pass = 1'b0;
     maybe_valid      = 1'b0;
-    if (!known_idle) begin
+    last_beat_cycle  = -ROUND_TRIP;
+    pass_opened      = 1'b1;
+    if (!known_idle || cycle < idle_cycle + ROUND_TRIP) begin
       model.forget_tables();
       model.forget_accumulators();
     end
@@ -1078,6 +1129,7 @@ module ffu_tb;
     emb_budget  = 0;
     grad_budget = 0;
     known_idle  = 1'b1;
+    idle_cycle  = cycle;
   endtask
 
   task automatic settle_now();
@@ -1970,6 +2022,103 @@ module ffu_tb;
     else if (ar_at < aw_at) fail("the read offered with a write was taken first");
   endtask
 
+  // A write and a read of one address. The first is offered at once and its
+  // response is taken only after some axil_clk cycles. The second is offered
+  // as soon as the first is taken, and must wait for that response.
+  task automatic axi_held_pair(bit write_first, bit [11:0] addr, int hold_first, int hold_second);
+    int w_state = 0;
+    int r_state = 0;
+    int w_hold;
+    int r_hold;
+    bit aw_now;
+    bit b_now;
+    bit ar_now;
+    bit r_now;
+
+    // states: 0 not offered, 1 offered, 2 response held, 3 response ready, 4 done
+    w_hold = write_first ? hold_first : hold_second;
+    r_hold = write_first ? hold_second : hold_first;
+    axi_edge();
+    drive_point();
+    if (write_first) begin
+      axil_awvalid = 1'b1;
+      axil_awaddr  = addr;
+      axil_wvalid  = 1'b1;
+      axil_wdata   = rng.next();
+      axil_wstrb   = 4'hF;
+      w_state      = 1;
+    end else begin
+      axil_arvalid = 1'b1;
+      axil_araddr  = addr;
+      r_state      = 1;
+    end
+
+    for (int i = 0; i < AXI_WAIT && !(w_state == 4 && r_state == 4); i++) begin
+      axi_edge();
+      aw_now = w_state == 1 && axil_awready === 1'b1;
+      b_now  = w_state == 3 && axil_bvalid === 1'b1;
+      ar_now = r_state == 1 && axil_arready === 1'b1;
+      r_now  = r_state == 3 && axil_rvalid === 1'b1;
+      drive_point();
+
+      // write channel
+      if (aw_now) begin
+        axil_awvalid = 1'b0;
+        axil_wvalid  = 1'b0;
+        axil_awaddr  = 12'(rng_axi.next());
+        axil_wdata   = rng_axi.next();
+        w_state      = 2;
+      end
+      if (b_now) begin
+        axil_bready = 1'b0;
+        w_state     = 4;
+      end
+      if (w_state == 2) begin
+        if (w_hold == 0) begin
+          axil_bready = 1'b1;
+          w_state     = 3;
+        end else begin
+          w_hold--;
+        end
+      end
+
+      // read channel
+      if (ar_now) begin
+        axil_arvalid = 1'b0;
+        axil_araddr  = 12'(rng_axi.next());
+        r_state      = 2;
+      end
+      if (r_now) begin
+        axil_rready = 1'b0;
+        r_state     = 4;
+      end
+      if (r_state == 2) begin
+        if (r_hold == 0) begin
+          axil_rready = 1'b1;
+          r_state     = 3;
+        end else begin
+          r_hold--;
+        end
+      end
+
+      // second transaction
+      if (write_first && w_state >= 2 && r_state == 0) begin
+        axil_arvalid = 1'b1;
+        axil_araddr  = addr;
+        r_state      = 1;
+      end
+      if (!write_first && r_state >= 2 && w_state == 0) begin
+        axil_awvalid = 1'b1;
+        axil_awaddr  = addr;
+        axil_wvalid  = 1'b1;
+        axil_wdata   = rng.next();
+        axil_wstrb   = 4'hF;
+        w_state      = 1;
+      end
+    end
+    if (!(w_state == 4 && r_state == 4)) fail($sformatf("held write and read of %h not completed", addr));
+  endtask
+
   task automatic test_axi();
     bit [31:0] data;
     bit [1:0]  resp;
@@ -2049,24 +2198,8 @@ module ffu_tb;
 
     // held responses
     for (int i = 0; i < 4; i++) begin
-      longint count;
-
-      count = axi_aw_count;
-      fork
-        axi_write_raw(A_GAIN + 12'(8 * i), rng.next(), 4'hF, 4 + 4 * i, axi_epoch, resp, done);
-        begin
-          while (axi_aw_count == count) @(posedge clk);
-          axi_read_raw(A_GAIN + 12'(8 * i), 0, axi_epoch, data, resp, done);
-        end
-      join
-      count = axi_ar_count;
-      fork
-        axi_read_raw(A_BOUND + 12'(8 * i), 4 + 4 * i, axi_epoch, data, resp, done);
-        begin
-          while (axi_ar_count == count) @(posedge clk);
-          axi_write_raw(A_BOUND + 12'(8 * i), rng.next(), 4'hF, 2, axi_epoch, resp, done);
-        end
-      join
+      axi_held_pair(1'b1, A_GAIN + 12'(8 * i), 4 + 4 * i, 0);
+      axi_held_pair(1'b0, A_BOUND + 12'(8 * i), 4 + 4 * i, 2);
     end
     check_all_registers();
 
@@ -2099,21 +2232,25 @@ module ffu_tb;
     start        = release_cycle;
     taken_before = tbl_hs_count;
     if (core_probe) op_clear(0, 0, 1);
-    fork
-      if (axi_probe) begin
-        reg_read(A_BOUND + 12'd12, data);
-        if (axi_addr_cycle - start > slowest_axi_ready) slowest_axi_ready = axi_addr_cycle - start;
-        if (axi_addr_cycle - start > AXI_READY_MAX + 1)
-          fail($sformatf("AXI ready again %0d cycles after reset", axi_addr_cycle - start));
-      end
-      if (core_probe) begin
-        for (int i = 0; i < 200 && tbl_hs_count == taken_before; i++) @(posedge clk);
+
+    // The header is a single word, so last_tbl_cycle keeps its handshake
+    // while the read runs.
+    if (axi_probe) begin
+      reg_read(A_BOUND + 12'd12, data);
+      if (axi_addr_cycle - start > slowest_axi_ready) slowest_axi_ready = axi_addr_cycle - start;
+      if (axi_addr_cycle - start > AXI_READY_MAX + 1)
+        fail($sformatf("AXI ready again %0d cycles after reset", axi_addr_cycle - start));
+    end
+    if (core_probe) begin
+      while (tbl_hs_count == taken_before && cycle < start + 200) @(posedge clk);
+      if (tbl_hs_count == taken_before) begin
+        fail("table port not ready after reset");
+      end else begin
         if (last_tbl_cycle - start > slowest_core_ready) slowest_core_ready = last_tbl_cycle - start;
-        if (tbl_hs_count == taken_before) fail("table port not ready after reset");
-        else if (last_tbl_cycle - start > CORE_READY_MAX)
+        if (last_tbl_cycle - start > CORE_READY_MAX)
           fail($sformatf("table port ready again %0d cycles after reset", last_tbl_cycle - start));
       end
-    join
+    end
   endtask
 
   task automatic restore_after_core_reset_now();
@@ -2125,40 +2262,37 @@ module ffu_tb;
     settle_now();
   endtask
 
-  // sweep transaction
-  task automatic sweep_transaction(int kind, bit [31:0] value);
-    bit [31:0] data;
-    bit [1:0]  resp;
-    bit        done;
-
+  // sweep transaction, queued to the AXI server
+  function automatic longint sweep_transaction(int kind, bit [31:0] value);
     case (kind)
-      0:       axi_call(1'b1, A_BOUND + 12'd28, value, 4'hF, data, resp, done);
-      1:       axi_call(1'b1, A_GAIN + 12'd20, value, 4'hF, data, resp, done);
-      default: axi_call(1'b0, A_GAIN + 12'd20, 32'd0, 4'h0, data, resp, done);
+      0:       return axi_submit(1'b1, A_BOUND + 12'd28, value, 4'hF);
+      1:       return axi_submit(1'b1, A_GAIN + 12'd20, value, 4'hF);
+      default: return axi_submit(1'b0, A_GAIN + 12'd20, 32'd0, 4'h0);
     endcase
-  endtask
+  endfunction
 
   // reset kind (0 AXI, 1 core, 2 both)
   task automatic sweep_reset(int reset_kind, int kind);
     longint    start;
     int        span;
     bit [31:0] data;
+    bit [1:0]  resp;
+    bit        done;
 
     reg_write(A_BOUND + 12'd12, 32'h0000_B003);
     reg_write(A_GAIN + 12'd20, 32'h4040_0000);
     start = cycle;
-    sweep_transaction(kind, 32'h4080_0000);
+    axi_collect(sweep_transaction(kind, 32'h4080_0000), data, resp, done);
     span = int'(cycle - start);
     for (int offset = 0; offset <= span + 2; offset++) begin
+      longint ticket;
+
       reg_write(A_BOUND + 12'd12, 32'h0000_B003);
-      fork
-        sweep_transaction(kind, rng.next() | 32'h1);
-        begin
-          repeat (offset) @(posedge clk);
-          reset_pulse(reset_kind != 0, reset_kind != 1,
-                      (reset_kind == 0) ? AXIL_RESET_MIN : CORE_RESET_MIN, offset % 3 == 2);
-        end
-      join
+      ticket = sweep_transaction(kind, rng.next() | 32'h1);
+      repeat (offset) @(posedge clk);
+      reset_pulse(reset_kind != 0, reset_kind != 1,
+                  (reset_kind == 0) ? AXIL_RESET_MIN : CORE_RESET_MIN, offset % 3 == 2);
+      axi_collect(ticket, data, resp, done);
       probe_ready(reset_kind != 0, 1'b1);
       reg_read(A_BOUND + 12'd28, data);
       reg_read(A_GAIN + 12'd20, data);
@@ -2648,14 +2782,20 @@ module ffu_tb;
     u_tbl.reseed(64'h7AB1_0000_0000_0000 ^ 64'(seed));
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
-    // Power-up reset. Outputs are judged once it has acted.
-    repeat (8) @(posedge clk);
-    checking = 1'b1;
+    // Power-up reset. The block may start in any state, so outputs are
+    // judged only once rst_n has been low for its minimum length. From an
+    // unknown start axil_clk runs only after the release, so the AXI outputs
+    // are judged from AXI_KNOWN cycles after it.
     repeat (CORE_RESET_MIN) @(posedge clk);
+    checking = 1'b1;
+    repeat (8) @(posedge clk);
     reset_point();
     rst_n        = 1'b1;
     axil_aresetn = 1'b1;
-    repeat (AXI_READY_MAX + 2) @(posedge clk);
+    repeat (AXI_KNOWN) @(posedge clk);
+    drive_point();
+    axi_checking = 1'b1;
+    repeat (AXI_READY_MAX + 2 - AXI_KNOWN) @(posedge clk);
 
     // watchdog limits
     case (test_name)

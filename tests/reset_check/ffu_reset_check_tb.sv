@@ -16,6 +16,7 @@ module ffu_reset_check_tb;
     localparam      AXI_RESET_CYCLES  = 8;
     localparam      CORE_READY_CYCLES = 16;
     localparam      AXI_READY_CYCLES  = 24;
+    localparam      AXI_KNOWN_CYCLES  = 8;
     localparam      LATE_RELEASE      = 24;
     localparam      AXI_PULSE_START   = 4;
     localparam      RESPONSE_TIMEOUT  = 200;
@@ -33,8 +34,8 @@ module ffu_reset_check_tb;
     reg          axil_aresetn = 1'b1;
     reg          scan_en = 1'b0;
     reg          test_mode = 1'b0;
-    reg  [39:0]  scan_in = 40'd0;
-    wire [39:0]  scan_out;
+    reg  [43:0]  scan_in = 44'd0;
+    wire [43:0]  scan_out;
     reg          meta_valid = 1'b0;
     wire         meta_ready;
     reg  [63:0]  meta_data = 64'd0;
@@ -120,10 +121,6 @@ module ffu_reset_check_tb;
         .axil_phase    (axil_phase)
     );
 
-    // Synchronized resets behind the ports
-    wire core_rst = dut.u_reset_ctrl.core_rst;
-    wire axil_rst = dut.u_reset_ctrl.axil_rst;
-
     // ======================================================================
     // Bookkeeping
     // ======================================================================
@@ -135,18 +132,17 @@ module ffu_reset_check_tb;
     integer errors = 0;
     integer fall_cycle = -1;
     integer release_cycle = -1;
-    bit     started = 1'b0;
     bit     released = 1'b0;
-    bit     core_pin_low = 1'b0;
-    bit     axi_pin_low = 1'b0;
     int     reports [string];
+
+    // rst_n as sampled at the last three rising edges, newest in bit 0
+    bit [2:0] core_pin_seen = 3'b111;
 
     // cycle counts rising edges, so a process woken by an edge still reads
     // the number of the cycle that the edge ends.
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        core_pin_low <= (rst_n !== 1'b1);
-        axi_pin_low <= (rst_n !== 1'b1) | (axil_aresetn !== 1'b1);
+        core_pin_seen <= {core_pin_seen[1:0], rst_n === 1'b1};
     end
 
     task automatic fail(input string check, input string text);
@@ -164,8 +160,8 @@ module ffu_reset_check_tb;
         return released ? cycle - release_cycle : -1;
     endfunction
 
-    function automatic string window();
-        return (released && since_release() >= AXI_READY_CYCLES) ? "after the ready-again time" : "in the reset window";
+    function automatic bit ready_again(input int cycles);
+        return released && since_release() >= cycles;
     endfunction
 
     // ======================================================================
@@ -178,25 +174,19 @@ module ffu_reset_check_tb;
         end
     endtask
 
-    // The AXI ports also front the register file, so the core reset
-    // closes them too.
+    // Judged in the cycle before each rising edge, from the 4th edge that
+    // sees rst_n low to the second edge after it rises, the earliest release
+    // through two synchronizer stages. The block starts unknown and axil_clk
+    // runs only after the release, so the AXI ports are judged from their
+    // known time instead.
     always @(negedge clk) begin
-        if (started && cycle > fall_cycle) begin
-            if (core_pin_low || core_rst !== 1'b0) begin
-                expect_closed("meta_ready", meta_ready);
-                expect_closed("emb_ready", emb_ready);
-                expect_closed("grad_ready", grad_ready);
-                expect_closed("tbl_in_ready", tbl_in_ready);
-                expect_closed("fused_valid", fused_valid);
-                expect_closed("tbl_out_valid", tbl_out_valid);
-            end
-            if (axi_pin_low || core_rst !== 1'b0 || axil_rst !== 1'b0) begin
-                expect_closed("axil_awready", axil_awready);
-                expect_closed("axil_wready", axil_wready);
-                expect_closed("axil_arready", axil_arready);
-                expect_closed("axil_bvalid", axil_bvalid);
-                expect_closed("axil_rvalid", axil_rvalid);
-            end
+        if (!core_pin_seen[2] && !core_pin_seen[1]) begin
+            expect_closed("meta_ready", meta_ready);
+            expect_closed("emb_ready", emb_ready);
+            expect_closed("grad_ready", grad_ready);
+            expect_closed("tbl_in_ready", tbl_in_ready);
+            expect_closed("fused_valid", fused_valid);
+            expect_closed("tbl_out_valid", tbl_out_valid);
         end
     end
 
@@ -206,27 +196,33 @@ module ffu_reset_check_tb;
 
     task automatic expect_known(input string name, input logic [1:0] value, input int width);
         if ($isunknown(value)) begin
-            fail("known", $sformatf("%s is %s %s", name,
-                                    width == 1 ? $sformatf("%b", value[0]) : $sformatf("%b", value), window()));
+            fail("known", $sformatf("%s is %s %0d cycles after release", name,
+                                    width == 1 ? $sformatf("%b", value[0]) : $sformatf("%b", value),
+                                    since_release()));
         end
     endtask
 
     task automatic expect_zero(input string name, input logic valid, input logic [127:0] data);
         if (valid === 1'b0 && data !== 128'd0) begin
-            fail("known", $sformatf("%s is %h while its valid is low, %s", name, data, window()));
+            fail("known", $sformatf("%s is %h while its valid is low, %0d cycles after release", name, data,
+                                    since_release()));
         end
     endtask
 
-    // Every ready, valid and response output from the first edge after
-    // rst_n falls, axil_phase from the AXI ready-again time.
+    // Core outputs from the core ready-again time, AXI outputs and
+    // axil_phase from the time the AXI outputs are known
     always @(negedge clk) begin
-        if (started && cycle > fall_cycle) begin
+        if (ready_again(CORE_READY_CYCLES)) begin
             expect_known("meta_ready", {1'b0, meta_ready}, 1);
             expect_known("emb_ready", {1'b0, emb_ready}, 1);
             expect_known("grad_ready", {1'b0, grad_ready}, 1);
             expect_known("tbl_in_ready", {1'b0, tbl_in_ready}, 1);
             expect_known("fused_valid", {1'b0, fused_valid}, 1);
             expect_known("tbl_out_valid", {1'b0, tbl_out_valid}, 1);
+            expect_zero("fused_data", fused_valid, fused_data);
+            expect_zero("tbl_out_data", tbl_out_valid, {64'd0, tbl_out_data});
+        end
+        if (ready_again(AXI_KNOWN_CYCLES)) begin
             expect_known("axil_awready", {1'b0, axil_awready}, 1);
             expect_known("axil_wready", {1'b0, axil_wready}, 1);
             expect_known("axil_arready", {1'b0, axil_arready}, 1);
@@ -234,15 +230,10 @@ module ffu_reset_check_tb;
             expect_known("axil_rvalid", {1'b0, axil_rvalid}, 1);
             expect_known("axil_bresp", axil_bresp, 2);
             expect_known("axil_rresp", axil_rresp, 2);
-
-            expect_zero("fused_data", fused_valid, fused_data);
-            expect_zero("tbl_out_data", tbl_out_valid, {64'd0, tbl_out_data});
+            expect_known("axil_phase", {1'b0, axil_phase}, 1);
             expect_zero("axil_rdata", axil_rvalid, {96'd0, axil_rdata});
             expect_zero("axil_rresp", axil_rvalid, {126'd0, axil_rresp});
             expect_zero("axil_bresp", axil_bvalid, {126'd0, axil_bresp});
-        end
-        if (released && since_release() >= AXI_READY_CYCLES) begin
-            expect_known("axil_phase", {1'b0, axil_phase}, 1);
         end
     end
 
@@ -258,9 +249,12 @@ module ffu_reset_check_tb;
                 fail("idle", $sformatf("meta_ready %b emb_ready %b grad_ready %b with no pass started",
                                        meta_ready, emb_ready, grad_ready));
             end
-            if (fused_valid !== 1'b0 || tbl_out_valid !== 1'b0 || axil_bvalid !== 1'b0) begin
-                fail("idle", $sformatf("fused_valid %b tbl_out_valid %b axil_bvalid %b with nothing sent",
-                                       fused_valid, tbl_out_valid, axil_bvalid));
+            if (fused_valid !== 1'b0 || tbl_out_valid !== 1'b0) begin
+                fail("idle", $sformatf("fused_valid %b tbl_out_valid %b with nothing sent",
+                                       fused_valid, tbl_out_valid));
+            end
+            if (ready_again(AXI_KNOWN_CYCLES) && axil_bvalid !== 1'b0) begin
+                fail("idle", $sformatf("axil_bvalid %b with no write sent", axil_bvalid));
             end
             if (since_release() >= CORE_READY_CYCLES && tbl_in_ready !== 1'b1) begin
                 fail("idle", $sformatf("tbl_in_ready is %b %0d cycles after release", tbl_in_ready, since_release()));
@@ -287,7 +281,8 @@ module ffu_reset_check_tb;
         seen_rresp <= axil_rresp;
     end
 
-    // Waits for a clk edge that is also a rising edge of axil_clk
+    // Waits for a clk edge that is also a rising edge of axil_clk. Like the
+    // reset pins, the master's inputs change PIN_SKEW after that edge.
     task automatic axil_edge();
         do begin
             @(posedge clk);
@@ -299,23 +294,25 @@ module ffu_reset_check_tb;
         integer accepted;
 
         axil_edge();
-        axil_araddr <= address;
-        axil_arvalid <= 1'b1;
         offered = cycle;
+        #(PIN_SKEW);
+        axil_araddr = address;
+        axil_arvalid = 1'b1;
 
         do begin
             axil_edge();
         end while (!seen_arready && cycle - offered < RESPONSE_TIMEOUT);
-        axil_arvalid <= 1'b0;
-        axil_araddr <= idle_x ? 12'bx : 12'd0;
+        accepted = cycle;
+        #(PIN_SKEW);
+        axil_arvalid = 1'b0;
+        axil_araddr = idle_x ? 12'bx : 12'd0;
         if (!seen_arready) begin
             fail("read", $sformatf("read of %s (0x%03h) not taken within %0d cycles", name, address, RESPONSE_TIMEOUT));
             return;
         end
-        accepted = cycle;
-        if (first && since_release() > AXI_READY_CYCLES) begin
+        if (first && accepted - release_cycle > AXI_READY_CYCLES) begin
             fail("idle", $sformatf("first read taken %0d cycles after release, limit %0d",
-                                   since_release(), AXI_READY_CYCLES));
+                                   accepted - release_cycle, AXI_READY_CYCLES));
         end
 
         do begin
@@ -330,7 +327,7 @@ module ffu_reset_check_tb;
                                    name, seen_rdata, seen_rresp, expected));
             return;
         end
-        $display("scenario %0d: %-8s offered at release + %0d, taken at + %0d, %h OKAY at + %0d",
+        $display("scenario %0d: %s offered at release + %0d, taken at + %0d, %h OKAY at + %0d",
                  scenario, name, offered - release_cycle, accepted - release_cycle, seen_rdata, since_release());
     endtask
 
@@ -360,7 +357,6 @@ module ffu_reset_check_tb;
     task automatic assert_core();
         rst_n = 1'b0;
         fall_cycle = cycle;
-        started = 1'b1;
     endtask
 
     task automatic release_both();
