@@ -30,6 +30,9 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # --------------------------------------------------------------------------
 # Registers keep their RTL names and polarity, and constant or duplicate
 # ones stay, so that the register-level checks can pair them with the RTL.
+# The policy alone still joins equal registers, such as those of the four
+# slice port stages, which must stay apart to sit under their slices:
+# set_keep_registers is what keeps them, before read_rtl.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity

@@ -52,18 +52,18 @@ TOP_NETLIST   := build/ffu_top/synth/ffu_top.v
 # --------------------------------------------------------------------------
 # Synthesis
 # --------------------------------------------------------------------------
-# The netlist takes the time at which synthesis started, so that a source
-# edited during the run is newer and the next make synthesizes again.
+# Like the layout stages, synthesis reruns when the contents of its inputs
+# change: synth.sum holds their hashes (stamp, in the root Makefile) and is
+# rewritten only when one differs. A source edited during a run changes
+# the hashes again, so the next make synthesizes anew.
 # $(1) top, $(2) sources, $(3) constraints, $(4) black boxes
 define synthesize
 	mkdir -p $(@D)
-	touch $(@D)/started
 	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOX='$(4)' \
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_OUT='$(@D)' SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
-	touch -r $(@D)/started $@
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log || true
 endef
 
@@ -72,11 +72,19 @@ endef
 synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(SLICE_NETLIST): $(SLICE_SOURCES) constraints/ffu_slice.func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := tools/synth.tcl tools/tools.mk
+
+build/ffu_slice/synth/synth.sum: $(SLICE_SOURCES) constraints/ffu_slice.func.sdc $(SYNTH_INPUTS) FORCE
+	$(stamp)
+
+$(SLICE_NETLIST): build/ffu_slice/synth/synth.sum
 	$(call synthesize,ffu_slice,$(SLICE_SOURCES),constraints/ffu_slice.func.sdc,)
 
+build/ffu_top/synth/synth.sum: $(TOP_SOURCES) constraints/ffu_top.func.sdc $(SYNTH_INPUTS) FORCE
+	$(stamp)
+
 # The slice is a hardened block at the top, so it stays a black box there.
-$(TOP_NETLIST): $(TOP_SOURCES) constraints/ffu_top.func.sdc tools/synth.tcl tools/tools.mk
+$(TOP_NETLIST): build/ffu_top/synth/synth.sum
 	$(call synthesize,ffu_top,$(TOP_SOURCES),constraints/ffu_top.func.sdc,ffu_slice)
 
 # --------------------------------------------------------------------------
@@ -121,3 +129,9 @@ eq-slice: $(SLICE_NETLIST)
 
 eq-top: $(TOP_NETLIST)
 	$(call equivalence,ffu_top,$(TOP_SOURCES),$(TOP_NETLIST),ffu_slice,off)
+
+# --------------------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------------------
+# four-state simulation of a file list: $(1) list, $(2) top, $(3) seed, $(4) plusargs
+sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4)
