@@ -4,6 +4,15 @@
 # Run from the project root.  Tool commands and synthesis come from
 # tools/tools.mk.
 
+# A stage reruns when the contents of its inputs change, not their dates.
+# Its .sum file holds their hashes and is rewritten only when one differs.
+# Further text given to stamp, such as a setting, is hashed with them.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); $(if $(1),echo '$(1)';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 include tools/tools.mk
 
 PNR_RUN  = $(PNR) -exit -no_init -threads $(TOOL_THREADS)
@@ -17,19 +26,35 @@ SLICE_SDC   := constraints/ffu_slice.func.sdc
 TOP_SDC     := constraints/ffu_top.func.sdc
 
 SLICE := build/ffu_slice
-TOP   := build/ffu_top
 VIEWS := $(SLICE)/views
+
+# The top may be placed in another folder with another plan of its
+# segment-table memories (west or split, see flow/ffu_top/floorplan.tcl)
+TOP          ?= build/ffu_top
+TOP_MEMORIES ?= west
+
+DIR_ffu_slice := $(SLICE)
+DIR_ffu_top   := $(TOP)
+
+# LEF files of each level's macros
+SLICE_LEFS := $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+TOP_LEFS   := $(PLATFORM)/lef/fakeram7_2048x39.lef $(VIEWS)/ffu_slice.lef
 
 .PHONY: all ci ci-flow FORCE
 .PHONY: slice-floorplan slice-scan slice-gplace slice-stitch slice-dplace slice-place
+.PHONY: slice-cts slice-groute slice-droute slice-final
 .PHONY: slice-views slice-check slice-image
 .PHONY: top-floorplan top-scan top-gplace top-stitch top-dplace top-place
+.PHONY: top-cts top-groute top-droute top-final
 .PHONY: top-check top-image check-floorplan-bad check-flow-guards slice-trials top-trials clean-flow
 
-all: slice-place slice-views top-place
+all: slice-final slice-views top-final
 
 # One tool run at a time, each on the thread count of tools.mk
 .NOTPARALLEL:
+
+# A stage that fails leaves no result behind
+.DELETE_ON_ERROR:
 
 FORCE:
 
@@ -37,31 +62,64 @@ FORCE:
 # Stage machinery
 # ==========================================================================
 
-# A stage reruns when the contents of its inputs change, not their dates.
-# Its .sum file holds their hashes and is rewritten only when one differs.
-define stamp
-	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
+# Detailed routing runs alone, on more threads
+ROUTE_THREADS ?= 8
+threads_droute := $(ROUTE_THREADS)
 
 # $(1) level, $(2) stage, $(3) script
 define run_stage
-	@mkdir -p build/$(1)/logs
+	@mkdir -p $(DIR_$(1))/logs
 	@echo "$(1) $(2) started"
 	@start=$$(date +%s); \
-	FFU_BLOCK=$(1) FFU_STAGE=$(2) $(PNR_RUN) $(3) > build/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -n 30 build/$(1)/logs/$(2).log; echo "$(1) $(2) failed"; exit 1; }; \
+	FFU_BLOCK=$(1) FFU_STAGE=$(2) FFU_BUILD=$(DIR_$(1)) FFU_MEMORY_PLAN=$(TOP_MEMORIES) \
+	  $(PNR) -exit -no_init -threads $(or $(threads_$(2)),$(TOOL_THREADS)) $(3) > $(DIR_$(1))/logs/$(2).log 2>&1 \
+	  || { tail -n 30 $(DIR_$(1))/logs/$(2).log; echo "$(1) $(2) failed"; exit 1; }; \
 	echo "$(1) $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
-# $(1) level, $(2) stage, $(3) script, $(4) further inputs, $(5) setup files
+# $(1) level, $(2) stage, $(3) script, $(4) further inputs, $(5) setup
+# files, $(6) settings hashed with the inputs
 define stage_rules
-build/$(1)/$(2).sum: $(3) $(4) $(5) FORCE
-	$$(stamp)
+$(DIR_$(1))/$(2).sum: $(3) $(4) $(5) FORCE
+	$$(call stamp,$(6))
 
-build/$(1)/$(2).odb: build/$(1)/$(2).sum
+$(DIR_$(1))/$(2).odb: $(DIR_$(1))/$(2).sum
 	$$(call run_stage,$(1),$(2),$(3))
+endef
+
+# Clock tree, hold repair in scan shift, global route, detailed route and
+# fill of a level
+# $(1) level, $(2) constraints, $(3) setup files, $(4) shift constraints
+define backend_rules
+$(call stage_rules,$(1),cts,flow/lib/cts.tcl,$(DIR_$(1))/place.odb $(2),$(3))
+$(call stage_rules,$(1),shift,flow/lib/route.tcl,$(DIR_$(1))/cts.odb $(2) $(4),$(3))
+$(call stage_rules,$(1),groute,flow/lib/route.tcl,$(DIR_$(1))/shift.odb $(2),$(3))
+$(call stage_rules,$(1),droute,flow/lib/route.tcl,$(DIR_$(1))/groute.odb $(2),$(3))
+$(call stage_rules,$(1),final,flow/lib/final.tcl,$(DIR_$(1))/droute.odb $(2),$(3))
+endef
+
+# --------------------------------------------------------------------------
+# GDS: the final DEF merged with the cell layouts
+# --------------------------------------------------------------------------
+
+# The kit's memories have no layout and stay empty cells.  The technology
+# file is made afresh beside the DEF, since its LEF paths count from the
+# DEF's folder.
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+
+# $(1) level, $(2) LEF files of its macros, $(3) GDS files of its blocks
+define gds_rule
+$(DIR_$(1))/final/$(1).gds: $(DIR_$(1))/final.odb $(3)
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM)/KLayout/asap7.lyt \
+	  --output $$(@D)/klayout.lyt --lef-files $$(CELL_LEFS) $(2) --reference-dir $$(@D) \
+	  > $(DIR_$(1))/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(1).def \
+	  -rd in_files="$$(CELL_GDS) $(3)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt \
+	  -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> $(DIR_$(1))/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(DIR_$(1))/logs/gds.log; exit 1; }
+	grep -E '^\[(ERROR|WARNING)\]' $(DIR_$(1))/logs/gds.log || true
 endef
 
 # ==========================================================================
@@ -81,18 +139,26 @@ $(eval $(call stage_rules,ffu_slice,dplace,flow/ffu_slice/place.tcl,\
 $(eval $(call stage_rules,ffu_slice,place,flow/ffu_slice/eco.tcl,\
     $(SLICE)/dplace.odb $(SLICE_SDC) flow/ffu_slice/clock.tcl,$(SLICE_SETUP)))
 
+$(eval $(call backend_rules,ffu_slice,$(SLICE_SDC) flow/ffu_slice/clock.tcl,$(SLICE_SETUP),constraints/ffu_slice.shift.sdc))
+
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-scan:      $(SLICE)/scan.odb
 slice-gplace:    $(SLICE)/gplace.odb
 slice-stitch:    $(SLICE)/stitch.odb
 slice-dplace:    $(SLICE)/dplace.odb
 slice-place:     $(SLICE)/place.odb
+slice-cts:       $(SLICE)/cts.odb
+slice-groute:    $(SLICE)/groute.odb
+slice-droute:    $(SLICE)/droute.odb
+slice-final:     $(SLICE)/final.odb $(SLICE)/final/ffu_slice.gds
+
+$(eval $(call gds_rule,ffu_slice,$(SLICE_LEFS),))
 
 # --------------------------------------------------------------------------
 # Slice views for the top: abstract and one timing model per corner
 # --------------------------------------------------------------------------
 
-$(VIEWS)/views.sum: flow/ffu_slice/views.tcl $(SLICE)/place.odb $(SLICE_SDC) $(SLICE_SETUP) FORCE
+$(VIEWS)/views.sum: flow/ffu_slice/views.tcl $(SLICE)/final.odb $(SLICE_SDC) $(SLICE_SETUP) FORCE
 	$(stamp)
 
 $(VIEWS)/ffu_slice.lef: $(VIEWS)/views.sum
@@ -110,7 +176,7 @@ slice-views: $(VIEWS)/ffu_slice.lef $(VIEWS)/ffu_slice_SS.lib $(VIEWS)/ffu_slice
 TOP_VIEWS := $(VIEWS)/ffu_slice.lef $(VIEWS)/ffu_slice_SS.lib $(VIEWS)/ffu_slice_FF.lib
 
 $(eval $(call stage_rules,ffu_top,floorplan,flow/ffu_top/floorplan.tcl,\
-    flow/ffu_top/pdn.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETUP)))
+    flow/ffu_top/pdn.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETUP),memories $(TOP_MEMORIES)))
 $(eval $(call stage_rules,ffu_top,scan,scripts/scan_swap.tcl,\
     $(TOP)/floorplan.odb,$(TOP_SETUP)))
 $(eval $(call stage_rules,ffu_top,gplace,flow/ffu_top/place.tcl,\
@@ -122,12 +188,19 @@ $(eval $(call stage_rules,ffu_top,dplace,flow/ffu_top/place.tcl,\
 $(eval $(call stage_rules,ffu_top,place,flow/ffu_top/eco.tcl,\
     $(TOP)/dplace.odb $(TOP_SDC) $(TOP_VIEWS) flow/ffu_top/clock.tcl,$(TOP_SETUP)))
 
+$(eval $(call backend_rules,ffu_top,$(TOP_SDC) $(TOP_VIEWS) flow/ffu_top/clock.tcl,$(TOP_SETUP),constraints/ffu_top.shift.sdc))
+$(eval $(call gds_rule,ffu_top,$(TOP_LEFS),$(SLICE)/final/ffu_slice.gds))
+
 top-floorplan: $(TOP)/floorplan.odb
 top-scan:      $(TOP)/scan.odb
 top-gplace:    $(TOP)/gplace.odb
 top-stitch:    $(TOP)/stitch.odb
 top-dplace:    $(TOP)/dplace.odb
 top-place:     $(TOP)/place.odb
+top-cts:       $(TOP)/cts.odb
+top-groute:    $(TOP)/groute.odb
+top-droute:    $(TOP)/droute.odb
+top-final:     $(TOP)/final.odb $(TOP)/final/ffu_top.gds
 
 # ==========================================================================
 # Floorplan checks
@@ -135,8 +208,8 @@ top-place:     $(TOP)/place.odb
 
 # $(1) level, $(2) stage, $(3) edit script or nothing
 define check_floorplan
-	FFU_BLOCK=$(1) FFU_CHECK_STAGE=$(2) FFU_CHECK_EDIT=$(3) \
-	  $(PNR_RUN) scripts/check_floorplan.tcl > build/$(1)/logs/check_$(2)$(if $(3),_bad).log 2>&1
+	FFU_BLOCK=$(1) FFU_BUILD=$(DIR_$(1)) FFU_CHECK_STAGE=$(2) FFU_CHECK_EDIT=$(3) \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(DIR_$(1))/logs/check_$(2)$(if $(3),_bad).log 2>&1
 endef
 
 slice-check: $(SLICE)/place.odb scripts/check_floorplan.tcl
@@ -191,15 +264,12 @@ top-trials: $(TOP)/place.odb flow/ffu_top/trial.tcl flow/lib/trials.tcl
 # Pictures
 # ==========================================================================
 
-SLICE_LEFS := $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
-TOP_LEFS   := $(PLATFORM)/lef/fakeram7_2048x39.lef $(VIEWS)/ffu_slice.lef
-
 # $(1) level, $(2) LEF files of its macros
 define picture
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen FFU_IMAGE_DEF=build/$(1)/place.def FFU_IMAGE_LEFS="$(2)" \
-	  FFU_IMAGE_PNG=build/$(1)/reports/placed_full.png $(IMAGE) scripts/image.tcl > build/$(1)/logs/image.log 2>&1
-	magick build/$(1)/reports/placed_full.png -resize 800x $@
+	QT_QPA_PLATFORM=offscreen FFU_IMAGE_DEF=$(DIR_$(1))/place.def FFU_IMAGE_LEFS="$(2)" \
+	  FFU_IMAGE_PNG=$(DIR_$(1))/reports/placed_full.png $(IMAGE) scripts/image.tcl > $(DIR_$(1))/logs/image.log 2>&1
+	magick $(DIR_$(1))/reports/placed_full.png -resize 800x $@
 endef
 
 doc/images/ffu_slice_placed.png: $(SLICE)/place.odb scripts/image.tcl
@@ -215,15 +285,38 @@ top-image: doc/images/ffu_top_placed.png
 # Continuous integration
 # ==========================================================================
 
-# The slice from synthesis through placement, the floorplan check on the
-# result, and the failing cases of that check and of the stage checks
+include tools/reset_check.mk
+include flow/own_checks.mk
+
+SIGNOFF_RUN = signoff run
+CI_OUT      = build/signoff/ci
+
+# The slice from synthesis through placement, the floorplan check on it,
+# and the failing cases of that check and of the stage checks
 ci-flow: slice-place
 	$(MAKE) slice-check
 	$(MAKE) check-floorplan-bad
 	$(MAKE) check-flow-guards
 
-ci: ci-flow
+# Constraints and taps of each level, on the slice's placement and on the
+# top's synthesized netlist
+ci-early: slice-place synth-top
+	$(SIGNOFF_RUN) signoff/ffu_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
+	$(SIGNOFF_RUN) signoff/ffu_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/top_early
+
+# The bench on the RTL at both levels, and its mutants
+ci-bench:
+	$(SIGNOFF_RUN) signoff/ffu_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_bench
+	$(SIGNOFF_RUN) signoff/ffu_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_bench
+
+ci:
+	$(MAKE) ci-flow
+	$(MAKE) eq-slice
+	$(MAKE) ci-early
+	$(MAKE) reset-check
+	tests/reset_check/run.sh --expect-fail tests/cases/reset_check_no_divider_clear.patch
+	$(MAKE) ci-bench
 
 clean-flow:
-	rm -rf $(SLICE)/*.odb $(SLICE)/*.def $(SLICE)/*.sum $(SLICE)/logs $(SLICE)/reports $(VIEWS)
-	rm -rf $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.sum $(TOP)/logs $(TOP)/reports
+	rm -rf $(SLICE)/*.odb $(SLICE)/*.def $(SLICE)/*.sum $(SLICE)/logs $(SLICE)/reports $(SLICE)/final $(VIEWS)
+	rm -rf $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.sum $(TOP)/logs $(TOP)/reports $(TOP)/final

@@ -15,7 +15,7 @@ set targets [dict create \
         pin_sides {* south}] \
     ffu_top [dict create \
         utilization 0.53 tolerance 0.03 max_layer M7 supply_layer M9 \
-        chains 8 chain_limit 800 min_halo 0.5 min_pin_channel 5.0 \
+        chains 12 chain_limit 800 min_halo 0.5 min_pin_channel 5.0 \
         pin_sides {meta_* west emb_* west fused_* east grad_* east * south} \
         max_channel 12.0 slices 4]]
 set target [dict get $targets $::ffu::block]
@@ -73,9 +73,10 @@ if {abs($::ffu::utilization - [target utilization]) > 1e-6} {
     incr faults
     lappend notes "utilization set to $::ffu::utilization"
 }
-if {$::ffu::scan_chains != [target chains]} {
+set own_chains [ffu::own_scan_chains]
+if {$own_chains != [target chains]} {
     incr faults
-    lappend notes "$::ffu::scan_chains chains set"
+    lappend notes "the scan ports give $own_chains chains of the level's own, the specification [target chains]"
 }
 if {$::ffu::chain_limit > [target chain_limit]} {
     incr faults
@@ -92,8 +93,8 @@ verdict settings $faults [expr {$faults ? [join $notes ", "] : "utilization, cha
 # Utilization of the region that holds cells and memories
 # ==========================================================================
 
-lassign [ffu::cell_region] region_x1 region_y1 region_x2 region_y2
-set region_area [expr {[ffu::um [expr {$region_x2 - $region_x1}]] * [ffu::um [expr {$region_y2 - $region_y1}]]}]
+# The core less the slice row and its channels at the top
+set region_area [ffu::region_area]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -104,9 +105,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$used / $region_area}]
 set faults [expr {abs($utilization - [target utilization]) > [target tolerance]}]
-verdict utilization $faults [format "%.1f%% of %.1f um2 (%.3f %.3f to %.3f %.3f), target %.0f%% within %.0f points" \
+verdict utilization $faults [format "%.1f%% of %.1f um2, target %.0f%% within %.0f points" \
     [expr {100 * $utilization}] $region_area \
-    [ffu::um $region_x1] [ffu::um $region_y1] [ffu::um $region_x2] [ffu::um $region_y2] \
     [expr {100 * [target utilization]}] [expr {100 * [target tolerance]}]]
 
 # ==========================================================================
@@ -199,8 +199,8 @@ foreach inst $memories {
         incr faults
         lappend notes "[$inst getName] ([$inst getOrient]) faces $side with [format %.2f $room] um"
     }
-    # At the top the memories lie along the south edge with pins north
-    if {[llength $slices] > 0 && $side ne "north"} {
+    # At the top the memories stand upright, pins toward the strip
+    if {[llength $slices] > 0 && $side ni {east west}} {
         incr faults
         lappend notes "[$inst getName] faces $side"
     }
@@ -454,7 +454,7 @@ set faults 0
 set notes {}
 set lengths {}
 set seen [dict create]
-for {set chain 0} {$chain < [target chains]} {incr chain} {
+for {set chain 0} {$chain < $own_chains} {incr chain} {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
     set out_name "scan_out\[$chain\]"
     if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
@@ -507,15 +507,16 @@ if {[dict size $seen] != $all_scan} {
 }
 verdict scan_chains $faults [expr {$faults ? [join [lrange $notes 0 9] ", "] : "[llength $lengths] chains of $lengths flops, all $all_scan scan flops"}]
 
-# At the top, ports 8 and up pass to the slices' own chains
+# At the top, the ports above the top's own chains pass to the slices'
+# chains
 if {[llength $slices] > 0} {
     set faults 0
     set notes {}
     set passed 0
     foreach inst $slices {
         regexp {([0-9]+)$} [$inst getName] -> index
-        for {set chain 0} {$chain < 8} {incr chain} {
-            set port [expr {8 + 8 * $index + $chain}]
+        for {set chain 0} {$chain < [ffu::block_scan_chains $inst]} {incr chain} {
+            set port [expr {$own_chains + [ffu::block_scan_chains $inst] * $index + $chain}]
             set in_net  [[$block findBTerm "scan_in\[$port\]"] getNet]
             set out_net [[$inst findITerm "scan_out\[$chain\]"] getNet]
             if {$in_net eq "NULL" || ![reaches_pin $in_net $inst "scan_in\[$chain\]"]} {

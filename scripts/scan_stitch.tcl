@@ -92,7 +92,7 @@ foreach inst $flops {
     }
 }
 
-set chains $::ffu::scan_chains
+set chains [ffu::own_scan_chains]
 set count  [llength $flops]
 # An overfull netlist is still stitched, so that placement can go on, and
 # the floorplan check fails it.

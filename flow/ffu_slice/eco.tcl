@@ -9,7 +9,9 @@ ffu::prepare_timing
 estimate_parasitics -placement
 ffu::report_timing_summary before_repair
 
-# Electrical repair and the scan_en tree
+# A buffer on every port, which sign-off asks for, then electrical repair
+# and the scan_en tree
+buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
 ffu::report_fanout scan_en
 

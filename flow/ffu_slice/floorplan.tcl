@@ -25,14 +25,15 @@ set macro_area [ffu::macro_area]
 set cell_area  [ffu::scan_cell_area]
 set core_need  [expr {($macro_area + $cell_area) / $::ffu::utilization}]
 
-# Register files stand three high against the west and east edges, RAMs
-# two high in a back-to-back pair in the middle.  Stacked macros are kept
-# 12 M4 pitches apart, so that every macro pin stays on an M4 track.
+# The three RAMs stand in a middle column against the north edge, and the
+# register files three high in a column against each side edge.  Stacked
+# macros are kept 12 M4 pitches apart, so that every macro pin stays on an
+# M4 track.
 set stack_gap 0.576
 set edge_h    [expr {3 * $rf_h + 2 * $stack_gap}]
-set middle_h  [expr {2 * $ram_h + $stack_gap}]
+set middle_h  [expr {3 * $ram_h + 2 * $stack_gap}]
 
-# Rows under the edge columns
+# Rows under the middle column
 set south_band 4.32
 
 set core_h [ffu::round_up [expr {max($edge_h, $middle_h) + $south_band}] $::ffu::macro_grid]
@@ -41,8 +42,8 @@ set margin 2.16
 set die_w  [expr {$core_w + 2 * $margin}]
 set die_h  [expr {$core_h + 2 * $margin}]
 
-# Two pin channels
-set channel_w [expr {($core_w - 2 * $ram_w - 2 * $rf_w) / 2.0}]
+# Two pin channels, one each side of the middle column
+set channel_w [expr {($core_w - $ram_w - 2 * $rf_w) / 2.0}]
 if {$channel_w < 12.0} {
     ffu::fail [format "pin channels of %.2f um are too narrow" $channel_w]
 }
@@ -106,12 +107,15 @@ foreach inst [list [lindex $action 1] [lindex $action 2] [lindex $time 2]] {
     set y [expr {$y - $stack_gap}]
 }
 
-# Middle pair, two RAMs facing west and one east
-set middle_x [ffu::round_down [expr {$core_x1 + ($core_w - 2 * $ram_w) / 2.0}] 0.432]
-set y [expr {$core_y2 - $ram_h}]
-ffu::place_macro_at [lindex $pos 0]    $middle_x $y R0
-ffu::place_macro_at [lindex $action 0] [expr {$middle_x + $ram_w}] $y MY
-ffu::place_macro_at [lindex $time 0]   $middle_x [expr {$y - $stack_gap - $ram_h}] R0
+# Middle column: position and time RAMs face the west channel, action the
+# east one, each toward the register files of its table
+set middle_x [ffu::round_down [expr {$core_x1 + ($core_w - $ram_w) / 2.0}] 0.432]
+set y $core_y2
+foreach inst [list [lindex $pos 0] [lindex $action 0] [lindex $time 0]] orient {R0 MY R0} {
+    set y [expr {$y - $ram_h}]
+    ffu::place_macro_at $inst $middle_x $y $orient
+    set y [expr {$y - $stack_gap}]
+}
 
 # Keep-outs, wider on the pin sides
 set pin_halo   1.62
@@ -130,8 +134,9 @@ set pin_x2 [expr {$core_x2 - $rf_w - $pin_halo}]
 
 # Scan pins in pairs at even steps, so that chain k serves the k-th strip
 # from the west and returns to its own pins
-set scan_step [expr {($pin_x2 - $pin_x1) / $::ffu::scan_chains}]
-for {set k 0} {$k < $::ffu::scan_chains} {incr k} {
+set chains [ffu::own_scan_chains]
+set scan_step [expr {($pin_x2 - $pin_x1) / $chains}]
+for {set k 0} {$k < $chains} {incr k} {
     set x [ffu::round_down [expr {$pin_x1 + ($k + 0.5) * $scan_step}] 0.048]
     place_pin -pin_name "scan_in\[$k\]" -layer $::ffu::pin_layer \
         -location [list $x 0] -force_to_die_boundary

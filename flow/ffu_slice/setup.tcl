@@ -15,6 +15,7 @@ set ::ffu::build $::ffu::root/build/ffu_slice
 
 set ::ffu::netlist $::ffu::root/build/ffu_slice/synth/ffu_slice.v
 set ::ffu::sdc     $::ffu::root/constraints/ffu_slice.func.sdc
+set ::ffu::shift_sdc $::ffu::root/constraints/ffu_slice.shift.sdc
 set ::ffu::macro_masters {fakeram7_256x32 fakeregfile_128x64}
 
 # Macros of each table; accumulator k belongs to table k.  Bus brackets
@@ -33,9 +34,22 @@ set ::ffu::utilization   0.53
 set ::ffu::max_layer     M6
 set ::ffu::signal_layers M2-M6
 set ::ffu::clock_layers  M4-M6
-set ::ffu::scan_chains   8
 set ::ffu::chain_limit   800
 set ::ffu::pin_layer     M5
+
+# Clock tree and hold
+set ::ffu::clock_root     BUFx12_ASAP7_75t_R
+set ::ffu::clock_buffers  {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set ::ffu::clock_max_skew 25
+set ::ffu::clock_pin_slew 50
+set ::ffu::hold_margin    10
+
+# Hold in scan shift is repaired before the global route, on estimated
+# wires, so it keeps a wider margin for the routes and later sizing
+set ::ffu::shift_hold_margin 25
+
+# no divided clocks inside the slice
+set ::ffu::divided_clocks {}
 
 # no synchronizers inside the slice
 set ::ffu::sync_first_stages {}

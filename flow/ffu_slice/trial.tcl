@@ -12,8 +12,8 @@ ffu::trial_power_grid
 ffu::trial_pin_access
 
 set core [[ord::get_db_block] getCoreArea]
-ffu::trial_global_route global_route [list \
-    [ffu::um [$core xMin]] [ffu::um [$core yMin]] [ffu::um [$core xMax]] [ffu::um [$core yMax]]]
+ffu::trial_global_route global_route [list core [list \
+    [ffu::um [$core xMin]] [ffu::um [$core yMin]] [ffu::um [$core xMax]] [ffu::um [$core yMax]]]]
 
 # The nine macros in their columns, routed alone
 ffu::trial_route_macro_nets macro_route [ffu::macros]

@@ -1,5 +1,5 @@
 # ==========================================================================
-# views.tcl : abstract and timing models of the placed slice
+# views.tcl : abstract and timing models of the routed slice
 # ==========================================================================
 
 source [file dirname [info script]]/setup.tcl
@@ -9,14 +9,14 @@ file mkdir $views
 set view [string range $::env(FFU_STAGE) [string length views_] end]
 
 if {$view eq "lef"} {
-    ffu::load_stage place
+    ffu::load_stage final
     write_abstract_lef -bloat_occupied_layers $views/ffu_slice.lef
     exit 0
 }
 
 # One corner a session: with several loaded, every model would take the
 # slow clock-to-output.
-ffu::load_stage place
+ffu::load_stage final
 ffu::read_timing $::ffu::macro_masters {} [list $view $view]
 
 # The port driver would be counted into every arc of the model, so the
@@ -32,9 +32,12 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $target
 
+# The routed slice, with its tree and extracted wires
+set ::clock_tree_built 1
 ffu::read_constraints $model_sdc
 ffu::set_wire_values
 source [file dirname [info script]]/clock.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::ffu::build/final/ffu_slice.spef
 
 write_timing_model -library_name ffu_slice_$view -cell_name ffu_slice $views/ffu_slice_$view.lib

@@ -6,6 +6,8 @@
 # platform's generic clock figure.
 set_wire_rc -clock -layer M5
 
-# Ideal clocks carry no slew, so the leaves of the future tree are given
-# the transition of a BUFx12 leaf stage.
-set_clock_transition 25 [all_clocks]
+# Ideal clocks carry no slew, so until the tree is built its leaves are
+# given the transition of a BUFx12 leaf stage.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_transition 25 [all_clocks]
+}

@@ -8,8 +8,11 @@ ffu::open_stage dplace
 ffu::prepare_timing
 estimate_parasitics -placement
 ffu::report_timing_summary before_repair
+ffu::report_macro_nets before_repair [ffu::macros fakeram7_2048x39]
 
-# Electrical repair and the scan_en tree
+# A buffer on every port, which sign-off asks for, then electrical repair
+# and the scan_en tree
+buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
 ffu::report_fanout scan_en
 
@@ -22,6 +25,7 @@ estimate_parasitics -placement
 ffu::report_area place
 ffu::report_utilization
 ffu::report_timing_summary place
+ffu::report_macro_nets place [ffu::macros fakeram7_2048x39]
 ffu::report_paths place
 
 # fused_ready and axil_phase paths

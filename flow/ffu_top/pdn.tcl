@@ -28,11 +28,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Memories on their side run their M4 supply bars north-south, along the
-# M5 straps, so the bars meet the M6 straps instead.
+# Memory M4 supply bars to the M5 straps
 define_pdn_grid -name memories -macro -cells fakeram7_2048x39 -voltage_domains CORE \
     -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid memories -layers {M4 M6}
+add_pdn_connect -grid memories -layers {M4 M5}
 
 # Slice M6 supply pins to the M7 straps
 define_pdn_grid -name slices -macro -cells ffu_slice -voltage_domains CORE

@@ -8,6 +8,9 @@ source [file dirname [info script]]/../lib/checks.tcl
 
 set ::ffu::block ffu_top
 set ::ffu::build $::ffu::root/build/ffu_top
+if {[info exists ::env(FFU_BUILD)] && $::env(FFU_BUILD) ne ""} {
+    set ::ffu::build [file normalize $::env(FFU_BUILD)]
+}
 
 # --------------------------------------------------------------------------
 # Inputs
@@ -15,6 +18,7 @@ set ::ffu::build $::ffu::root/build/ffu_top
 
 set ::ffu::netlist $::ffu::root/build/ffu_top/synth/ffu_top.v
 set ::ffu::sdc     $::ffu::root/constraints/ffu_top.func.sdc
+set ::ffu::shift_sdc $::ffu::root/constraints/ffu_top.shift.sdc
 set ::ffu::macro_masters {fakeram7_2048x39}
 
 # The slice as a hardened block, with the views of its own run
@@ -32,13 +36,36 @@ set ::ffu::utilization   0.53
 set ::ffu::max_layer     M7
 set ::ffu::signal_layers M2-M7
 set ::ffu::clock_layers  M4-M7
-set ::ffu::scan_chains   8
 set ::ffu::chain_limit   800
 set ::ffu::slice_channel 10.08
+
+# Segment-table memories: west, both at the west end, or split, one at
+# each end of the core.  West gave the memory nets half the wire and
+# 300 ps more slack at placement.
+set ::ffu::memory_plan west
+if {[info exists ::env(FFU_MEMORY_PLAN)] && $::env(FFU_MEMORY_PLAN) ne ""} {
+    set ::ffu::memory_plan $::env(FFU_MEMORY_PLAN)
+}
 
 # First stages of the reset synchronizers (ffu_sync2), which no chain may
 # end on
 set ::ffu::sync_first_stages {*_sync.stage1*}
+
+# Clock tree and hold
+set ::ffu::clock_root     BUFx24_ASAP7_75t_L
+set ::ffu::clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set ::ffu::clock_max_skew 25
+set ::ffu::clock_pin_slew 50
+set ::ffu::hold_margin    10
+
+# Hold in scan shift is repaired before the global route, on estimated
+# wires, so it keeps a wider margin for the routes and later sizing
+set ::ffu::shift_hold_margin 25
+
+# Divided clock, its master, and its divider flop, with the buffer that
+# drives the flop's clock pin where the tree net it moves to is slow
+set ::ffu::divided_clocks {axil_clk core_clk u_clock_divider.divided*}
+set ::ffu::divider_clock_buffer BUFx4_ASAP7_75t_L
 
 # Port stage of each slice, held in a band of rows under it
 set ::ffu::port_stages {u_port0 u_port1 u_port2 u_port3}

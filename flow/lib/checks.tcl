@@ -114,6 +114,9 @@ proc ffu::require {args} {
         }
     }
     if {[llength $failed] > 0} {
+        if {[info exists ::env(FFU_STAGE)]} {
+            write_db $::ffu::build/$::env(FFU_STAGE).failed.odb
+        }
         ffu::fail "checks failed: $failed"
     }
 }

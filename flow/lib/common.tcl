@@ -8,6 +8,15 @@ namespace eval ffu {
     variable vts      {R L}
 }
 
+# Fill, decaps first, in each threshold flavour, since a gap takes the
+# implant of the cells beside it
+set ::ffu::fill_cells {}
+foreach vt $::ffu::vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend ::ffu::fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
 # --------------------------------------------------------------------------
 # Library files
 # --------------------------------------------------------------------------
@@ -92,6 +101,9 @@ proc ffu::fail {message} {
 
 # Every warning while the SDC is read counts as an error, so that a name
 # that matches nothing stops the stage instead of dropping a constraint.
+# Behind a tree the port delays time the design, and that first timing
+# reports Liberty arcs that the cells lack (STA-1122), which are no fault
+# of the constraints.
 proc ffu::read_constraints {sdc} {
     utl::teeStringBegin
     set failed [catch {read_sdc $sdc} message]
@@ -99,7 +111,7 @@ proc ffu::read_constraints {sdc} {
     if {$failed} {
         ffu::fail "reading $sdc: $message"
     }
-    set warnings [regexp -all -inline -line {^\[WARNING [A-Z]+-[0-9]+\].*$} $log]
+    set warnings [regexp -all -inline -line {^\[WARNING (?!STA-1122\])[A-Z]+-[0-9]+\].*$} $log]
     if {[llength $warnings] > 0} {
         ffu::fail "[llength $warnings] warnings while reading $sdc, first: [lindex $warnings 0]"
     }
@@ -125,10 +137,20 @@ proc ffu::unconstrained_endpoints {{skip_open_scan_inputs 0}} {
     set count 0
     set skipped 0
     set timed 0
+    set unloaded 0
     foreach line [split $log "\n"] {
         set pin [string trim $line]
         if {$pin eq "" || [string match "Warning:*" $pin] || [string match {\[*} $pin]} {
             continue
+        }
+        # An input that drives nothing ends no path
+        if {[string first / $pin] < 0} {
+            set bterm [[ord::get_db_block] findBTerm $pin]
+            if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+                ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+                incr unloaded
+                continue
+            }
         }
         if {$skip_open_scan_inputs && [string match */SI $pin]} {
             set iterm [[ord::get_db_block] findITerm $pin]
@@ -158,6 +180,9 @@ proc ffu::unconstrained_endpoints {{skip_open_scan_inputs 0}} {
     }
     if {$timed > 0} {
         puts "unconstrained endpoints: $timed listed by check_setup but timed by an exception"
+    }
+    if {$unloaded > 0} {
+        puts "unconstrained endpoints: $unloaded inputs that drive nothing left out"
     }
     return $count
 }
@@ -194,11 +219,17 @@ proc ffu::report_area {label} {
 # --------------------------------------------------------------------------
 
 # Weak xp cells, scan flops, clock gates and flops without a scan twin are
-# kept out of every cell that repair adds or resizes.
-proc ffu::prepare_timing {} {
+# kept out of every cell that repair adds or resizes.  Once the tree is
+# built, the constraints take their port delays from its mean arrival and
+# the clocks are propagated.
+proc ffu::prepare_timing {{tree_built 0}} {
+    set ::clock_tree_built $tree_built
     ffu::read_constraints $::ffu::sdc
     ffu::set_wire_values
     source $::ffu::root/flow/$::ffu::block/clock.tcl
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
     set_routing_layers -signal $::ffu::signal_layers -clock $::ffu::clock_layers
 }
@@ -214,14 +245,13 @@ proc ffu::report_fanout {net_name} {
     puts "net $net_name drives $loads pins directly"
 }
 
-# Cells and memories over the region that holds them
+# Cells and memories over the region that holds them, fill left out
 proc ffu::report_utilization {} {
-    lassign [ffu::cell_region] x1 y1 x2 y2
-    set region_area [expr {[ffu::um [expr {$x2 - $x1}]] * [ffu::um [expr {$y2 - $y1}]]}]
+    set region_area [ffu::region_area]
     set cell_area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {![$master isBlock]} {
+        if {![$master isBlock] && [$master getType] ne "CORE_SPACER"} {
             set cell_area [expr {$cell_area + [ffu::master_area $master]}]
         }
     }
@@ -240,4 +270,135 @@ proc ffu::report_paths {label} {
         > $::ffu::build/reports/${label}_hold_fast.rpt
     report_checks -path_delay max -corner slow -group_path_count 20 -format end \
         > $::ffu::build/reports/${label}_setup_ends.rpt
+}
+
+# Signal nets of some macros, clocks aside: count, wire length (half
+# perimeter, or the global routes once they exist) and the worst setup
+# slack at the slow corner through their input and output pins
+proc ffu::report_macro_nets {label macros {routed 0}} {
+    set nets [dict create]
+    set worst [dict create input inf output inf]
+    foreach inst $macros {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] == 0 || [get_property $pin is_clock]} {
+                continue
+            }
+            dict set nets [$net getName] $net
+            set kind [expr {[$iterm isOutputSignal] ? "output" : "input"}]
+            set slack [get_property $pin slack_max]
+            if {[string is double -strict $slack] && $slack < [dict get $worst $kind]} {
+                dict set worst $kind $slack
+            }
+        }
+    }
+    set total 0.0
+    set longest 0.0
+    foreach {name net} $nets {
+        if {$routed} {
+            utl::redirectStringBegin
+            report_wire_length -net [list $name] -global_route
+            set text [utl::redirectStringEnd]
+            set length 0.0
+            regexp {([0-9.]+)\s*um} $text -> length
+        } else {
+            set length [ffu::net_hpwl $net]
+        }
+        set total [expr {$total + $length}]
+        set longest [expr {max($longest, $length)}]
+    }
+    puts [format "macro nets %s: %d nets, %s length %.0f um, longest %.0f um, worst setup slack into the macros %.1f ps, out of them %.1f ps" \
+        $label [dict size $nets] [expr {$routed ? "routed" : "half-perimeter"}] $total $longest \
+        [dict get $worst input] [dict get $worst output]]
+}
+
+proc ffu::net_hpwl {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+    }
+    if {[llength $boxes] < 2} {
+        return 0.0
+    }
+    set x1 inf
+    set y1 inf
+    set x2 -inf
+    set y2 -inf
+    foreach box $boxes {
+        set x1 [expr {min($x1, [$box xCenter])}]
+        set y1 [expr {min($y1, [$box yCenter])}]
+        set x2 [expr {max($x2, [$box xCenter])}]
+        set y2 [expr {max($y2, [$box yCenter])}]
+    }
+    return [ffu::um [expr {$x2 - $x1 + $y2 - $y1}]]
+}
+
+# Clock arrival (late, rising) at the register clock pins and at every
+# clock pin of the macros, over all corners, and the worst slew there
+proc ffu::report_clock_tree {label} {
+    set pins [dict create registers {} macros {}]
+    foreach pin [all_registers -clock_pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+            dict lappend pins registers $pin
+        }
+    }
+    foreach inst [ffu::macros] {
+        foreach iterm [$inst getITerms] {
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] > 0 && [$iterm isInputSignal] && [get_property $pin is_clock]} {
+                dict lappend pins macros $pin
+            }
+        }
+    }
+    set worst_slew 0.0
+    dict for {group members} $pins {
+        set arrivals {}
+        foreach pin $members {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival]} {
+                lappend arrivals $arrival
+                set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            continue
+        }
+        set sorted [lsort -real $arrivals]
+        puts [format "clock %s %s: %d pins, arrival %.1f to %.1f ps, mean %.1f ps" $label $group \
+            [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
+            [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]]
+    }
+    puts [format "clock %s: worst slew at a clock pin %.1f ps" $label $worst_slew]
+}
+
+# Violations left by the detailed router, from its report, and the wire
+# from its log
+proc ffu::report_route {label drc_report log} {
+    if {![file exists $drc_report]} {
+        ffu::fail "no report of the detailed route at $drc_report"
+    }
+    set violations 0
+    set kinds [dict create]
+    set file [open $drc_report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^violation type: (.*)$} $line -> kind]} {
+            incr violations
+            dict incr kinds $kind
+        }
+    }
+    close $file
+    set wire unknown
+    set vias unknown
+    regexp {Total wire length = ([0-9.]+) um} $log -> wire
+    regexp {Total number of vias = ([0-9]+)} $log -> vias
+    puts "route $label: $violations violations [dict get $kinds], wire $wire um, $vias vias"
+    return $violations
 }

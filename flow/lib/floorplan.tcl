@@ -330,30 +330,37 @@ proc ffu::make_region {name box members} {
 # Rows
 # --------------------------------------------------------------------------
 
-# Box of rows and memories in database units
-proc ffu::cell_region {} {
-    set block [ord::get_db_block]
+# Region of the level's own cells and memories in square microns: the core
+# less the row of hardened blocks, from the first block's west edge to the
+# last one's east edge and from their south edge to the core's north edge
+proc ffu::region_area {} {
+    set core [[ord::get_db_block] getCoreArea]
+    set area [expr {[ffu::um [$core dx]] * [ffu::um [$core dy]]}]
+    set blocks {}
+    foreach inst [ffu::macros] {
+        if {![string match fake* [[$inst getMaster] getName]]} {
+            lappend blocks $inst
+        }
+    }
+    if {[llength $blocks] == 0} {
+        return $area
+    }
     set x1 inf
-    set y1 inf
     set x2 -inf
-    set y2 -inf
-    set boxes [lmap row [$block getRows] {$row getBBox}]
-    foreach inst [ffu::macros {fake*}] {
-        lappend boxes [$inst getBBox]
-    }
-    foreach box $boxes {
+    set y1 inf
+    foreach inst $blocks {
+        set box [$inst getBBox]
         set x1 [expr {min($x1, [$box xMin])}]
-        set y1 [expr {min($y1, [$box yMin])}]
         set x2 [expr {max($x2, [$box xMax])}]
-        set y2 [expr {max($y2, [$box yMax])}]
+        set y1 [expr {min($y1, [$box yMin])}]
     }
-    return [list $x1 $y1 $x2 $y2]
+    return [expr {$area - [ffu::um [expr {$x2 - $x1}]] * [ffu::um [expr {[$core yMax] - $y1}]]}]
 }
 
-# Rows cut out of every macro keep-out, in the placed frame.  tapcell's own
-# cut reads its margins in the master's frame, which turns them for a macro
-# on its side.
-proc ffu::cut_rows_at_keepouts {} {
+# Rows cut out of every macro keep-out, in the placed frame, and out of
+# further boxes given in microns.  tapcell's own cut reads its margins in
+# the master's frame, which turns them for a macro on its side.
+proc ffu::cut_rows_at_keepouts {{boxes {}}} {
     set block [ord::get_db_block]
     set keepouts {}
     foreach inst [ffu::macros] {
@@ -361,6 +368,12 @@ proc ffu::cut_rows_at_keepouts {} {
         if {$keep eq ""} {
             set keep [$inst getBBox]
         }
+        lappend keepouts $keep
+    }
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set keep [odb::Rect]
+        $keep init [ffu::dbu $x1] [ffu::dbu $y1] [ffu::dbu $x2] [ffu::dbu $y2]
         lappend keepouts $keep
     }
     set cut 0
@@ -413,17 +426,6 @@ proc ffu::cut_rows_at_keepouts {} {
     return $cut
 }
 
-# Rows dropped above a height
-proc ffu::drop_rows_above {y_top} {
-    set block [ord::get_db_block]
-    set limit [ffu::dbu $y_top]
-    foreach row [$block getRows] {
-        if {[[$row getBBox] yMax] > $limit} {
-            odb::dbRow_destroy $row
-        }
-    }
-}
-
 # --------------------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------------------
@@ -439,3 +441,33 @@ proc ffu::port_bits {pattern} {
     }
     return [lsort -dictionary $bits]
 }
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# Chains follow the scan ports.  The level's own chains take the lowest
+# scan_in bits, and the chains of each hardened block the bits above them,
+# block by block in name order.
+proc ffu::scan_port_count {} {
+    return [llength [ffu::port_bits {scan_in\[*\]}]]
+}
+
+proc ffu::block_scan_chains {inst} {
+    set count 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[string match {scan_in\[*\]} [$mterm getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc ffu::own_scan_chains {} {
+    set count [ffu::scan_port_count]
+    foreach inst [ffu::macros] {
+        incr count [expr {-[ffu::block_scan_chains $inst]}]
+    }
+    return $count
+}
+

@@ -32,8 +32,8 @@ proc ffu::trial_pin_access {} {
 }
 
 # Global route of the placed design, with the overflow of each layer and
-# the congested gcells that lie inside a box of interest (microns)
-proc ffu::trial_global_route {label box} {
+# the congested gcells that lie inside each named box of interest (microns)
+proc ffu::trial_global_route {label boxes} {
     set congestion [ffu::trial_report ${label}_congestion]
     file delete $congestion
     utl::teeStringBegin
@@ -49,20 +49,29 @@ proc ffu::trial_global_route {label box} {
     set tightest unknown
     regexp {Tightest area ([^\n]*)} $log -> tightest
 
-    lassign $box x1 y1 x2 y2
-    set inside 0
+    set gcells {}
     if {[file exists $congestion]} {
         set file [open $congestion]
         foreach line [split [read $file] "\n"] {
             if {[regexp {\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)} $line -> a b c d]} {
-                if {$a < $x2 && $c > $x1 && $b < $y2 && $d > $y1} {
-                    incr inside
-                }
+                lappend gcells [list $a $b $c $d]
             }
         }
         close $file
     }
-    puts "trial $label: usage $usage, total overflow $overflow, congested gcells in [format {%.1f %.1f %.1f %.1f} {*}$box]: $inside; tightest $tightest"
+    set counts {}
+    foreach {name box} $boxes {
+        lassign $box x1 y1 x2 y2
+        set inside 0
+        foreach gcell $gcells {
+            lassign $gcell a b c d
+            if {$a < $x2 && $c > $x1 && $b < $y2 && $d > $y1} {
+                incr inside
+            }
+        }
+        lappend counts "$name [format {%.1f %.1f %.1f %.1f} {*}$box]: $inside"
+    }
+    puts "trial $label: usage $usage, total overflow $overflow, congested gcells in [join $counts {, }]; tightest $tightest"
 }
 
 # Detailed route of the nets on the given macros alone: every other signal
@@ -98,5 +107,7 @@ proc ffu::trial_route_macro_nets {label macros} {
     set violations [expr {[llength $counts] ? [lindex $counts end] : "unknown"}]
     set kinds ""
     regexp {Violations left: ([^\n]*)} $log -> kinds
-    puts "trial $label: [dict size $keep] macro nets routed alone ($dropped others dropped), $violations violations left $kinds[expr {$failed ? ", route failed: $message" : ""}]"
+    set no_access [llength [regexp -all -inline {No access point for} $log]]
+    regexp {([0-9]+) pins have none} $log -> no_access
+    puts "trial $label: [dict size $keep] macro nets routed alone ($dropped others dropped), $no_access pins without access, $violations violations left $kinds[expr {$failed ? ", route failed: $message" : ""}]"
 }

@@ -1,0 +1,132 @@
+# ==========================================================================
+# own_checks.mk : flat timing, clock trees, cell mix and scan shift
+# ==========================================================================
+# Included by the root Makefile, after tools/tools.mk.
+
+include tools/own_checks.mk
+
+.PHONY: flat-timing clock-report cell-mix scan-shift scan-shift-bad check-exports
+
+CHECKS := build/own_checks
+
+# Databases of the two levels.  Until routing these are the placed ones,
+# and the parasitics are estimated from placement.  With routed databases
+# give CHECK_PARASITICS=extract.  They are never prerequisites here, so
+# that a check cannot start the layout flow, and the scripts fail on one
+# that is missing.
+CHECK_SLICE_DB   ?= build/ffu_slice/place.odb
+CHECK_TOP_DB     ?= build/ffu_top/place.odb
+CHECK_PARASITICS ?= estimate
+
+# Chain order as the stitch wrote it
+CHECK_SLICE_CHAINS ?= build/ffu_slice/reports/scan_chains.txt
+CHECK_TOP_CHAINS   ?= build/ffu_top/reports/scan_chains.txt
+
+# Broken case of the scan shift check
+SCAN_BROKEN_CHAIN ?= 3
+
+CHECK_SCRIPTS := scripts/report_common.tcl scripts/export_level.tcl
+
+# ==========================================================================
+# Netlist and parasitics of each level
+# ==========================================================================
+
+# $(1) level, $(2) database
+define export_level
+	@mkdir -p $(CHECKS)/$(1)
+	@FFU_BLOCK=$(1) FFU_DATABASE=$(2) FFU_OUT=$(CHECKS)/$(1) FFU_PARASITICS=$(CHECK_PARASITICS) \
+	  $(CHECK_PNR) scripts/export_level.tcl > $(CHECKS)/$(1)/export.log 2>&1 \
+	  || { tail -n 20 $(CHECKS)/$(1)/export.log; echo "export of $(1) failed"; exit 1; }
+	@grep -E '^export ' $(CHECKS)/$(1)/export.log
+endef
+
+$(CHECKS)/ffu_slice/ffu_slice.v: $(CHECK_SCRIPTS) FORCE
+	$(call export_level,ffu_slice,$(CHECK_SLICE_DB))
+
+$(CHECKS)/ffu_top/ffu_top.v: $(CHECK_SCRIPTS) FORCE
+	$(call export_level,ffu_top,$(CHECK_TOP_DB))
+
+check-exports: $(CHECKS)/ffu_slice/ffu_slice.v $(CHECKS)/ffu_top/ffu_top.v
+
+# Estimates come one file a corner, an extraction one file for both.  A
+# level's own clock report estimates in its session, or reads the
+# extraction.
+ifeq ($(CHECK_PARASITICS),extract)
+spef_of = $(CHECKS)/$(1)/$(1).spef
+level_spef = $(CHECKS)/$(1)/$(1).spef
+parasitics_text = extracted from the routed databases
+else
+spef_of = slow $(CHECKS)/$(1)/$(1)_slow.spef fast $(CHECKS)/$(1)/$(1)_fast.spef
+level_spef =
+parasitics_text = estimated from placement, no routing yet
+endif
+
+CHECK_FLAT_ENV = FFU_TOP_NETLIST=$(CHECKS)/ffu_top/ffu_top.v FFU_SLICE_NETLIST=$(CHECKS)/ffu_slice/ffu_slice.v \
+  FFU_TOP_SPEF='$(call spef_of,ffu_top)' FFU_SLICE_SPEF='$(call spef_of,ffu_slice)' \
+  FFU_PARASITICS='$(parasitics_text)' \
+  FFU_SOURCES='$(patsubst build/%,%,$(CHECK_TOP_DB))+$(patsubst build/%,%,$(CHECK_SLICE_DB))'
+
+# $(1) job, $(2) log, $(3) environment, $(4) script; prints the summary
+# lines and keeps the script's exit status
+define run_check
+	$(3) $(CHECK_PNR) $(4) > $(2) 2>&1; result=$$?; \
+	grep -E '^$(1) ' $(2) || tail -n 20 $(2); \
+	grep -hE '^(CHECK|FLOW) FAIL' $(2); \
+	[ $$result -eq 0 ]
+endef
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+flat-timing: check-exports scripts/report_flat_timing.tcl
+	@$(call run_check,flat-timing,$(CHECKS)/flat_timing.log,$(CHECK_FLAT_ENV) FFU_OUT=$(CHECKS)/flat,\
+	  scripts/report_flat_timing.tcl)
+
+# Each level and the flat design are reported, and the target fails if
+# any of them does
+clock-report: check-exports scripts/report_clock_tree.tcl
+	@status=0; \
+	$(call run_check,clock-report,$(CHECKS)/clock_ffu_slice.log,FFU_SCOPE=ffu_slice FFU_DATABASE=$(CHECK_SLICE_DB) \
+	  FFU_SPEF=$(call level_spef,ffu_slice),\
+	  scripts/report_clock_tree.tcl) || status=1; \
+	$(call run_check,clock-report,$(CHECKS)/clock_ffu_top.log,FFU_SCOPE=ffu_top FFU_DATABASE=$(CHECK_TOP_DB) \
+	  FFU_SPEF=$(call level_spef,ffu_top),\
+	  scripts/report_clock_tree.tcl) || status=1; \
+	$(call run_check,clock-report,$(CHECKS)/clock_flat.log,FFU_SCOPE=flat $(CHECK_FLAT_ENV),\
+	  scripts/report_clock_tree.tcl) || status=1; \
+	exit $$status
+
+# The slice's counts feed the assembled figures of the top's run
+cell-mix: scripts/report_cell_mix.tcl scripts/report_common.tcl
+	@rm -f $(CHECKS)/cell_mix_slice.txt
+	@status=0; \
+	$(call run_check,cell-mix,$(CHECKS)/cell_mix_ffu_slice.log,\
+	  FFU_BLOCK=ffu_slice FFU_DATABASE=$(CHECK_SLICE_DB) FFU_FIGURES=$(CHECKS)/cell_mix_slice.txt,\
+	  scripts/report_cell_mix.tcl) || status=1; \
+	$(call run_check,cell-mix,$(CHECKS)/cell_mix_ffu_top.log,\
+	  FFU_BLOCK=ffu_top FFU_DATABASE=$(CHECK_TOP_DB) FFU_FIGURES=$(CHECKS)/cell_mix_slice.txt,\
+	  scripts/report_cell_mix.tcl) || status=1; \
+	exit $$status
+
+# ==========================================================================
+# Scan shift
+# ==========================================================================
+
+SCAN_ENV = SIM_CMD='$(SCAN_SHIFT_SIM)' SCAN_WORK=$(CHECKS)/scan_shift \
+  SCAN_SLICE_NETLIST=$(CHECKS)/ffu_slice/ffu_slice.v SCAN_TOP_NETLIST=$(CHECKS)/ffu_top/ffu_top.v \
+  SCAN_SLICE_REPORT=$(CHECK_SLICE_CHAINS) SCAN_TOP_REPORT=$(CHECK_TOP_CHAINS)
+
+SCAN_SOURCES := tests/scan_shift/run.sh tests/scan_shift/scan_chains.py
+
+scan-shift: check-exports $(SCAN_SOURCES)
+	@status=0; \
+	for level in ffu_slice ffu_top assembled; do \
+	  $(SCAN_ENV) tests/scan_shift/run.sh $$level || status=1; \
+	done; \
+	exit $$status
+
+# One slice chain skips a flop in a copy of the netlist, and the check
+# must then fail on that chain alone
+scan-shift-bad: $(CHECKS)/ffu_slice/ffu_slice.v $(SCAN_SOURCES) tests/cases/scan_shift_break.py
+	@$(SCAN_ENV) tests/scan_shift/run.sh ffu_slice --break $(SCAN_BROKEN_CHAIN)

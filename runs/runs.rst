@@ -1,0 +1,63 @@
+.. ==========================================================================
+.. runs.rst : table of layout and sign-off runs
+.. ==========================================================================
+
+===================
+Polegate-FFU runs
+===================
+
+Each run that reached a stage is listed below, newest last. Timing is at the
+slow corner (SS) for setup and at the fast corner (FF) for hold, with 5%
+derates and the locked uncertainties. Figures that rest on the macros'
+typical-only views are estimates. A record of each run that decided
+something is in the file of the same name.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 8 10 14 10 10 10 10 8 12
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - slice
+     - synthesis
+     - +3 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,983
+   * - R01
+     - top
+     - synthesis
+     - -87 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,663
+   * - R02
+     - slice
+     - placement
+     - +55.4
+     - 0
+     - -16.7
+     - 0
+     - not run
+     - 2,186
+   * - R02
+     - top
+     - placement
+     - +25.9
+     - 0
+     - -16.2
+     - 0
+     - not run
+     - 4,563

@@ -1,0 +1,135 @@
+# ==========================================================================
+# report_flat_timing.tcl : setup and hold of the top and slices together
+# ==========================================================================
+
+source [file dirname [info script]]/report_common.tcl
+
+set top_netlist   [check::env FFU_TOP_NETLIST]
+set slice_netlist [check::env FFU_SLICE_NETLIST]
+set top_spef      [check::env FFU_TOP_SPEF]
+set slice_spef    [check::env FFU_SLICE_SPEF]
+set parasitics    [check::env FFU_PARASITICS]
+set sources       [check::env FFU_SOURCES]
+set out           [check::path [check::env FFU_OUT]]
+
+set modes {
+    func  constraints/ffu_top.func.sdc
+    shift constraints/ffu_top.shift.sdc
+}
+
+# Setup at the slow corner, hold at both
+set checks {
+    setup max slow
+    hold  min slow
+    hold  min fast
+}
+
+set path_count 10
+
+check::begin flat-timing flat $sources
+check::note "parasitics $parasitics"
+dict for {mode sdc} $modes {
+    check::require_file $sdc
+}
+file mkdir $out
+
+check::open_flat $top_netlist $slice_netlist
+
+# ==========================================================================
+# Slice boundary
+# ==========================================================================
+
+# Pins of the slice copies, clock aside, by direction.  A path through an
+# input pin enters a slice and one through an output leaves it.
+proc boundary_pins {} {
+    set pins [dict create input {} output {}]
+    foreach slice [check::slice_instances] {
+        foreach pin [get_pins -of_objects [get_cells $slice]] {
+            if {[get_property $pin is_clock]} {
+                continue
+            }
+            dict lappend pins [get_property $pin direction] $pin
+        }
+    }
+    return $pins
+}
+
+# Each path report starts with what it was timed on
+proc path_report {name header args} {
+    set file [open $::out/$name.rpt w]
+    puts $file $header
+    close $file
+    report_checks {*}$args -group_path_count $::path_count -digits 1 >> $::out/$name.rpt
+}
+
+proc seconds_to_ps {value} {
+    if {![string is double -strict $value] || abs($value) > 1e-3} {
+        check::stop "no timed path behind a slack of $value"
+    }
+    return [expr {$value * 1e12}]
+}
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+dict for {mode sdc} $modes {
+    check::link_flat
+    check::read_parasitics $top_spef
+    foreach slice [check::slice_instances] {
+        check::read_parasitics $slice_spef $slice
+    }
+
+    # Clocks propagate once the trees are built, and stay ideal before
+    set tree [check::widest_clock_net]
+    set built [dict get $tree built]
+    check::constrain [check::path $sdc] ffu_top $built
+    check::derate_slice_macros
+    if {$built} {
+        check::note "$mode clocks propagated through their trees"
+    } else {
+        check::note "$mode clocks ideal, no clock tree yet (net [dict get $tree net] drives [dict get $tree pins] clock pins)"
+    }
+
+    set nets [llength [[ord::get_db_block] getNets]]
+    set missing [check::annotation]
+    check::figure "$mode drivers without parasitics" $missing "" "5% of nets" \
+        [expr {$missing <= 0.05 * $nets}]
+
+    set header "flat timing of $sources, mode $mode\nparasitics $parasitics\nclocks [expr {$built ? {propagated} : {ideal, no clock tree yet}}]\n"
+    set boundary [boundary_pins]
+    foreach {kind side corner} $checks {
+        set scene [sta::find_scene $corner]
+        set worst [seconds_to_ps [sta::worst_slack_scene $scene $side]]
+        set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+        check::figure "$mode $corner $kind WNS" $worst ps ">= 0" [expr {$worst >= 0}]
+        check::figure "$mode $corner $kind TNS" $total ps
+        path_report ${mode}_${corner}_${kind}_all "$header$corner corner, all paths" \
+            -path_delay $side -corner $corner
+
+        foreach {direction label} {input into output "out of"} {
+            set pins [dict get $boundary $direction]
+            set name [string map {" " _} "${mode}_${corner}_${kind}_$label"]
+            path_report $name "$header$corner corner, paths $label the slices" \
+                -path_delay $side -corner $corner -through $pins
+            set end ""
+            set slack inf
+            foreach candidate [find_timing_paths -path_delay $side -corner $corner -through $pins \
+                                   -group_path_count 1] {
+                if {[get_property $candidate slack] < $slack} {
+                    set end $candidate
+                    set slack [get_property $candidate slack]
+                }
+            }
+            if {$end eq ""} {
+                check::note "$mode $corner $kind: no path $label the slices"
+                continue
+            }
+            check::figure "$mode $corner $kind worst $label slices" $slack ps ">= 0" [expr {$slack >= 0}]
+            check::note "  from [get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]"
+        }
+    }
+}
+
+check::note "worst paths, across the slice boundary and overall, are in [check::short $out]"
+check::finish
