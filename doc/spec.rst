@@ -262,3 +262,66 @@ has 8 chains and the top 12 chains of its own, none longer than 800 flops.
 The top's own chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``, and
 slice chain k of slice s from ``scan_in[12+8s+k]`` to ``scan_out[12+8s+k]``.
 The kit's scan flop has only an inverted output, so chains invert.
+
+7 Sizes and floorplan
+=====================
+
+The planned sizes were replaced by the first synthesis (runs R01 and R03). The
+slice is smaller than planned, because its tables and accumulators are
+macros and its two lanes share the FP32 units of both passes. The top is
+larger, because its output buffer, bound registers and beat FIFOs hold 6,300
+flops between them. ``LANES`` stays 2, since one lane would give eight cycles
+an item. The figures below count standard cells after placement.
+
+.. table:: Sizes
+
+   =========================  ==========  ==========  ===================
+   Figure                     Plan        Slice       Top
+   =========================  ==========  ==========  ===================
+   Cells from synthesis       28,000 /    15,308      19,235
+                              15,000
+   Flops                      4,500 /     1,964       8,587
+                              6,000
+   Cell area (um2)            3,300 /     2,306       about 4,600
+                              2,800
+   Macro area (um2)                       2,739       6,774
+   =========================  ==========  ==========  ===================
+
+The assembled design holds about 88,000 placed standard cells and the 38
+macros, against the 127,000 of the first estimate.
+
+The die is set by the segment-table macros. A ``fakeram7_2048x39`` is
+20.33 um by 166.6 um, with 24 nm M4 pins on one long side and M1 to M4
+obstructed over its whole area. Turned by 90 degrees its pins cannot be
+reached, so both stand upright at the west end of the die, pins facing east,
+and the die height is the macro height plus margins (172.8 um). The slices
+sit in a row along the north edge, R0, with 10.08 um channels, and the top
+logic fills the strip below them.
+
+Each region starts at 53% utilization. The slice's core is its cell area plus
+its macro area over 0.53, which gives 9,221 um2. Its macros stand in three
+columns (a register-file column at each side and the three table RAMs in the
+middle), 131.8 um tall, so the slice die is 74.3 um by 136.1 um. The top
+region is the die outside the slices and their channels, and holds the top's
+cells and its two macros at 54.6%. The die is 393.6 um by 172.8 um, an
+aspect ratio of 2.28:1. The requirement of about 3:1 cannot be met with
+upright macros at 53%, since a 3:1 die of this height would leave the top
+region near 25% utilized.
+
+Slices route on M1 to M6 and carry their supply pins on M6. The top routes
+signals on M1 to M7, and M8 and M9 carry its power mesh.
+
+8 Slice budgets
+===============
+
+Every slice input is registered at its pin and every output comes from a
+register, and the top drives and takes every slice pin from its port stage
+directly under the slice. The slice's port budgets therefore give 65% of the
+core_clk period to the top, which is 764 ps outside the slice for inputs and
+outputs alike, and leave 412 ps for the pin register's setup inside, or for
+the output register's clock-to-output and the pin's wire. The minimum delay
+outside is 0 ps on both sides, so hold inside the slice closes with no help
+from the top, and the top closes its own side. Budgets count from the mean
+clock arrival at the slice's registers, so the same set holds in all four
+placements. In shift mode the slice ports take 6.5 ns of the 10 ns scan
+period outside, the same share.

@@ -61,3 +61,30 @@ something is in the file of the same name.
      - 0
      - not run
      - 4,563
+   * - R03
+     - slice
+     - GDS
+     - +36.0
+     - 0
+     - +21.2
+     - 0
+     - 0 (router)
+     - 2,306
+   * - R03
+     - top
+     - GDS
+     - +195.1
+     - 0
+     - +15.3
+     - 0
+     - 0 (router)
+     - see R03
+   * - R04
+     - slice
+     - whole sign-off
+     - +49.5
+     - 0
+     - +9.9
+     - 0
+     - 0 beyond stock
+     - 2,306
