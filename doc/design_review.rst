@@ -30,7 +30,7 @@ The first review found the following faults.
      - An output register that uses only a registered ``fused_ready`` sends a beat twice, loses one, or halves throughput.
      - high
      - ``fused_ready`` drives the output register enable and the buffer read pointer in its own cycle; a registered copy returns credits.
-     - Runs ``test=ready`` (patterns 1010, 1100, random, beat scoreboard) and ``test=workload``; placed timing of the ``fused_ready`` paths at SS (R02).
+     - Runs ``test=stalls`` (patterns 1010, 1100, random, beat scoreboard) and ``test=workload``; placed timing of the ``fused_ready`` paths at SS (R02).
    * - R2
      - The divider is held in core reset, so with both resets released together ``axil_clk`` has no edge and the AXI registers stay X.
      - high
@@ -40,7 +40,7 @@ The first review found the following faults.
      - A drain right after the last gradient beat reads a word that a late update then overwrites.
      - high
      - The next operation waits for a fixed 40-cycle round-trip count, not for a returned idle flag.
-     - Run ``test=opswitch``.
+     - Run ``test=ordering``.
    * - R4
      - Drained words are lost while ``tbl_out_ready`` is low.
      - medium
@@ -96,7 +96,7 @@ plan. Each is fixed in the interface specification and covered as follows.
      - Metadata accepted before its pass starts is indexed from the previous batch's table, and a segment-table write can overwrite the table during a pass.
      - high
      - ``meta_ready`` stays low until the pass starts; the walker reloads entry 0 at each start; the segment-table write is an exclusive operation of the issue control.
-     - Run ``test=opswitch`` (metadata offered before START, table rewritten before the pass).
+     - Run ``test=ordering`` (metadata offered before START, table rewritten before the pass).
    * - S2
      - After an AXI-only reset, the response of a dropped gain read answers the next read.
      - high
