@@ -102,23 +102,24 @@ space := $(empty) $(empty)
 comma := ,
 EQ_LIBS := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SYNTH_LIBS) $(MACRO_LIBS))))
 
-# $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) control rule
+# $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) control rule,
+# $(6) folder suffix, $(7) further reference options, $(8) hints folder
 define equivalence
-	rm -rf $(EQ_ROOT)/$(1)
-	mkdir -p $(EQ_ROOT)/$(1)/in
-	cp $(3) $(EQ_ROOT)/$(1)/in/net.v
-	cp -r $(dir $(3))stages $(EQ_ROOT)/$(1)/in/stages
+	rm -rf $(EQ_ROOT)/$(1)$(6)
+	mkdir -p $(EQ_ROOT)/$(1)$(6)/in
+	cp $(3) $(EQ_ROOT)/$(1)$(6)/in/net.v
+	cp -r $(or $(8),$(dir $(3))stages) $(EQ_ROOT)/$(1)$(6)/in/stages
 	$(SYNTH) ref --top $(1) --threads $(TOOL_THREADS) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  $(foreach module,$(4),--blackbox $(module)) \
-	  -o $(EQ_ROOT)/$(1)/in/ref.v --findings $(EQ_ROOT)/$(1)/in/ref.findings $(2) \
-	  > $(EQ_ROOT)/$(1)/ref.log 2>&1 || { tail -n 20 $(EQ_ROOT)/$(1)/ref.log; exit 1; }
+	  $(foreach module,$(4),--blackbox $(module)) $(7) \
+	  -o $(EQ_ROOT)/$(1)$(6)/in/ref.v --findings $(EQ_ROOT)/$(1)$(6)/in/ref.findings $(2) \
+	  > $(EQ_ROOT)/$(1)$(6)/ref.log 2>&1 || { tail -n 20 $(EQ_ROOT)/$(1)$(6)/ref.log; exit 1; }
 	golden_x=free; \
-	  grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_ROOT)/$(1)/in/ref.findings && golden_x=dont_care; \
+	  grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_ROOT)/$(1)$(6)/in/ref.findings && golden_x=dont_care; \
 	  echo "$(1): golden_x $$golden_x"; \
 	  sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CONTROL@|$(5)|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	      -e "s|@WALL@|$(EQ_WALL)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
-	      tools/eqcheck/job.yaml.in > $(EQ_ROOT)/$(1)/job.yaml
-	cd $(EQ_ROOT)/$(1) && $(EQ) --config job.yaml > eq.log 2>&1; status=$$?; \
+	      tools/eqcheck/job.yaml.in > $(EQ_ROOT)/$(1)$(6)/job.yaml
+	cd $(EQ_ROOT)/$(1)$(6) && $(EQ) --config job.yaml > eq.log 2>&1; status=$$?; \
 	  grep -E 'Verdict' eq.log; exit $$status
 endef
 
@@ -129,6 +130,22 @@ eq-slice: $(SLICE_NETLIST)
 
 eq-top: $(TOP_NETLIST)
 	$(call equivalence,ffu_top,$(TOP_SOURCES),$(TOP_NETLIST),ffu_slice,off)
+
+# The placed slice, scan flops and repair buffers in, against the RTL. Scan
+# outputs exist only in the layout, so they leave both designs, and scan_en
+# is held at 0 by the job.
+SLICE_PLACED_NETLIST := build/ffu_slice/eq/ffu_slice_placed.v
+
+$(SLICE_PLACED_NETLIST): build/ffu_slice/place.odb scripts/write_netlist.tcl scripts/strip_ports.py
+	mkdir -p $(@D)
+	FFU_DATABASE=$< FFU_NETLIST=$(@D)/written.v $(PNR) -exit -no_init -threads $(TOOL_THREADS) scripts/write_netlist.tcl \
+	  > $(@D)/write.log 2>&1 || { tail -n 20 $(@D)/write.log; exit 1; }
+	python3 scripts/strip_ports.py --port scan_out $(@D)/written.v $@
+
+.PHONY: eq-slice-placed
+
+eq-slice-placed: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
+	$(call equivalence,ffu_slice,$(SLICE_SOURCES),$(SLICE_PLACED_NETLIST),,on,_placed,--remove-port scan_out,$(dir $(SLICE_NETLIST))stages)
 
 # --------------------------------------------------------------------------
 # Simulation
