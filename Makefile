@@ -312,6 +312,7 @@ ci-bench:
 ci:
 	$(MAKE) ci-flow
 	$(MAKE) eq-slice
+	$(MAKE) eq-slice-placed
 	$(MAKE) ci-early
 	$(MAKE) reset-check
 	tests/reset_check/run.sh --expect-fail tests/cases/reset_check_no_divider_clear.patch
