@@ -55,6 +55,12 @@ end of routing, with the slice taken from its timing view at the top.
    top    +195.1          +15.3           0                     0
    =====  ==============  ==============  ====================  ==========
 
+On the revised top, placed timing of the two paths that the review singled
+out was read at the slow corner: ``fused_ready`` to the output buffer's read
+index met with 120.9 ps (62.7 ps in R02, when it still reached about 130
+loads), and ``axil_phase`` from its register to the pin met with 83.9 ps
+(66.5 ps in R02).
+
 The requirement asks for an outline of about 3:1. With upright macros
 166.6 um tall, 3:1 needs a die about 510 um wide, which would leave the top
 region near 25% utilized. The outline is therefore 2.28:1, and this stands as
