@@ -38,8 +38,12 @@ switch -- $::env(FFU_STAGE) {
         ffu::report_timing_summary global_route
 
         # Repair on the global routes, which are updated where cells changed
+        # The scan enable is a constant in both modes, so the timer gives
+        # its tree no slew.  It is repaired with the constant lifted.
         global_route -start_incremental
+        unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin 20 -cap_margin 10
+        set_case_analysis 0 [get_ports scan_en]
         repair_timing -setup -setup_margin 5 -skip_buffer_removal
         repair_timing -hold -hold_margin $::ffu::hold_margin
         detailed_placement
