@@ -88,3 +88,21 @@ something is in the file of the same name.
      - 0
      - 0 beyond stock
      - 2,306
+   * - R05
+     - slice
+     - GDS, sign-off groups
+     - +49.9
+     - 0
+     - +18.1
+     - 0
+     - 0 (router)
+     - 2,384
+   * - R05
+     - top
+     - GDS, slack, clocks, electrical
+     - +39.9
+     - 0
+     - +11.8
+     - 0
+     - 0 (router)
+     - 5,712
