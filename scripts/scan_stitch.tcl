@@ -205,21 +205,42 @@ proc output_net {inst} {
     return $net
 }
 
-# Output port freed of the tie cell that held it low
+# Output port freed of the constant that held it low
+# Synthesis drives each constant output through a buffer from one tie
+# cell.  Once the port is taken over by the chain, that buffer and the
+# tie are left without a load and are removed.
 proc free_port {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} {
         return
     }
     $bterm disconnect
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-            odb::dbInst_destroy $inst
+    while {$net ne "" && [llength [$net getBTerms]] == 0} {
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} {
+            odb::dbNet_destroy $net
+            break
         }
-    }
-    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        if {[llength $iterms] > 1} {
+            break
+        }
+        if {![[lindex $iterms 0] isOutputSignal]} {
+            break
+        }
+        set inst [[lindex $iterms 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match TIE* $master] && ![string match BUF* $master]} {
+            break
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
         odb::dbNet_destroy $net
+        set net $input
     }
 }
 

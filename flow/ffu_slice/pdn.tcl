@@ -18,9 +18,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macro M4 supply bars to the M5 straps
+# Macro straps
+# A memory draws up to 2 mW through its M4 supply bars, and the core pitch
+# leaves one M5 pair over its 8.4 um width, so each macro gets its own
+# M5 straps at a third of that pitch.
 define_pdn_grid -name macros -macro -cells $::ffu::macro_masters \
     -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.9
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
