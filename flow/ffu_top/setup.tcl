@@ -59,8 +59,9 @@ set ::ffu::clock_pin_slew 50
 set ::ffu::hold_margin    10
 
 # Hold in scan shift is repaired before the global route, on estimated
-# wires, so it keeps a wider margin for the routes and later sizing
-set ::ffu::shift_hold_margin 25
+# wires.  Its paths are short flop-to-flop hops, which routing only makes
+# longer; a 25 ps margin put a buffer on nine of ten flops.
+set ::ffu::shift_hold_margin 5
 
 # Divided clock, its master, and its divider flop, with the buffer that
 # drives the flop's clock pin where the tree net it moves to is slow
