@@ -79,9 +79,14 @@ endef
 # Reports
 # ==========================================================================
 
+# One session a corner, and the target fails if either does
 flat-timing: check-exports scripts/report_flat_timing.tcl
-	@$(call run_check,flat-timing,$(CHECKS)/flat_timing.log,$(CHECK_FLAT_ENV) FFU_OUT=$(CHECKS)/flat,\
-	  scripts/report_flat_timing.tcl)
+	@status=0; \
+	$(call run_check,flat-timing,$(CHECKS)/flat_timing_slow.log,$(CHECK_FLAT_ENV) FFU_CORNER=slow FFU_OUT=$(CHECKS)/flat,\
+	  scripts/report_flat_timing.tcl) || status=1; \
+	$(call run_check,flat-timing,$(CHECKS)/flat_timing_fast.log,$(CHECK_FLAT_ENV) FFU_CORNER=fast FFU_OUT=$(CHECKS)/flat,\
+	  scripts/report_flat_timing.tcl) || status=1; \
+	exit $$status
 
 # Each level and the flat design are reported, and the target fails if
 # any of them does

@@ -17,23 +17,38 @@ set modes {
     shift constraints/ffu_top.shift.sdc
 }
 
-# Setup at the slow corner, hold at both
-set checks {
-    setup max slow
-    hold  min slow
-    hold  min fast
+# One corner a session.  With both loaded, the divided clock would take
+# the slow latency up to its divider at the fast corner too.
+set corner [check::env FFU_CORNER]
+switch -- $corner {
+    slow {
+        set library SS
+        set checks {
+            setup max slow
+            hold  min slow
+        }
+    }
+    fast {
+        set library FF
+        set checks {
+            hold min fast
+        }
+    }
+    default {
+        check::stop "FFU_CORNER is slow or fast, not $corner"
+    }
 }
 
 set path_count 10
 
-check::begin flat-timing flat $sources
+check::begin flat-timing "flat $corner" $sources
 check::note "parasitics $parasitics"
 dict for {mode sdc} $modes {
     check::require_file $sdc
 }
 file mkdir $out
 
-check::open_flat $top_netlist $slice_netlist
+check::open_flat $top_netlist $slice_netlist [list $corner $library]
 
 # ==========================================================================
 # Slice boundary
