@@ -14,6 +14,9 @@ EQ    ?= eqcheck
 SYNTH_THREADS ?= 8
 TOOL_THREADS  ?= 4
 
+# Steps of the layout flow that only this router offers
+TOOL_HOOKS := tools/hooks/estimates.tcl
+
 # --------------------------------------------------------------------------
 # Libraries, slow corner
 # --------------------------------------------------------------------------
