@@ -19,7 +19,7 @@ PNR_RUN  = $(PNR) -exit -no_init -threads $(TOOL_THREADS)
 IMAGE    = openroad -exit -no_init
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-FLOW_LIB    := flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/checks.tcl
+FLOW_LIB    := flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/checks.tcl $(TOOL_HOOKS)
 SLICE_SETUP := $(FLOW_LIB) flow/ffu_slice/setup.tcl
 TOP_SETUP   := $(FLOW_LIB) flow/ffu_top/setup.tcl
 SLICE_SDC   := constraints/ffu_slice.func.sdc

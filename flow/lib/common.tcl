@@ -121,6 +121,15 @@ proc ffu::set_wire_values {} {
     source $::ffu::platform/setRC.tcl
 }
 
+# A step that only the tool of the flow offers, kept in tools/hooks
+proc ffu::hook {name} {
+    set file $::ffu::root/tools/hooks/$name.tcl
+    if {![file isfile $file]} {
+        ffu::fail "missing hook $file"
+    }
+    uplevel #0 [list source $file]
+}
+
 # --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------
@@ -229,9 +238,20 @@ proc ffu::prepare_timing {{tree_built 0}} {
     source $::ffu::root/flow/$::ffu::block/clock.tcl
     if {$tree_built} {
         set_propagated_clock [all_clocks]
+        ffu::hook estimates
     }
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASRHQN*}
     set_routing_layers -signal $::ffu::signal_layers -clock $::ffu::clock_layers
+}
+
+# Hold repair with the kit's hold buffers (HB*xp67), which the dont-use
+# list bars elsewhere.  At FF and a light load HB4xp67 gives about 2.5
+# times the delay of a BUFx2 for 1.4 times its area; with buffers alone
+# the top took 7,764 hold cells, 11.3% of its cell area.
+proc ffu::repair_hold {margin} {
+    unset_dont_use {HB*xp67_ASAP7*}
+    repair_timing -hold -hold_margin $margin
+    set_dont_use {HB*xp67_ASAP7*}
 }
 
 proc ffu::report_fanout {net_name} {

@@ -126,7 +126,7 @@ ffu::report_timing_summary tree
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $::ffu::hold_margin
+ffu::repair_hold $::ffu::hold_margin
 detailed_placement
 check_placement -verbose
 

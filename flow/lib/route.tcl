@@ -19,7 +19,7 @@ switch -- $::env(FFU_STAGE) {
 
         estimate_parasitics -placement
         ffu::report_timing_summary shift_before_repair
-        repair_timing -hold -hold_margin $::ffu::shift_hold_margin
+        ffu::repair_hold $::ffu::shift_hold_margin
         detailed_placement
         check_placement -verbose
 
@@ -45,7 +45,7 @@ switch -- $::env(FFU_STAGE) {
         repair_design -slew_margin 20 -cap_margin 10
         set_case_analysis 0 [get_ports scan_en]
         repair_timing -setup -setup_margin 5 -skip_buffer_removal
-        repair_timing -hold -hold_margin $::ffu::hold_margin
+        ffu::repair_hold $::ffu::hold_margin
         detailed_placement
         global_route -end_incremental
         check_placement -verbose
