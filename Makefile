@@ -46,6 +46,7 @@ TOP_LEFS   := $(PLATFORM)/lef/fakeram7_2048x39.lef $(VIEWS)/ffu_slice.lef
 .PHONY: slice-views slice-check slice-image
 .PHONY: top-floorplan top-scan top-gplace top-stitch top-dplace top-place
 .PHONY: top-cts top-groute top-droute top-final
+.PHONY: top-views handoff signoff
 .PHONY: top-check top-image check-floorplan-bad check-flow-guards slice-trials top-trials clean-flow
 
 all: slice-final slice-views top-final
@@ -202,6 +203,47 @@ top-groute:    $(TOP)/groute.odb
 top-droute:    $(TOP)/droute.odb
 top-final:     $(TOP)/final.odb $(TOP)/final/ffu_top.gds
 
+# --------------------------------------------------------------------------
+# Top abstract
+# --------------------------------------------------------------------------
+
+TOP_VIEWS_DIR := $(TOP)/views
+
+$(TOP_VIEWS_DIR)/views.sum: flow/ffu_top/views.tcl $(TOP)/final.odb $(TOP_SETUP) FORCE
+	$(stamp)
+
+$(TOP_VIEWS_DIR)/ffu_top.lef: $(TOP_VIEWS_DIR)/views.sum
+	$(call run_stage,ffu_top,views_lef,flow/ffu_top/views.tcl)
+
+top-views: $(TOP_VIEWS_DIR)/ffu_top.lef
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# GDS, abstracts, timing models, netlists, parasitics and constraints of
+# both levels, with a list of their checksums.  The flat timing and clock
+# reports join them once the own checks have run on the routed levels.
+HANDOFF := build/handoff
+
+HANDOFF_SLICE := $(SLICE)/final/ffu_slice.gds $(VIEWS)/ffu_slice.lef \
+  $(VIEWS)/ffu_slice_SS.lib $(VIEWS)/ffu_slice_TT.lib $(VIEWS)/ffu_slice_FF.lib \
+  $(SLICE)/final/ffu_slice.v $(SLICE)/final/ffu_slice.pg.v $(SLICE)/final/ffu_slice.spef \
+  constraints/ffu_slice.func.sdc constraints/ffu_slice.shift.sdc $(VIEWS)/ffu_slice.model.sdc
+HANDOFF_TOP := $(TOP)/final/ffu_top.gds $(TOP_VIEWS_DIR)/ffu_top.lef \
+  $(TOP)/final/ffu_top.v $(TOP)/final/ffu_top.pg.v $(TOP)/final/ffu_top.spef \
+  constraints/ffu_top.func.sdc constraints/ffu_top.shift.sdc
+HANDOFF_REPORTS := $(wildcard build/own_checks/flat/*.rpt build/own_checks/clock_*.log build/own_checks/flat_timing_*.log)
+
+handoff: slice-final slice-views top-final top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ffu_slice $(HANDOFF)/ffu_top $(HANDOFF)/reports
+	cp $(HANDOFF_SLICE) $(HANDOFF)/ffu_slice/
+	cp $(HANDOFF_TOP) $(HANDOFF)/ffu_top/
+	$(if $(HANDOFF_REPORTS),cp $(HANDOFF_REPORTS) $(HANDOFF)/reports/)
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "hand-off views in $(HANDOFF): $$(wc -l < $(HANDOFF)/MANIFEST) files, commit $$(git rev-parse --short HEAD)"
+
 # ==========================================================================
 # Floorplan checks
 # ==========================================================================
@@ -317,6 +359,38 @@ ci:
 	$(MAKE) reset-check
 	tests/reset_check/run.sh --expect-fail tests/cases/reset_check_no_divider_clear.patch
 	$(MAKE) ci-bench
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# Feed points of the top's IR-drop analysis, from the assumed bump array
+signoff/ffu_top.bumps.toml: scripts/bump_sources.py
+	python3 $< > $@
+
+
+# Every level to GDS, the sign-off command on each, the project's own
+# checks on the routed levels, and the hand-off views.  Every step runs,
+# and the target fails unless both levels give SIGNOFF PASS and every own
+# check passes.
+SIGNOFF_OUT  := build/signoff
+ROUTED_CHECK := CHECK_SLICE_DB=$(SLICE)/final.odb CHECK_TOP_DB=$(TOP)/final.odb CHECK_PARASITICS=extract
+OWN_CHECKS   := flat-timing clock-report cell-mix scan-shift scan-shift-bad reset-check
+
+signoff: signoff/ffu_top.bumps.toml
+	$(MAKE) all top-views
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	for level in ffu_slice ffu_top; do \
+	  $(SIGNOFF_RUN) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ROUTED_CHECK) $$check || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(SLICE)/*.odb $(SLICE)/*.def $(SLICE)/*.sum $(SLICE)/logs $(SLICE)/reports $(SLICE)/final $(VIEWS)

@@ -20,6 +20,7 @@ file mkdir $final
 write_db  $final/$::ffu::block.odb
 write_def $final/$::ffu::block.def
 write_verilog $final/$::ffu::block.v
+write_verilog -include_pwr_gnd $final/$::ffu::block.pg.v
 ffu::save_stage final
 
 # Timing on extracted wires.  The kit has one set of extraction rules, and
