@@ -2,7 +2,7 @@
 # ffu_top.toml : sign-off configuration of the top level
 # ==========================================================================
 
-include = "signoff/ffu_top.limits.toml"
+include = ["signoff/ffu_top.limits.toml", "signoff/ffu_top.bumps.toml"]
 design  = "design.json"
 
 [files]
