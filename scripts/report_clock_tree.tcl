@@ -106,6 +106,8 @@ proc block_clock_pins {} {
     return $pins
 }
 
+check::note "left out as part of a tree: [join [check::clock_source_registers] {, }]"
+
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     set register_pins [check::register_clock_pins $clock]
     set registers [arrivals $register_pins]

@@ -186,18 +186,43 @@ proc check::annotation {} {
 
 # Clock pins of registers that the clock reaches.  The memories count
 # apart, and the hardened slice too, though their timing models give them
-# as registers (their Liberty marks no macro).
+# as registers (their Liberty marks no macro).  A divider flop, whose
+# output is a clock, belongs to the tree and is left out.
 proc check::register_clock_pins {clock} {
     set pins {}
     foreach pin [all_registers -clock $clock -clock_pins] {
-        set reference [get_property [get_property $pin instance] ref_name]
+        set cell [get_property $pin instance]
+        set reference [get_property $cell ref_name]
         if {[get_property $pin is_register_clock] &&
             ![string match fake* $reference] && $reference ne "ffu_slice" &&
-            [check::reaches $clock $pin]} {
+            ![check::drives_clock $cell] && [check::reaches $clock $pin]} {
             lappend pins $pin
         }
     }
     return $pins
+}
+
+# Registers in the fan-in of a clock's source pin, such as the divider
+# flop ahead of the mux that defines the divided clock
+proc check::clock_source_registers {} {
+    set names {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            foreach cell [get_fanin -to $source -flat -only_cells] {
+                if {[get_property $cell is_sequential]} {
+                    lappend names [get_full_name $cell]
+                }
+            }
+        }
+    }
+    return $names
+}
+
+proc check::drives_clock {cell} {
+    if {![info exists check::clock_sources]} {
+        set check::clock_sources [check::clock_source_registers]
+    }
+    return [expr {[get_full_name $cell] in $check::clock_sources}]
 }
 
 proc check::macro_clock_pins {clock} {
