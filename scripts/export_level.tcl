@@ -36,8 +36,9 @@ check::figure "nets renamed off port names" $renamed ""
 # Netlist and parasitics
 # ==========================================================================
 
+# Fill and decap cells have no logic and no simulation model
 file mkdir $out
-write_verilog $out/$level.v
+write_verilog -remove_cells $::ffu::fill_cells $out/$level.v
 check::figure "cells written" [llength [$block getInsts]] ""
 
 # Clocks are propagated so that the estimate takes in the clock nets too,
