@@ -252,6 +252,10 @@ proc ffu::repair_hold {margin} {
     unset_dont_use {HB*xp67_ASAP7*}
     repair_timing -hold -hold_margin $margin
     set_dont_use {HB*xp67_ASAP7*}
+
+    # A hold buffer is weak, and one that lands on a long net to two
+    # memories gave a 376 ps slew against the 320 ps limit
+    repair_design -slew_margin 10 -cap_margin 10
 }
 
 proc ffu::report_fanout {net_name} {

@@ -19,7 +19,7 @@ set final $::ffu::build/final
 file mkdir $final
 write_db  $final/$::ffu::block.odb
 write_def $final/$::ffu::block.def
-write_verilog $final/$::ffu::block.v
+write_verilog -remove_cells $::ffu::fill_cells $final/$::ffu::block.v
 write_verilog -include_pwr_gnd $final/$::ffu::block.pg.v
 ffu::save_stage final
 
