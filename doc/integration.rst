@@ -79,7 +79,8 @@ once for each flop.
 5 Hand-off views
 ================
 
-The hand-off views are built by make from the repository. Each is written by
+``make handoff`` builds both levels where needed and collects their views in
+``build/handoff``, with a checksum list (``MANIFEST``). Each view is written by
 the flow, never edited by hand.
 
 .. table:: Hand-off views
@@ -88,13 +89,50 @@ the flow, never edited by hand.
    View                          Content
    ============================  ===============================================
    GDS                           slice, and the assembled top with the slices
-   LEF                           slice abstract, supply pins on M6
+   LEF                           slice and top abstracts
    Liberty                       slice timing views at SS, TT and FF
-   Netlist                       final netlists of the slice and of the top
-   SPEF                          parasitics of each level
-   SDC                           constraints by level and mode
+   Netlist                       final netlists of both levels, without and
+                                 with supply connections
+   SPEF                          extracted parasitics of each level
+   SDC                           constraints by level and mode, and the slice
+                                 constraints the timing views were written from
+   Reports                       flat timing, skew and insertion per clock,
+                                 when the project's own checks have run
    ============================  ===============================================
 
 The slice's Liberty views are written from an SDC without driving cells, one
 corner a session. The macros have typical timing views only, so every figure
 that rests on them is an estimate.
+
+6 Power
+=======
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
+straps of the top's mesh, 1.6 um wide, in pairs every 21.6 um along the
+whole height of the die. M8 straps cross them at the same pitch, and M7
+straps every 10.8 um join the mesh to the slices' M6 supply pins.
+
+The static IR-drop limit of 2% a rail is shared between the levels. The
+slice keeps its own drop, from its M6 pins to every cell, under 0.5%, and the
+top keeps the drop from the bumps to every cell and slice pin under 1.5%.
+Drop outside the block, in the package and the chip's bumps, is not part of
+either share.
+
+The top's analysis assumes the chip's bump array over the block, as given
+below. Chip integration must give the block this array or a denser one, or
+repeat the analysis with its own.
+
+.. table:: Assumed bump array
+
+   ===========================  ===============================================
+   Item                         Value
+   ===========================  ===============================================
+   Pitch                        43.2 um in x and y, a bump on every second
+                                M9 strap pair
+   Rails                        VDD and VSS alternate in x and in y, like a
+                                checkerboard
+   First bump                   VDD, centered on the first strap pair, 21.6 um
+                                from the die's south edge
+   Pad                          16 um square, over one strap of its own rail
+   Bumps over the block         18 VDD and 18 VSS
+   ===========================  ===============================================
