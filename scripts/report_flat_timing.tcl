@@ -54,19 +54,42 @@ check::open_flat $top_netlist $slice_netlist [list $corner $library]
 # Slice boundary
 # ==========================================================================
 
-# Pins of the slice copies, clock aside, by direction.  A path through an
-# input pin enters a slice and one through an output leaves it.
+# Pins of each slice copy, clock aside, by direction.  A path through an
+# input pin enters that slice and one through an output leaves it.
 proc boundary_pins {} {
-    set pins [dict create input {} output {}]
+    set pins [dict create]
     foreach slice [check::slice_instances] {
+        dict set pins $slice [dict create input {} output {}]
         foreach pin [get_pins -of_objects [get_cells $slice]] {
             if {[get_property $pin is_clock]} {
                 continue
             }
-            dict lappend pins [get_property $pin direction] $pin
+            dict update pins $slice sides {
+                dict lappend sides [get_property $pin direction] $pin
+            }
         }
     }
     return $pins
+}
+
+# Worst path of a check through or to the given objects, or nothing
+proc worst_path {side corner args} {
+    set worst ""
+    set slack inf
+    foreach candidate [find_timing_paths -path_delay $side -corner $corner {*}$args -group_path_count 1] {
+        if {[get_property $candidate slack] < $slack} {
+            set worst $candidate
+            set slack [get_property $candidate slack]
+        }
+    }
+    return $worst
+}
+
+# Paths named in the design review: fused_ready into the output stage,
+# and the axil_phase register out to its port
+set named_paths {
+    fused_ready {-from [get_ports fused_ready]}
+    axil_phase  {-to [get_ports axil_phase]}
 }
 
 # Each path report starts with what it was timed on
@@ -122,26 +145,38 @@ dict for {mode sdc} $modes {
         path_report ${mode}_${corner}_${kind}_all "$header$corner corner, all paths" \
             -path_delay $side -corner $corner
 
+        # Each slice copy alone, so that its budgets are seen to hold in
+        # all four placements
         foreach {direction label} {input into output "out of"} {
-            set pins [dict get $boundary $direction]
+            set all_pins {}
+            dict for {slice sides} $boundary {
+                set pins [dict get $sides $direction]
+                lappend all_pins {*}$pins
+                set end [worst_path $side $corner -through $pins]
+                if {$end eq ""} {
+                    check::note "$mode $corner $kind: no path $label $slice"
+                    continue
+                }
+                set slack [get_property $end slack]
+                check::figure "$mode $corner $kind worst $label $slice" $slack ps ">= 0" [expr {$slack >= 0}]
+                check::note "  from [get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]"
+            }
             set name [string map {" " _} "${mode}_${corner}_${kind}_$label"]
             path_report $name "$header$corner corner, paths $label the slices" \
-                -path_delay $side -corner $corner -through $pins
-            set end ""
-            set slack inf
-            foreach candidate [find_timing_paths -path_delay $side -corner $corner -through $pins \
-                                   -group_path_count 1] {
-                if {[get_property $candidate slack] < $slack} {
-                    set end $candidate
-                    set slack [get_property $candidate slack]
+                -path_delay $side -corner $corner -through $all_pins
+        }
+
+        if {$mode eq "func"} {
+            foreach {label objects} $named_paths {
+                set end [worst_path $side $corner {*}[subst $objects]]
+                if {$end eq ""} {
+                    check::stop "$mode $corner $kind: no path for $label"
                 }
+                set slack [get_property $end slack]
+                check::figure "$mode $corner $kind $label" $slack ps ">= 0" [expr {$slack >= 0}]
+                path_report ${mode}_${corner}_${kind}_$label "$header$corner corner, path of $label" \
+                    -path_delay $side -corner $corner {*}[subst $objects]
             }
-            if {$end eq ""} {
-                check::note "$mode $corner $kind: no path $label the slices"
-                continue
-            }
-            check::figure "$mode $corner $kind worst $label slices" $slack ps ">= 0" [expr {$slack >= 0}]
-            check::note "  from [get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]"
         }
     }
 }
