@@ -15,7 +15,7 @@ SYNTH_THREADS ?= 8
 TOOL_THREADS  ?= 4
 
 # Steps of the layout flow that only this router offers
-TOOL_HOOKS := tools/hooks/estimates.tcl
+TOOL_HOOKS := tools/hooks/estimates.tcl tools/hooks/routed_repair.tcl
 
 # --------------------------------------------------------------------------
 # Libraries, slow corner
