@@ -42,10 +42,10 @@ TOP_LEFS   := $(PLATFORM)/lef/fakeram7_2048x39.lef $(VIEWS)/ffu_slice.lef
 
 .PHONY: all ci ci-flow FORCE
 .PHONY: slice-floorplan slice-scan slice-gplace slice-stitch slice-dplace slice-place
-.PHONY: slice-cts slice-groute slice-droute slice-final
+.PHONY: slice-cts slice-groute slice-droute slice-eco slice-final
 .PHONY: slice-views slice-check slice-image
 .PHONY: top-floorplan top-scan top-gplace top-stitch top-dplace top-place
-.PHONY: top-cts top-groute top-droute top-final
+.PHONY: top-cts top-groute top-droute top-eco top-final
 .PHONY: top-views handoff signoff
 .PHONY: top-check top-image check-floorplan-bad check-flow-guards slice-trials top-trials clean-flow
 
@@ -88,15 +88,17 @@ $(DIR_$(1))/$(2).odb: $(DIR_$(1))/$(2).sum
 	$$(call run_stage,$(1),$(2),$(3))
 endef
 
-# Clock tree, hold repair in scan shift, global route, detailed route and
-# fill of a level
+# Clock tree, hold repair in scan shift, global route, detailed route, the
+# routed repair in each mode and fill of a level
 # $(1) level, $(2) constraints, $(3) setup files, $(4) shift constraints
 define backend_rules
 $(call stage_rules,$(1),cts,flow/lib/cts.tcl,$(DIR_$(1))/place.odb $(2),$(3))
 $(call stage_rules,$(1),shift,flow/lib/route.tcl,$(DIR_$(1))/cts.odb $(2) $(4),$(3))
 $(call stage_rules,$(1),groute,flow/lib/route.tcl,$(DIR_$(1))/shift.odb $(2),$(3))
 $(call stage_rules,$(1),droute,flow/lib/route.tcl,$(DIR_$(1))/groute.odb $(2),$(3))
-$(call stage_rules,$(1),final,flow/lib/final.tcl,$(DIR_$(1))/droute.odb $(2),$(3))
+$(call stage_rules,$(1),eco_shift,flow/lib/eco.tcl,$(DIR_$(1))/droute.odb $(2) $(4),$(3))
+$(call stage_rules,$(1),eco,flow/lib/eco.tcl,$(DIR_$(1))/eco_shift.odb $(2),$(3))
+$(call stage_rules,$(1),final,flow/lib/final.tcl,$(DIR_$(1))/eco.odb $(2),$(3))
 endef
 
 # --------------------------------------------------------------------------
@@ -151,6 +153,7 @@ slice-place:     $(SLICE)/place.odb
 slice-cts:       $(SLICE)/cts.odb
 slice-groute:    $(SLICE)/groute.odb
 slice-droute:    $(SLICE)/droute.odb
+slice-eco:       $(SLICE)/eco.odb
 slice-final:     $(SLICE)/final.odb $(SLICE)/final/ffu_slice.gds
 
 $(eval $(call gds_rule,ffu_slice,$(SLICE_LEFS),))
@@ -201,6 +204,7 @@ top-place:     $(TOP)/place.odb
 top-cts:       $(TOP)/cts.odb
 top-groute:    $(TOP)/groute.odb
 top-droute:    $(TOP)/droute.odb
+top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb $(TOP)/final/ffu_top.gds
 
 # --------------------------------------------------------------------------
@@ -306,22 +310,28 @@ top-trials: $(TOP)/place.odb flow/ffu_top/trial.tcl flow/lib/trials.tcl
 # Pictures
 # ==========================================================================
 
-# $(1) level, $(2) LEF files of its macros
+# $(1) level, $(2) LEF files of its macros, $(3) stage
 define picture
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen FFU_IMAGE_DEF=$(DIR_$(1))/place.def FFU_IMAGE_LEFS="$(2)" \
-	  FFU_IMAGE_PNG=$(DIR_$(1))/reports/placed_full.png $(IMAGE) scripts/image.tcl > $(DIR_$(1))/logs/image.log 2>&1
-	magick $(DIR_$(1))/reports/placed_full.png -resize 800x $@
+	@mkdir -p $(@D) $(DIR_$(1))/reports
+	QT_QPA_PLATFORM=offscreen FFU_IMAGE_DEF=$(DIR_$(1))/$(3).def FFU_IMAGE_LEFS="$(2)" \
+	  FFU_IMAGE_PNG=$(DIR_$(1))/reports/$(3)_full.png $(IMAGE) scripts/image.tcl > $(DIR_$(1))/logs/image_$(3).log 2>&1
+	magick $(DIR_$(1))/reports/$(3)_full.png -resize 800x $@
 endef
 
 doc/images/ffu_slice_placed.png: $(SLICE)/place.odb scripts/image.tcl
-	$(call picture,ffu_slice,$(SLICE_LEFS))
+	$(call picture,ffu_slice,$(SLICE_LEFS),place)
 
 doc/images/ffu_top_placed.png: $(TOP)/place.odb scripts/image.tcl
-	$(call picture,ffu_top,$(TOP_LEFS))
+	$(call picture,ffu_top,$(TOP_LEFS),place)
 
-slice-image: doc/images/ffu_slice_placed.png
-top-image: doc/images/ffu_top_placed.png
+doc/images/ffu_slice_routed.png: $(SLICE)/final.odb scripts/image.tcl
+	$(call picture,ffu_slice,$(SLICE_LEFS),final)
+
+doc/images/ffu_top_routed.png: $(TOP)/final.odb scripts/image.tcl
+	$(call picture,ffu_top,$(TOP_LEFS),final)
+
+slice-image: doc/images/ffu_slice_placed.png doc/images/ffu_slice_routed.png
+top-image: doc/images/ffu_top_placed.png doc/images/ffu_top_routed.png
 
 # ==========================================================================
 # Continuous integration
@@ -346,10 +356,11 @@ ci-early: slice-place synth-top
 	$(SIGNOFF_RUN) signoff/ffu_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
 	$(SIGNOFF_RUN) signoff/ffu_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/top_early
 
-# The bench on the RTL at both levels, and its mutants
+# The bench on the RTL at both levels, its coverage since the RTL freeze,
+# and its mutants
 ci-bench:
-	$(SIGNOFF_RUN) signoff/ffu_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_bench
-	$(SIGNOFF_RUN) signoff/ffu_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_bench
+	$(SIGNOFF_RUN) signoff/ffu_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_bench
+	$(SIGNOFF_RUN) signoff/ffu_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/slice_bench
 
 ci:
 	$(MAKE) ci-flow

@@ -49,6 +49,9 @@ set ::ffu::hold_margin    10
 # longer; a 25 ps margin put a buffer on nine of ten flops.
 set ::ffu::shift_hold_margin 5
 
+# Hold on the routed, extracted database, in each mode
+set ::ffu::eco_hold_margin 3
+
 # no divided clocks inside the slice
 set ::ffu::divided_clocks {}
 

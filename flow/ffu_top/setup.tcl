@@ -63,6 +63,9 @@ set ::ffu::hold_margin    10
 # longer; a 25 ps margin put a buffer on nine of ten flops.
 set ::ffu::shift_hold_margin 5
 
+# Hold on the routed, extracted database, in each mode
+set ::ffu::eco_hold_margin 3
+
 # Divided clock, its master, and its divider flop, with the buffer that
 # drives the flop's clock pin where the tree net it moves to is slow
 set ::ffu::divided_clocks {axil_clk core_clk u_clock_divider.divided*}

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/../$::env(FFU_BLOCK)/setup.tcl
 
-ffu::open_stage droute
+ffu::open_stage eco
 ffu::prepare_timing 1
 
 # Fill every free site, decaps first

@@ -1,0 +1,39 @@
+# ==========================================================================
+# eco.tcl : last timing repair on the routed database
+# ==========================================================================
+
+source [file dirname [info script]]/../$::env(FFU_BLOCK)/setup.tcl
+
+set reports $::ffu::build/reports
+file mkdir $reports
+
+# Shift mode first, on its own constraints: its hold paths from the ports
+# and across the bypassed divider are not seen by the functional repair.
+# The functional repair then keeps those buffers.
+switch -- $::env(FFU_STAGE) {
+    eco_shift {
+        ffu::open_stage droute
+        set ::ffu::sdc $::ffu::shift_sdc
+        set mode shift
+    }
+    eco {
+        ffu::open_stage eco_shift
+        set mode func
+    }
+    default {
+        ffu::fail "eco.tcl runs stage eco_shift or eco, not $::env(FFU_STAGE)"
+    }
+}
+ffu::prepare_timing 1
+
+ffu::hook routed_repair
+ffu::routed_repair 5 $::ffu::eco_hold_margin
+
+# Saved before the extraction of the report, which drops the router's
+# patches
+ffu::require supply
+ffu::save_stage $::env(FFU_STAGE)
+
+extract_parasitics -ext_model_file $::ffu::platform/rcx_patterns.rules
+ffu::report_area $::env(FFU_STAGE)
+ffu::report_timing_summary "$::env(FFU_STAGE) ($mode)"
