@@ -315,7 +315,7 @@ define picture
 	@mkdir -p $(@D) $(DIR_$(1))/reports
 	QT_QPA_PLATFORM=offscreen FFU_IMAGE_DEF=$(DIR_$(1))/$(3).def FFU_IMAGE_LEFS="$(2)" \
 	  FFU_IMAGE_PNG=$(DIR_$(1))/reports/$(3)_full.png $(IMAGE) scripts/image.tcl > $(DIR_$(1))/logs/image_$(3).log 2>&1
-	magick $(DIR_$(1))/reports/$(3)_full.png -resize 800x $@
+	magick $(DIR_$(1))/reports/$(3)_full.png -resize 800x -colors 64 $@
 endef
 
 doc/images/ffu_slice_placed.png: $(SLICE)/place.odb scripts/image.tcl
