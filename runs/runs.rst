@@ -10,7 +10,8 @@ Each run that reached a stage is listed below, newest last. Timing is at the
 slow corner (SS) for setup and at the fast corner (FF) for hold, with 5%
 derates and the locked uncertainties. Figures that rest on the macros'
 typical-only views are estimates. A record of each run that decided
-something is in the file of the same name.
+something is in the file of the same name. ``signoff.csv`` holds the main
+figures that sign-off recorded in run R07, which later runs are held to.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -106,3 +107,30 @@ something is in the file of the same name.
      - 0
      - 0 (router)
      - 5,712
+   * - R06
+     - slice
+     - whole sign-off
+     - +32.9
+     - 0
+     - +10.0
+     - 0
+     - 0 beyond stock
+     - 2,286
+   * - R07
+     - slice
+     - whole sign-off
+     - +32.9
+     - 0
+     - +10.0
+     - 0
+     - 0 beyond stock
+     - 2,286
+   * - R07
+     - top
+     - whole sign-off
+     - +41.3
+     - 0
+     - +11.3
+     - 0
+     - 0 beyond stock
+     - 5,218

@@ -5,6 +5,10 @@
 include = "signoff/ffu_slice.limits.toml"
 design  = "designs/ffu_slice.json"
 
+# The slice's mutants are proved against its whole datapath, and several
+# proofs of unused memory reads ran past the default time
+patience = 3
+
 [files]
 synth = "build/ffu_slice/synth/ffu_slice.v"
 def   = "build/ffu_slice/final/ffu_slice.def"

@@ -5,6 +5,9 @@
 include = ["signoff/ffu_top.limits.toml", "signoff/ffu_top.bumps.toml"]
 design  = "design.json"
 
+# The top holds four slices and 30,000 cells of its own
+patience = 3
+
 [files]
 synth = "build/ffu_top/synth/ffu_top.v"
 def   = "build/ffu_top/final/ffu_top.def"
@@ -46,22 +49,29 @@ lib  = { slow = "build/ffu_slice/views/ffu_slice_SS.lib", typical = "build/ffu_s
 # --------------------------------------------------------------------------
 # Resets
 # --------------------------------------------------------------------------
-# Single flops on the reset pins close the ports at the first clk edge after
-# a reset falls, ahead of the synchronizers. They stay set until the
-# synchronized resets are released, which alone times the release.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axil_aresetn"]
-to     = ["u_reset_ctrl.core_seen", "u_reset_ctrl.core_closed",
-          "u_reset_ctrl.axil_closed", "u_reset_ctrl.axil_closed_view"]
-modes  = ["func"]
-reason = "port-closing flops, sampled once, whose release the synchronizers time"
-
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n", "axil_aresetn"]
 modes  = ["func"]
 reason = "outside asynchronous resets, each into a two-stage synchronizer"
+
+# --------------------------------------------------------------------------
+# Ports the interface leaves unused
+# --------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers sit at word addresses and address bits 1:0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["meta_data[62]", "meta_data[63]"]
+reason = "reserved metadata bits, ignored by the input register"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2), so bit 0 is always 0"
 
 # --------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,36 @@
+name,figure,value
+ffu_slice,bench_bwd_beat_cycles_per_item,4
+ffu_slice,bench_bwd_cycles_per_item,3.982
+ffu_slice,bench_cycles,13266
+ffu_slice,bench_fwd_beat_cycles_per_item,4
+ffu_slice,bench_fwd_cycles_per_item,3.982
+ffu_slice,cell_area_um2,2286.39
+ffu_slice,core_area_um2,9221.09
+ffu_slice,die_area_um2,10111.3
+ffu_slice,excepted_endpoints,0
+ffu_slice,exceptions,3
+ffu_slice,hold_slack_ns,0.01003
+ffu_slice,period_ns,1.176
+ffu_slice,power_mw,54.0084
+ffu_slice,setup_slack_ns,0.032926
+ffu_slice,synth_cells,15318
+ffu_slice,timed_endpoints,9409
+ffu_slice,wire_length_um,122866
+ffu_top,bench_bwd_beat_cycles_per_item,4
+ffu_top,bench_bwd_cycles_per_item,3.982
+ffu_top,bench_cycles,13266
+ffu_top,bench_fwd_beat_cycles_per_item,4
+ffu_top,bench_fwd_cycles_per_item,3.982
+ffu_top,cell_area_um2,5217.74
+ffu_top,core_area_um2,61875
+ffu_top,die_area_um2,68005.8
+ffu_top,excepted_endpoints,4
+ffu_top,exceptions,7
+ffu_top,hold_slack_ns,0.011327
+ffu_top,max_delays_ns,0.4
+ffu_top,period_ns,1.176
+ffu_top,power_mw,19.2705
+ffu_top,setup_slack_ns,0.041297
+ffu_top,synth_cells,19229
+ffu_top,timed_endpoints,36219
+ffu_top,wire_length_um,367797
