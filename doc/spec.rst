@@ -311,6 +311,29 @@ region near 25% utilized.
 Slices route on M1 to M6 and carry their supply pins on M6. The top routes
 signals on M1 to M7, and M8 and M9 carry its power mesh.
 
+7.1 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at commit cd59d06, and the outline below is fixed with it.
+Each core is 2.16 um inside its die on every side. The slice core was sized
+from its synthesized cell area and its macro area at 53%, then rounded to
+whole rows and to the macro columns. Placement fills 54.3% of it, and 55.1%
+after the clock tree and hold repair. The top core holds the slices, their
+channels and the top region of 21,018 um2, which the top's cells and its two
+macros fill to 54.6% at placement and 57.2% at the end of the flow.
+
+.. table:: Final outline
+
+   =========  ======================  ======================  ============  ============
+   Level      Die (um)                Core (um)               Die (um2)     Core (um2)
+   =========  ======================  ======================  ============  ============
+   Slice      74.304 x 136.080        69.984 x 131.760        10,111.3      9,221.1
+   Top        393.552 x 172.800       389.232 x 168.480       68,006.8      65,577.8
+   =========  ======================  ======================  ============  ============
+
+A later RTL change needs a reason from a sign-off report, a review or a
+failing test, and is recorded in the runs.
+
 8 Slice budgets
 ===============
 
