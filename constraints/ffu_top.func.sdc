@@ -112,9 +112,9 @@ set_output_delay {*}$axil_outside -min 0   $axil_out
 # --------------------------------------------------------------------------
 # Asynchronous resets
 # --------------------------------------------------------------------------
-# rst_n and axil_aresetn enter two-stage synchronizers and the single flops
-# that close the ports. Only the wire to those flops is bounded, to the 400 ps
-# that a 765 ps budget leaves inside.
+# rst_n and axil_aresetn enter two-stage synchronizers.  Only the wire to
+# their first stages is bounded, to the 400 ps that a 765 ps budget leaves
+# inside.
 set_max_delay -ignore_clock_latency 400 -from [get_ports {rst_n axil_aresetn}]
 
 # The arrival time of an asynchronous reset is not known, so hold is not checked.

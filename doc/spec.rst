@@ -271,24 +271,25 @@ slice is smaller than planned, because its tables and accumulators are
 macros and its two lanes share the FP32 units of both passes. The top is
 larger, because its output buffer, bound registers and beat FIFOs hold 6,300
 flops between them. ``LANES`` stays 2, since one lane would give eight cycles
-an item. The figures below count standard cells after placement.
+an item. The figures below are those of the routed levels in run R07.
 
 .. table:: Sizes
 
    =========================  ==========  ==========  ===================
    Figure                     Plan        Slice       Top
    =========================  ==========  ==========  ===================
-   Cells from synthesis       28,000 /    15,308      19,235
+   Cells from synthesis       28,000 /    15,308      19,213
                               15,000
    Flops                      4,500 /     1,964       8,587
                               6,000
-   Cell area (um2)            3,300 /     2,306       about 4,600
+   Standard cells, routed                 17,300      29,523
+   Cell area, routed (um2)    3,300 /     2,286       5,218
                               2,800
    Macro area (um2)                       2,739       6,774
    =========================  ==========  ==========  ===================
 
-The assembled design holds about 88,000 placed standard cells and the 38
-macros, against the 127,000 of the first estimate.
+The assembled design holds 98,723 placed standard cells, fill aside, and
+the 38 macros, against the 127,000 of the first estimate.
 
 The die is set by the segment-table macros. A ``fakeram7_2048x39`` is
 20.33 um by 166.6 um, with 24 nm M4 pins on one long side and M1 to M4
