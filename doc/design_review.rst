@@ -30,7 +30,7 @@ The first review found the following faults.
      - An output register that uses only a registered ``fused_ready`` sends a beat twice, loses one, or halves throughput.
      - high
      - ``fused_ready`` drives the output register enable and the buffer read pointer in its own cycle; a registered copy returns credits.
-     - Runs ``test=stalls`` (patterns 1010, 1100, random, beat scoreboard) and ``test=workload``; placed timing of the ``fused_ready`` paths at SS (R02).
+     - Runs ``test=stalls`` (patterns 1010, 1100, random, beat scoreboard) and ``test=workload``; placed timing of the ``fused_ready`` paths at SS (R02); routed flat timing, +57.3 ps setup at SS and +25.6 ps hold at FF (R07).
    * - R2
      - The divider is held in core reset, so with both resets released together ``axil_clk`` has no edge and the AXI registers stay X.
      - high
@@ -60,12 +60,12 @@ The first review found the following faults.
      - The nine slice macros do not fit along the slice edges with their pins inward.
      - medium
      - Macros in columns with pin channels; the outline follows from that arrangement.
-     - Slice floorplan with a routed trial of the macro nets (R02, R03).
+     - Slice floorplan with a routed trial of the macro nets (R02, R03); routed slice with no router violation and sign-off routing, DRC and LVS passed (R07).
    * - R8
      - Rotated segment-table macros put M4 pins and stripes across the usual directions, and cover the middle of the south edge.
      - medium
      - Pin access and the macro grid to be proved by a routed trial. The trial failed (177 pins without access), so the macros stand upright with their pins toward the logic.
-     - Routed trials of the macro nets and ``check_power_grid`` (R02 failed, R03).
+     - Routed trials of the macro nets and ``check_power_grid`` (R02 failed, R03); routed top with no router violation and sign-off routing, grid, DRC and LVS passed (R07).
    * - R9
      - West-east tracks across a 25 um strip overflow.
      - medium
@@ -75,7 +75,7 @@ The first review found the following faults.
      - ``axil_phase`` leaves about 200 ps inside the AXI budget.
      - low
      - ``axil_phase`` is driven straight from a register placed at its pin.
-     - Placed timing of ``axil_phase`` and ``fused_*`` at SS (R02).
+     - Placed timing of ``axil_phase`` and ``fused_*`` at SS (R02); routed flat timing of ``axil_phase``, +61.4 ps setup at SS and +21.9 ps hold at FF (R07).
 
 2 Second review
 ===============
