@@ -73,12 +73,17 @@ against the 320 ps limit, so slew is repaired again after each hold repair.
 Mutants
 -------
 
-Two whole slice runs caught 13 of the 20 control mutants, one short of the
-bar, where R04's draw caught 14. Four of the survivors change only reads of
-a register file that no output uses, and two change load enables of
-registers whose value is used only in the cycle after a valid load. Such
-mutants are set aside or proved equivalent when the analysis finishes in
-time, and under load it did not. The slice configuration now sets a
-patience of 3.
+Three whole slice runs caught 13 of the 20 control mutants, one short of
+the bar, where R04's run caught 14. The difference is mutant 112, which
+holds ``load_total_out`` of lane 1 at 1: an enable whose extra loads
+nothing uses. In the first run sign-off's own analysis proved it and set it
+aside in 8.8 s, and the next mutant drawn was caught; in the later runs on
+the same RTL the same analysis was cut at its 11 s CPU limit, and 112 stood
+as a survivor. A patience of 3 in the slice configuration did not move
+that limit. Six more survivors change the read enables of the register
+files and the load enables of lane 1's embedding and operand registers.
+Sign-off's analysis finds that each reaches a slice output under some slice
+inputs, but the bench, which drives the slice through the top, does not
+catch them. No better test for them was written in this run.
 
 Not checked in this run: the top's whole sign-off, which is record R07.
