@@ -8,16 +8,18 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid; its M7 straps also cross the slices, whose supply pins are
-# M6 straps
+# Core grid
+# M8 and M9 carry the current of all four slices from the bumps, and at
+# the kit's 2 um width limit a 21.6 um pitch gave 8.5% of drop; the pitch
+# is now the narrowest that the spacing of wide wires allows.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.30
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.48 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.48 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,8 +35,11 @@ define_pdn_grid -name memories -macro -cells fakeram7_2048x39 -voltage_domains C
     -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# Slice M6 supply pins to the M7 straps
+# Slice M6 supply pins to M7 straps of their own, four times as dense as
+# the core's, since each slice draws 54 mW through them
 define_pdn_grid -name slices -macro -cells ffu_slice -voltage_domains CORE
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
