@@ -108,9 +108,11 @@ that rests on them is an estimate.
 =======
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
-straps of the top's mesh, 1.6 um wide, in pairs every 21.6 um along the
-whole height of the die. M8 straps cross them at the same pitch, and M7
-straps every 10.8 um join the mesh to the slices' M6 supply pins.
+straps of the top's mesh, 2.0 um wide, in pairs every 6.48 um along the
+whole height of the die. M8 straps of the same width and pitch cross them.
+M7 straps join the mesh to the cells of the south strip every 10.8 um, and
+to the slices' M6 supply pins every 2.7 um, since each slice draws about
+54 mW through its pins.
 
 The static IR-drop limit of 2% a rail is shared between the levels. The
 slice keeps its own drop, from its M6 pins to every cell, under 0.5%, and the
@@ -127,12 +129,13 @@ repeat the analysis with its own.
    ===========================  ===============================================
    Item                         Value
    ===========================  ===============================================
-   Pitch                        43.2 um in x and y, a bump on every second
+   Pitch                        32.4 um in x and y, a bump over every fifth
                                 M9 strap pair
    Rails                        VDD and VSS alternate in x and in y, like a
                                 checkerboard
-   First bump                   VDD, centered on the first strap pair, 21.6 um
+   First bump                   VDD, centered on the first strap pair, 16.2 um
                                 from the die's south edge
-   Pad                          16 um square, over one strap of its own rail
-   Bumps over the block         18 VDD and 18 VSS
+   Pad                          16 um square, joined to the M9 straps of its
+                                own rail below it
+   Bumps over the block         30 VDD and 30 VSS
    ===========================  ===============================================
