@@ -57,9 +57,11 @@ removed, and was deleted.
    ==============================  ==================  ==================
    Setup slack, func, SS           +32.9 ps            +41.3 ps
    Hold slack, worst mode, FF      +10.0 ps            +11.3 ps
-   Power figure, workload, TT      54.0 mW             19.3 mW
-   Static IR drop, VDD             0.30% (limit 0.5%)  1.28% (limit 1.5%)
-   Static IR drop, VSS             0.29%               1.00%
+   Power figure, workload, TT      54.0 mW             19.3 mW, slices
+                                                       left out (R08)
+   Static IR drop, VDD             0.30% (limit 0.5%)  1.28%, slices at
+                                                       0 W (R08)
+   Static IR drop, VSS             0.29%               1.00%, as above
    Cells from synthesis            15,308              19,213
    Standard cells placed           17,300              29,523
    DRC                             0 beyond stock      0 beyond stock
@@ -67,10 +69,14 @@ removed, and was deleted.
    ==============================  ==================  ==================
 
 The top's slack is timed with the slices' Liberty views, so paths inside a
-slice are left to the slice's own run and to the flat timing below. Each
-slice copy enters the top's IR analysis with its own run's power. The
-worst top drop lies at the south edge near x = 30 um, the cells farthest
-from the first row of bumps.
+slice are left to the slice's own run and to the flat timing below.
+
+The top's power and IR figures of this run are wrong. The top started one
+second after the slice's run, which empties its folder first, and its power
+note reads "the power of fakeram7_2048x39, ffu_slice is only what Liberty
+and power.macro_mw state", where a later run reads "each ffu_slice counts
+with the 54.01 mW of its own run". Each slice was counted at 0 W. Record R08 gives the figures with the slices'
+54 mW each, which failed the limit, and the grid that followed.
 
 The top's IR drop rests on the assumed bump array of the integration
 notes, section 6.

@@ -134,3 +134,12 @@ figures that sign-off recorded in run R07, which later runs are held to.
      - 0
      - 0 beyond stock
      - 5,218
+   * - R08
+     - both
+     - release run, GDS and whole sign-off
+     - +41.3
+     - 0
+     - +11.3
+     - 0
+     - 0 beyond stock
+     - 5,218

@@ -1,0 +1,50 @@
+.. ==========================================================================
+.. r08_release_and_grid.rst : release run, top IR drop and the denser mesh
+.. ==========================================================================
+
+=============================================
+R08 Release run, top IR drop and denser mesh
+=============================================
+
+``make signoff`` ran on a clean clone of commit e7b48bd, from synthesis to
+the hand-off views, in 58 minutes. Every own check passed and the hand-off
+views were collected, 47 files. The slice failed only on a stale pending
+row: its control mutants reached 14 of 20, since sign-off proved mutant 112
+equivalent this time (record R06). The top failed two checks:
+
+.. code-block:: text
+
+   FAIL  ir      drop/VDD: 8.4591 % (at most 1.5), 59.2 mV at u_slice3 (354.24, 102.417)
+                 drop/VSS: 5.6524 % (at most 1.5), 39.6 mV at u_slice3 (354.24, 102.033)
+   FAIL  record  power_mw: 235.3, recorded as 19.27
+
+Here each slice counted with the 54.0 mW of its own run, which run R07 had
+left out. The four slices draw 216 mW of the top's 235 mW through an M8 and
+M9 mesh of 1.6 um straps in pairs every 21.6 um, fed by 18 bumps of each
+rail, and through M7 straps every 10.8 um into each slice's M6 pins. The
+drop was largest at the slices, 8.5% at ``u_slice3``, and 4.0% at the worst
+cell of the south strip.
+
+Fix
+---
+
+M8 and M9 may be at most 2.0 um wide in the kit. Both now carry 2.0 um
+straps in pairs every 6.48 um, the narrowest pitch that the spacing of wide
+wires allows, which is over four times the metal of before. Each slice gets
+M7 straps of its own every 2.7 um, joined to its M6 pins and to M8. The
+assumed bump array is now 32.4 um, a bump over every fifth strap pair, with
+30 bumps of each rail. The signal routing of the top was not affected: the
+router again left no violation.
+
+.. table:: Top static IR drop, sign-off, 235 mW (estimates)
+
+   ======  ==================  ==================
+   Rail    Before              After
+   ======  ==================  ==================
+   VDD     8.46%               1.17%
+   VSS     5.65%               1.17%
+   ======  ==================  ==================
+
+The release run also showed that the slice's control mutants pass or fail
+from run to run on the same RTL (14, 13, 13, 13, 14 and 13 of 20 in six
+runs), as described in record R06.
