@@ -46,5 +46,6 @@ router again left no violation.
    ======  ==================  ==================
 
 The release run also showed that the slice's control mutants pass or fail
-from run to run on the same RTL (14, 13, 13, 13, 14 and 13 of 20 in six
-runs), as described in record R06.
+from run to run on the same RTL (14, 13, 13, 13, 14, 13 and 13 of 20 in
+seven runs), as described in record R06. The pending list holds the slice's
+mutants and the top's levels check, which follows it, since most runs fail.
