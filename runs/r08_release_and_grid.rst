@@ -49,3 +49,44 @@ The release run also showed that the slice's control mutants pass or fail
 from run to run on the same RTL (14, 13, 13, 13, 14, 13 and 13 of 20 in
 seven runs), as described in record R06. The pending list holds the slice's
 mutants and the top's levels check, which follows it, since most runs fail.
+
+Whole runs on the denser mesh
+-----------------------------
+
+Both levels then ran the whole sign-off again, slice first, on the layout of
+commit 70cd21c rebuilt with the new mesh, and the project's own checks ran
+on the same databases. The top passed every check but levels, which failed
+because the slice's run failed on its control mutants (13 of 20); the
+pending list now holds both. The top's figures were recorded in
+``signoff.csv``.
+
+.. table:: Main figures on the denser mesh (estimates)
+
+   ==========================================  =================================
+   Figure                                      Result
+   ==========================================  =================================
+   Top setup, func, SS                         +26.9 ps
+   Top hold, FF, func and shift                +10.5 ps
+   Top power, workload, TT                     235.5 mW, 228.9 mW in macros
+                                               and slices
+   Top static IR drop                          1.17% VDD, 1.17% VSS
+   Top mutants                                 30 of 30, 19 of 20 in control
+   Flat setup, SS, func                        +9.7 ps
+   Flat hold, FF, func and shift               +10.6 ps, +10.6 ps
+   Worst path into and out of each slice       +21.4 ps or more, all four copies
+   fused_ready, setup SS and hold FF           +66.8 ps, +25.0 ps
+   axil_phase, setup SS and hold FF            +58.6 ps, +21.5 ps
+   core_clk skew and insertion, flat           34.8 ps, 442.8 ps
+   axil_clk skew and insertion                 5.6 ps, 442.5 ps
+   Hold buffers, assembled                     8,640 cells, 3.7% of cell area
+   Scan shift, slice, top and assembled        8, 12 and 44 chains pass; the
+                                               broken chain 3 fails alone
+   ==========================================  =================================
+
+Sign-off's own clock_skew figure for the top, which it does not judge, is
+213.8 ps against the 100 ps target. The own clock report gives 17.4 ps for
+the top's registers and 34.8 ps across both levels, leaving out the divider
+flop, which the clock-tree stage moves up the tree on purpose and which
+clocks about 280 ps ahead of the other core_clk registers at SS. Which
+registers sign-off's figure counts was not traced, so the difference is not
+explained here.

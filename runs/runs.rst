@@ -143,3 +143,12 @@ figures that sign-off recorded in run R07, which later runs are held to.
      - 0
      - 0 beyond stock
      - 5,218
+   * - R08
+     - top
+     - whole sign-off, denser mesh
+     - +26.9
+     - 0
+     - +10.5
+     - 0
+     - 0 beyond stock
+     - 5,310

@@ -21,16 +21,16 @@ ffu_top,bench_bwd_cycles_per_item,3.982
 ffu_top,bench_cycles,13266
 ffu_top,bench_fwd_beat_cycles_per_item,4
 ffu_top,bench_fwd_cycles_per_item,3.982
-ffu_top,cell_area_um2,5217.74
+ffu_top,cell_area_um2,5310.2
 ffu_top,core_area_um2,61875
 ffu_top,die_area_um2,68005.8
 ffu_top,excepted_endpoints,4
 ffu_top,exceptions,7
-ffu_top,hold_slack_ns,0.011327
+ffu_top,hold_slack_ns,0.010454
 ffu_top,max_delays_ns,0.4
 ffu_top,period_ns,1.176
-ffu_top,power_mw,19.2705
-ffu_top,setup_slack_ns,0.041297
+ffu_top,power_mw,235.453
+ffu_top,setup_slack_ns,0.026909
 ffu_top,synth_cells,19229
 ffu_top,timed_endpoints,36219
-ffu_top,wire_length_um,367797
+ffu_top,wire_length_um,363176
