@@ -121,7 +121,10 @@ Each slice has the following units.
 The slice ports are given below. Every input is registered at the pin and
 every output comes from a register. Every data output is zero while its
 valid is low. A beat and a table command never arrive in the same cycle, and
-``in_data`` carries whichever of the two is valid.
+``in_data`` carries whichever of the two is valid. The slice also relies on
+the issue control to keep table commands and the beats of a pass out of its
+pipeline at the same time, since a drain read and an accumulator update
+share each register file's read port.
 
 .. table:: Ports of ffu_slice
 
