@@ -90,3 +90,10 @@ flop, which the clock-tree stage moves up the tree on purpose and which
 clocks about 280 ps ahead of the other core_clk registers at SS. Which
 registers sign-off's figure counts was not traced, so the difference is not
 explained here.
+
+A last ``make signoff`` on a clean clone of commit a70715f gave SIGNOFF
+OPEN at both levels, open only on the pending rows (the slice's control
+mutants, 13 of 20 again, and the top's levels check). Sign-off's record
+check found every main figure of both levels within 2% of ``signoff.csv``,
+every own check passed, and the hand-off views were collected, 47 files.
+The run took 44 minutes.
