@@ -28,3 +28,8 @@ top_supply_layer = "M6"
 # SRAM power estimates for the IR analysis
 [power]
 macro_mw = { fakeram7_256x32 = 1.5, fakeregfile_128x64 = 2.0 }
+
+# Die area fixed at RTL freeze, from 53% starting utilization (10,111.3 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 10112

@@ -56,7 +56,7 @@ modes = ["func"]
 input_ns = [0.0, 0.940]
 output_ns = [0.0, 0.940]
 
-# Any other port in functional mode takes the tightest budget
+# Any other port in functional mode (test ports) takes the fused-output budget
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -93,3 +93,8 @@ max = 4.0
 [[goal]]
 figure = "bench_bwd_cycles_per_item"
 max = 4.0
+
+# Die area fixed at RTL freeze, from 53% starting utilization (68,006.8 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 68007
