@@ -47,7 +47,7 @@ TOP_LEFS   := $(PLATFORM)/lef/fakeram7_2048x39.lef $(VIEWS)/ffu_slice.lef
 .PHONY: top-floorplan top-scan top-gplace top-stitch top-dplace top-place
 .PHONY: top-cts top-groute top-droute top-eco top-final
 .PHONY: top-views handoff signoff
-.PHONY: top-check top-image check-floorplan-bad check-flow-guards slice-trials top-trials clean-flow
+.PHONY: top-check top-image check-floorplan-bad check-flow-guards slice-trials top-trials top-trial-turned clean-flow
 
 all: slice-final slice-views top-final
 
@@ -305,6 +305,14 @@ slice-trials: $(SLICE)/place.odb flow/ffu_slice/trial.tcl flow/lib/trials.tcl
 top-trials: $(TOP)/place.odb flow/ffu_top/trial.tcl flow/lib/trials.tcl
 	$(call run_stage,ffu_top,trial,flow/ffu_top/trial.tcl)
 	@grep -E '^trial' $(TOP)/logs/trial.log
+
+# The segment-table memories turned on their side, pins north on the
+# tracks of M5, with their nets routed alone: a, a via inside each pin;
+# b, a stub drawn from each pin out of the memory's obstruction
+top-trial-turned: $(TOP)/place.odb flow/ffu_top/trial_turned.tcl flow/lib/trials.tcl
+	$(call run_stage,ffu_top,trial_turned_a,flow/ffu_top/trial_turned.tcl)
+	$(call run_stage,ffu_top,trial_turned_b,flow/ffu_top/trial_turned.tcl)
+	@grep -hE '^trial' $(TOP)/logs/trial_turned_a.log $(TOP)/logs/trial_turned_b.log
 
 # ==========================================================================
 # Pictures
