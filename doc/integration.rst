@@ -29,6 +29,14 @@ two, and all AXI paths are single-cycle paths of the divided clock, with the
 ``test_mode`` bypasses the divider, so that every register is clocked by
 ``clk`` during scan. It must be 0 in functional use.
 
+The divider flop, the source register of ``axil_clk``, is clocked about
+240 ps ahead of the other registers, so that the divided clock's own tree
+brings the AXI registers level with the core registers. It is part of a
+clock path and is left out of the skew figures of the clock report, which
+also gives the skew with it counted in. Its data paths (its own toggle, the
+clear from the reset control, and the ``phase`` and ``axil_phase``
+registers) are timed with its real arrival in every mode and corner.
+
 2 Resets
 ========
 

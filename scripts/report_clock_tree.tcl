@@ -106,7 +106,27 @@ proc block_clock_pins {} {
     return $pins
 }
 
-check::note "left out as part of a tree: [join [check::clock_source_registers] {, }]"
+# The source register of a generated clock (the divider flop) is clocked
+# early on purpose, since its clock-to-output starts the divided clock's
+# tree.  It is left out of the register skew, and reported on its own with
+# the slack of its data paths, which the timer checks with its real arrival.
+set sources [check::clock_source_registers]
+check::note "left out as part of a tree: [join $sources {, }]"
+check::note "macro clock-pin figures rest on typical-only SRAM views and are estimates"
+
+proc source_paths {cell} {
+    foreach {label direction} {from -from to -to} {
+        foreach {kind delay} {setup max hold min} {
+            set path [lindex [find_timing_paths $direction $cell -path_delay $delay] 0]
+            if {$path eq ""} {
+                check::figure "[get_full_name $cell] $label, $kind" none ""
+                continue
+            }
+            set slack [get_property $path slack]
+            check::figure "[get_full_name $cell] $label, $kind slack" $slack ps
+        }
+    }
+}
 
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     set register_pins [check::register_clock_pins $clock]
@@ -133,8 +153,27 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     set skew [expr {$high - $low}]
     set insertion $high
     if {[llength $macros] > 0} {
-        lassign [spread "$clock macros" $macros] -> macro_high
+        lassign [spread "$clock macros (estimate)" $macros] -> macro_high
         set insertion [expr {max($insertion, $macro_high)}]
+    }
+
+    # Skew with the clock-source registers counted in as well
+    set source_pins {}
+    foreach name $sources {
+        foreach pin [get_pins -quiet $name/*] {
+            if {[get_property $pin is_register_clock] && [check::reaches $clock $pin]} {
+                lappend source_pins $pin
+            }
+        }
+    }
+    if {[llength $source_pins] > 0} {
+        set source_arrivals [arrivals $source_pins]
+        lassign [spread "$clock clock-source registers" $source_arrivals] source_low source_high
+        check::figure "$clock register skew with clock-source registers" \
+            [expr {max($high, $source_high) - min($low, $source_low)}] ps
+        foreach pin $source_pins {
+            source_paths [get_cells -of_objects $pin]
+        }
     }
     if {$scope eq "ffu_top" && $clock eq "core_clk"} {
         spread "$clock slice clock inputs" [arrivals [block_clock_pins]]
