@@ -152,3 +152,21 @@ figures that sign-off recorded in run R07, which later runs are held to.
      - 0
      - 0 beyond stock
      - 5,310
+   * - R09
+     - top
+     - trials of turned memories, memory nets routed alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 502 and 731 (router)
+     - n/a
+   * - R10
+     - top
+     - clock skew traced in the R08 sign-off data
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
