@@ -64,8 +64,8 @@ The first review found the following faults.
    * - R8
      - Rotated segment-table macros put M4 pins and stripes across the usual directions, and cover the middle of the south edge.
      - medium
-     - Pin access and the macro grid to be proved by a routed trial. The trial failed (177 pins without access), so the macros stand upright with their pins toward the logic.
-     - Routed trials of the macro nets and ``check_power_grid`` (R02 failed, R03); routed top with no router violation and sign-off routing, grid, DRC and LVS passed (R07).
+     - Pin access and the macro grid to be proved by a routed trial. Three attempts at turned macros failed: the router's own access (177 pins without access), a via inside each pin on the M5 tracks (177 shorts into the macro's obstruction) and an M4 stub out of the macro (wrong-way M4 and not a rectangle, both barred by the kit). The macros stand upright with their pins toward the logic, and the outline is 2.28:1 against about 3:1, an open item.
+     - Routed trials of the macro nets and ``check_power_grid`` (R02 failed, R03, R09 a and b failed); routed top with no router violation and sign-off routing, grid, DRC and LVS passed (R07).
    * - R9
      - West-east tracks across a 25 um strip overflow.
      - medium
