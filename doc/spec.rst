@@ -296,9 +296,12 @@ the 38 macros, against the 127,000 of the first estimate.
 
 The die is set by the segment-table macros. A ``fakeram7_2048x39`` is
 20.33 um by 166.6 um, with 24 nm M4 pins on one long side and M1 to M4
-obstructed over its whole area. Turned by 90 degrees its pins cannot be
-reached, so both stand upright at the west end of the die, pins facing east,
-and the die height is the macro height plus margins (172.8 um). The slices
+obstructed over its whole area. Turned by 90 degrees its pins lie on a
+horizontal edge, where the kit allows no M4 wire across the edge and the
+only V4 via has an M4 pad wider than the pin, so they cannot be reached
+(three routed trials, records R02 and R09). Both macros therefore stand
+upright at the west end of the die, pins facing east, and the die height is
+the macro height plus margins (172.8 um). The slices
 sit in a row along the north edge, R0, with 10.08 um channels, and the top
 logic fills the strip below them.
 
@@ -314,6 +317,13 @@ region near 25% utilized.
 
 Slices route on M1 to M6 and carry their supply pins on M6. The top routes
 signals on M1 to M7, and M8 and M9 carry its power mesh.
+
+The routed slice is shown below. The register files stand in a column at
+each side and the three table RAMs in the middle, all with their pins toward
+the logic, and the slice pins lie on the south edge.
+
+.. image:: images/ffu_slice_routed.png
+   :width: 300
 
 7.1 Outline at RTL freeze
 -------------------------
