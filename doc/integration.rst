@@ -7,12 +7,69 @@ Polegate-FFU integration notes
 =================================
 
 Polegate-FFU is delivered as one hard macro, ``ffu_top``, which contains four
-copies of the hardened slice ``ffu_slice``. The chip carries sixteen of them,
-one beside each matrix-engine cluster. This document gives what the chip
-needs to place, clock, reset, time, test and power the block. Ports,
-registers and formats are in the Polegate-FFU interface specification.
+copies of the hardened slice ``ffu_slice`` and two segment-table SRAMs. The
+chip carries sixteen of them, one beside each matrix-engine cluster, and
+times every copy against the block's own timing views. Ports, registers and
+formats are in the Polegate-FFU interface specification, and the structure,
+clocking and floorplan in the Polegate-FFU design specification. Figures in
+this document name the run that made them, and those that rest on the
+macros' typical-only timing and power views are estimates.
 
-1 Clocks
+The block needs the following from the chip, and gives the chip the views of
+section 8.
+
+.. table:: What the chip provides
+
+   ===========================  ===============================================
+   Item                         Requirement
+   ===========================  ===============================================
+   Clock                        ``clk``, 850 MHz (1.176 ns) in functional use,
+                                100 MHz in scan shift, at the pin of section 2
+   Resets                       ``rst_n`` and ``axil_aresetn``, asynchronous,
+                                held for the lengths of section 3
+   Bus master                   AXI4-Lite master on ``clk``, using one edge in
+                                two as ``axil_phase`` marks it
+   Port timing                  the outside budgets of section 4
+   Supply                       VDD and VSS through the bump array of
+                                section 6, or a denser one
+   Keep-out                     no chip routing over the block on M1 to M9
+   ===========================  ===============================================
+
+1 Outline, layers and pins
+==========================
+
+The block is 393.552 um by 172.800 um (68,006.8 um2), with its core 2.16 um
+inside the die on every side. It routes signals on M1 to M7, carries its
+power mesh on M8 and M9, and its abstract obstructs M1 to M9 over the whole
+die, so the chip routes around it. The slice is 74.304 um by 136.080 um,
+routes on M1 to M6 and carries its supply pins on M6. The four slices sit in
+a row along the north edge, ``u_slice0`` in the west, and the two
+segment-table SRAMs stand upright at the west end.
+
+The signal pins lie on three edges, as follows. Positions are the range of
+pin centers along the edge, from the south-west corner.
+
+.. table:: Pin sides and layers of ffu_top
+
+   =====================================  ======  ===========  =================
+   Pins                                   Edge    Layer        Range (um)
+   =====================================  ======  ===========  =================
+   ``meta_*``                             west    M6           2.3 to 30.3
+   ``emb_*``                              west    M6           30.7 to 86.1
+   ``fused_*``                            east    M4, M6       6.4 to 27.8
+   ``grad_*``                             east    M4, M6       7.9 to 27.4
+   ``tbl_in_*``                           south   M5           83.2 to 140.3
+   ``clk``                                south   M5           169.2
+   ``axil_*`` and ``axil_phase``          south   M5           64.0 to 328.0
+   ``rst_n``, ``test_mode``, ``scan_en``  south   M5           207.5 to 244.3
+   ``tbl_out_*``                          south   M5           289.6 to 322.5
+   ``scan_in``, ``scan_out``              south   M5           64.2 to 391.3
+   =====================================  ======  ===========  =================
+
+Each bus is placed in index order along its edge. The west and east pins lie
+on M6 where they are behind the SRAMs, since M1 to M4 are blocked there.
+
+2 Clocks
 ========
 
 ``clk`` is the only clock input. It carries core_clk at 850 MHz (1.176 ns)
@@ -24,30 +81,58 @@ The bus master outside runs on ``clk``. It launches AXI inputs at the
 ``clk`` edge that follows a cycle with ``axil_phase`` high, and samples AXI
 outputs at the same edges. Both ends therefore use one edge of ``clk`` out of
 two, and all AXI paths are single-cycle paths of the divided clock, with the
-940 ps budget of section 3 outside the block.
+940 ps budget of section 4 outside the block.
 
 ``test_mode`` bypasses the divider, so that every register is clocked by
 ``clk`` during scan. It must be 0 in functional use.
 
-The divider flop, the source register of ``axil_clk``, is clocked about
-240 ps ahead of the other registers, so that the divided clock's own tree
-brings the AXI registers level with the core registers. It is part of a
-clock path and is left out of the skew figures of the clock report, which
-also gives the skew with it counted in. Its data paths (its own toggle, the
-clear from the reset control, and the ``phase`` and ``axil_phase``
-registers) are timed with its real arrival in every mode and corner.
+The block builds its own clock trees. The insertion delays below are the
+late arrivals from the ``clk`` pin at SS with the 5% derates, on the routed
+and extracted levels (flat clock report of run R08). The chip's clock tree
+ends at the ``clk`` pin and needs no allowance beyond them.
 
-2 Resets
+.. table:: Insertion delay per clock, SS
+
+   =======================  ============  ============  ============  ==========
+   Clock                    Min (ps)      Mean (ps)     Max (ps)      Skew (ps)
+   =======================  ============  ============  ============  ==========
+   core_clk, all registers  408.0         427.5         442.8         34.8
+   axil_clk                 436.9         440.5         442.5         5.6
+   slice clock pins (top)   144.5         146.7         149.0         4.5
+   =======================  ============  ============  ============  ==========
+
+The divider flop, the source register of ``axil_clk``, is clocked about
+240 ps ahead of the other registers, at 198.3 ps, so that the divided clock's
+own tree brings the AXI registers level with the core registers. It is part
+of a clock path and is left out of the skew above, which is 244.5 ps with it
+counted in (record R10). Its data paths (its own toggle, the clear from the
+reset control, and the ``phase`` and ``axil_phase`` registers) are timed
+with its real arrival in every mode and corner.
+
+3 Resets
 ========
 
 ``rst_n`` and ``axil_aresetn`` are asynchronous, active low, and pass through
-two-stage synchronizers inside the block. The minimum lengths, the ready-again
-times and the effect of each reset alone are in the interface specification,
-section 9. The chip may assert and release them in any order. ``clk`` must
-run while either reset is low, because every register has a synchronous
-reset.
+two-stage synchronizers inside the block. The chip may assert and release
+them in any order. ``clk`` must run while either reset is low, because every
+register has a synchronous reset.
 
-3 Port timing
+.. table:: Reset lengths
+
+   ==================  ==================================  ==========================
+   Reset               Minimum length                      Ports ready again after
+   ==================  ==================================  ==========================
+   ``rst_n``           16 cycles of ``clk``                16 cycles (core ports),
+                                                           24 cycles (AXI ports)
+   ``axil_aresetn``    4 cycles of ``axil_clk`` (8 of      24 cycles of ``clk``
+                       ``clk``)
+   ==================  ==================================  ==========================
+
+The effect of each reset, the port closing order after a reset pin falls and
+the reasons for the lengths are in the interface specification, section 9,
+and the design specification, section 6.
+
+4 Port timing
 =============
 
 Every port is timed against the mean clock arrival at the block's registers.
@@ -55,7 +140,7 @@ The budgets below are the time outside the block, of one core_clk period
 (1,176 ps), except for the AXI4-Lite channels, which use the divided clock's
 period. Minimum delays outside are 0 ps on every port.
 
-.. table:: Port budgets outside the block
+.. table:: Port budgets outside ffu_top
 
    ===========================  ==================  ===================================
    Ports                        Outside (ps)        Clock
@@ -74,7 +159,12 @@ Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R`` and outputs loaded with
 5 fF. ``fused_ready`` reaches only the output register enable and the buffer
 read pointer in its own cycle, because it arrives 765 ps into the cycle.
 
-4 Test
+Inside the block, every slice port has 764 ps outside the slice in
+functional mode and 6.5 ns in shift mode, against the mean arrival at the
+slice's registers, with the same driver and load. The derivation is in the
+design specification, section 8.
+
+5 Test
 ======
 
 The block is full scan with clock gating. In shift mode ``scan_en`` = 1,
@@ -84,7 +174,79 @@ The block is full scan with clock gating. In shift mode ``scan_en`` = 1,
 flops. The kit's scan flop has only an inverted output, so a chain inverts
 once for each flop.
 
-5 Hand-off views
+6 Power
+=======
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
+straps of the top's mesh, 2.0 um wide, in pairs every 6.48 um along the
+whole height of the die. M8 straps of the same width and pitch cross them.
+M7 straps join the mesh to the cells of the south strip every 10.8 um, and
+to the slices' M6 supply pins every 2.7 um.
+
+The block draws 235.5 mW in the sustained workload of the testbench, of
+which each slice draws 54.0 mW (sign-off power of run R08, at the typical
+corner). The SRAMs count with the fixed figures of the requirements, so the
+total is an estimate.
+
+The static IR-drop limit of 2% a rail is shared between the levels, since
+their drops add. The slice keeps its own drop, from its M6 pins to every
+cell, under 0.5%, and the top keeps the drop from the bumps to every cell
+and slice pin under 1.5%. Drop outside the block, in the package and the
+chip's bumps, is not part of either share.
+
+.. table:: Static IR drop at 235.5 mW (estimates)
+
+   =========  ============  ==========  ==================  ====================
+   Level      Share         VDD         VSS                 Run
+   =========  ============  ==========  ==================  ====================
+   slice      0.5%          0.30%       0.29%               slice sign-off, R08
+   top        1.5%          1.17%       1.17%               top sign-off, R08
+   =========  ============  ==========  ==================  ====================
+
+The top's analysis assumes the chip's bump array over the block, as given
+below. It is a requirement on the package and the chip: the block must get
+this array or a denser one, or the analysis must be repeated with the
+chip's own.
+
+.. table:: Required bump array
+
+   ===========================  ===============================================
+   Item                         Value
+   ===========================  ===============================================
+   Pitch                        32.4 um in x and y, a bump over every fifth
+                                M9 strap pair
+   Rails                        VDD and VSS alternate in x and in y, like a
+                                checkerboard
+   First bump                   VDD, centered on the first strap pair, 16.2 um
+                                from the die's south edge
+   Pad                          16 um square, joined to the M9 straps of its
+                                own rail below it
+   Bumps over the block         30 VDD and 30 VSS
+   Drop it gives                1.17% a rail at the top, 1.47% with the
+                                slice's own drop
+   ===========================  ===============================================
+
+7 Open items
+============
+
+The items below are open, with their best figure and cause. The pending list
+of the sign-off configuration holds the same items.
+
+.. table:: Open items
+
+   ============================  ===================================================
+   Item                          State
+   ============================  ===================================================
+   Outline                       2.28:1 against about 3:1. The segment-table SRAMs
+                                 must stand upright, since their pins cannot be
+                                 reached on a turned SRAM with the kit's rules
+                                 (records R02 and R09).
+   SRAM views                    typical-only timing and fixed power figures, so
+                                 SRAM-based timing, power and IR figures are
+                                 estimates
+   ============================  ===================================================
+
+8 Hand-off views
 ================
 
 ``make handoff`` builds both levels where needed and collects their views in
@@ -111,39 +273,3 @@ the flow, never edited by hand.
 The slice's Liberty views are written from an SDC without driving cells, one
 corner a session. The macros have typical timing views only, so every figure
 that rests on them is an estimate.
-
-6 Power
-=======
-
-The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
-straps of the top's mesh, 2.0 um wide, in pairs every 6.48 um along the
-whole height of the die. M8 straps of the same width and pitch cross them.
-M7 straps join the mesh to the cells of the south strip every 10.8 um, and
-to the slices' M6 supply pins every 2.7 um, since each slice draws about
-54 mW through its pins.
-
-The static IR-drop limit of 2% a rail is shared between the levels. The
-slice keeps its own drop, from its M6 pins to every cell, under 0.5%, and the
-top keeps the drop from the bumps to every cell and slice pin under 1.5%.
-Drop outside the block, in the package and the chip's bumps, is not part of
-either share.
-
-The top's analysis assumes the chip's bump array over the block, as given
-below. Chip integration must give the block this array or a denser one, or
-repeat the analysis with its own.
-
-.. table:: Assumed bump array
-
-   ===========================  ===============================================
-   Item                         Value
-   ===========================  ===============================================
-   Pitch                        32.4 um in x and y, a bump over every fifth
-                                M9 strap pair
-   Rails                        VDD and VSS alternate in x and in y, like a
-                                checkerboard
-   First bump                   VDD, centered on the first strap pair, 16.2 um
-                                from the die's south edge
-   Pad                          16 um square, joined to the M9 straps of its
-                                own rail below it
-   Bumps over the block         30 VDD and 30 VSS
-   ===========================  ===============================================
