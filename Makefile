@@ -207,46 +207,7 @@ top-droute:    $(TOP)/droute.odb
 top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb $(TOP)/final/ffu_top.gds
 
-# --------------------------------------------------------------------------
-# Top abstract
-# --------------------------------------------------------------------------
-
-TOP_VIEWS_DIR := $(TOP)/views
-
-$(TOP_VIEWS_DIR)/views.sum: flow/ffu_top/views.tcl $(TOP)/final.odb $(TOP_SETUP) FORCE
-	$(stamp)
-
-$(TOP_VIEWS_DIR)/ffu_top.lef: $(TOP_VIEWS_DIR)/views.sum
-	$(call run_stage,ffu_top,views_lef,flow/ffu_top/views.tcl)
-
-top-views: $(TOP_VIEWS_DIR)/ffu_top.lef
-
-# ==========================================================================
-# Hand-off views
-# ==========================================================================
-
-# GDS, abstracts, timing models, netlists, parasitics and constraints of
-# both levels, with a list of their checksums.  The flat timing and clock
-# reports join them once the own checks have run on the routed levels.
-HANDOFF := build/handoff
-
-HANDOFF_SLICE := $(SLICE)/final/ffu_slice.gds $(VIEWS)/ffu_slice.lef \
-  $(VIEWS)/ffu_slice_SS.lib $(VIEWS)/ffu_slice_TT.lib $(VIEWS)/ffu_slice_FF.lib \
-  $(SLICE)/final/ffu_slice.v $(SLICE)/final/ffu_slice.pg.v $(SLICE)/final/ffu_slice.spef \
-  constraints/ffu_slice.func.sdc constraints/ffu_slice.shift.sdc $(VIEWS)/ffu_slice.model.sdc
-HANDOFF_TOP := $(TOP)/final/ffu_top.gds $(TOP_VIEWS_DIR)/ffu_top.lef \
-  $(TOP)/final/ffu_top.v $(TOP)/final/ffu_top.pg.v $(TOP)/final/ffu_top.spef \
-  constraints/ffu_top.func.sdc constraints/ffu_top.shift.sdc
-HANDOFF_REPORTS := $(wildcard build/own_checks/flat/*.rpt build/own_checks/clock_*.log build/own_checks/flat_timing_*.log)
-
-handoff: slice-final slice-views top-final top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ffu_slice $(HANDOFF)/ffu_top $(HANDOFF)/reports
-	cp $(HANDOFF_SLICE) $(HANDOFF)/ffu_slice/
-	cp $(HANDOFF_TOP) $(HANDOFF)/ffu_top/
-	$(if $(HANDOFF_REPORTS),cp $(HANDOFF_REPORTS) $(HANDOFF)/reports/)
-	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
-	@echo "hand-off views in $(HANDOFF): $$(wc -l < $(HANDOFF)/MANIFEST) files, commit $$(git rev-parse --short HEAD)"
+include flow/handoff.mk
 
 # ==========================================================================
 # Floorplan checks

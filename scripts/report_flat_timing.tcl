@@ -92,10 +92,24 @@ set named_paths {
     axil_phase  {-to [get_ports axil_phase]}
 }
 
-# Each path report starts with what it was timed on
+# Each path report starts with what it was timed on, and names the
+# reported paths that rest on a memory's typical view as estimates
 proc path_report {name header args} {
     set file [open $::out/$name.rpt w]
     puts $file $header
+    set estimates 0
+    foreach path [find_timing_paths {*}$args -group_path_count $::path_count] {
+        set memory [memory_of $path]
+        if {$memory ne ""} {
+            puts $file "estimate: the path from [get_full_name [get_property $path startpoint]] to\
+                [get_full_name [get_property $path endpoint]] rests on the typical view of $memory"
+            incr estimates
+        }
+    }
+    if {$estimates == 0} {
+        puts $file "no path below starts or ends at a memory"
+    }
+    puts $file ""
     close $file
     report_checks {*}$args -group_path_count $::path_count -digits 1 >> $::out/$name.rpt
 }
@@ -105,6 +119,42 @@ proc seconds_to_ps {value} {
         check::stop "no timed path behind a slack of $value"
     }
     return [expr {$value * 1e12}]
+}
+
+# ==========================================================================
+# Estimates
+# ==========================================================================
+
+# The memories have a typical timing view only, which stands in at every
+# corner, so a figure set by a path that starts or ends at one is an
+# estimate.  No path runs through a memory.
+proc memory_of {path} {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_property $pin instance]
+        if {[string match fake* [get_property $cell ref_name]]} {
+            return [get_full_name $cell]
+        }
+    }
+    return ""
+}
+
+# Limit text of a figure, marked when one of its paths rests on a memory
+proc limit_of {limit paths} {
+    foreach path $paths {
+        if {[memory_of $path] ne ""} {
+            return [string trim "$limit estimate"]
+        }
+    }
+    return $limit
+}
+
+# Paths with negative slack, which make up a total
+proc failing_paths {side corner} {
+    return [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1]
 }
 
 # ==========================================================================
@@ -140,8 +190,9 @@ dict for {mode sdc} $modes {
         set scene [sta::find_scene $corner]
         set worst [seconds_to_ps [sta::worst_slack_scene $scene $side]]
         set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
-        check::figure "$mode $corner $kind WNS" $worst ps ">= 0" [expr {$worst >= 0}]
-        check::figure "$mode $corner $kind TNS" $total ps
+        check::figure "$mode $corner $kind WNS" $worst ps \
+            [limit_of ">= 0" [worst_path $side $corner]] [expr {$worst >= 0}]
+        check::figure "$mode $corner $kind TNS" $total ps [limit_of "" [failing_paths $side $corner]]
         path_report ${mode}_${corner}_${kind}_all "$header$corner corner, all paths" \
             -path_delay $side -corner $corner
 
@@ -158,7 +209,8 @@ dict for {mode sdc} $modes {
                     continue
                 }
                 set slack [get_property $end slack]
-                check::figure "$mode $corner $kind worst $label $slice" $slack ps ">= 0" [expr {$slack >= 0}]
+                check::figure "$mode $corner $kind worst $label $slice" $slack ps \
+                    [limit_of ">= 0" $end] [expr {$slack >= 0}]
                 check::note "  from [get_full_name [get_property $end startpoint]] to [get_full_name [get_property $end endpoint]]"
             }
             set name [string map {" " _} "${mode}_${corner}_${kind}_$label"]
@@ -173,7 +225,7 @@ dict for {mode sdc} $modes {
                     check::stop "$mode $corner $kind: no path for $label"
                 }
                 set slack [get_property $end slack]
-                check::figure "$mode $corner $kind $label" $slack ps ">= 0" [expr {$slack >= 0}]
+                check::figure "$mode $corner $kind $label" $slack ps [limit_of ">= 0" $end] [expr {$slack >= 0}]
                 path_report ${mode}_${corner}_${kind}_$label "$header$corner corner, path of $label" \
                     -path_delay $side -corner $corner {*}[subst $objects]
             }

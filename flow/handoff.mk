@@ -1,0 +1,265 @@
+# ==========================================================================
+# handoff.mk : top views, hand-off constraints and the hand-off folder
+# ==========================================================================
+# Included by the root Makefile after the stage rules of both levels.
+
+.PHONY: top-views handoff handoff-sdc handoff-reports check-handoff-sdc-bad check-models-bad
+
+# Working files of the views and checks, apart from the layout's folders
+VIEWS_WORK := build/views_work
+
+# --------------------------------------------------------------------------
+# Top abstract and timing models
+# --------------------------------------------------------------------------
+
+TOP_VIEWS_DIR ?= $(VIEWS_WORK)/$(notdir $(TOP))
+
+# $(1) view: lef, SS, TT or FF
+define top_view
+	@mkdir -p $(TOP_VIEWS_DIR)/logs
+	@echo "ffu_top views_$(1) started"
+	@start=$$(date +%s); \
+	FFU_BLOCK=ffu_top FFU_STAGE=views_$(1) FFU_BUILD=$(TOP) FFU_VIEWS=$(TOP_VIEWS_DIR) \
+	  $(PNR_RUN) flow/ffu_top/views.tcl > $(TOP_VIEWS_DIR)/logs/views_$(1).log 2>&1 \
+	  || { tail -n 30 $(TOP_VIEWS_DIR)/logs/views_$(1).log; echo "ffu_top views_$(1) failed"; exit 1; }; \
+	echo "ffu_top views_$(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+$(TOP_VIEWS_DIR)/views.sum: flow/ffu_top/views.tcl $(TOP)/final.odb $(TOP_SDC) $(TOP_SETUP) \
+    $(VIEWS)/ffu_slice_SS.lib $(VIEWS)/ffu_slice_TT.lib $(VIEWS)/ffu_slice_FF.lib FORCE
+	$(stamp)
+
+$(TOP_VIEWS_DIR)/ffu_top.lef: $(TOP_VIEWS_DIR)/views.sum
+	$(call top_view,lef)
+
+$(TOP_VIEWS_DIR)/ffu_top_%.lib: $(TOP_VIEWS_DIR)/views.sum
+	$(call top_view,$*)
+
+TOP_MODELS := $(TOP_VIEWS_DIR)/ffu_top_SS.lib $(TOP_VIEWS_DIR)/ffu_top_TT.lib $(TOP_VIEWS_DIR)/ffu_top_FF.lib
+
+top-views: $(TOP_VIEWS_DIR)/ffu_top.lef $(TOP_MODELS)
+
+# ==========================================================================
+# Hand-off constraints
+# ==========================================================================
+
+# Each level and mode is read as the flow reads it on the routed database,
+# with extracted wires and propagated clocks, and written out with every
+# value resolved.  The slacks of that session go beside it, for the check.
+HANDOFF_SDC := $(VIEWS_WORK)/sdc
+SDC_SCRIPTS := scripts/write_handoff_sdc.tcl scripts/handoff_common.tcl scripts/report_common.tcl
+
+SDC_INPUTS_ffu_slice := $(SLICE)/final.odb $(SLICE_SETUP)
+SDC_INPUTS_ffu_top   := $(TOP)/final.odb $(TOP_SETUP) $(VIEWS)/ffu_slice_SS.lib $(VIEWS)/ffu_slice_FF.lib
+
+# $(1) level, $(2) mode
+define handoff_sdc_rules
+$(HANDOFF_SDC)/$(1).$(2).sum: constraints/$(1).$(2).sdc $(SDC_SCRIPTS) $(SDC_INPUTS_$(1)) FORCE
+	$$(stamp)
+
+$(HANDOFF_SDC)/$(1).$(2).sdc: $(HANDOFF_SDC)/$(1).$(2).sum
+	@mkdir -p $$(@D)
+	@FFU_BLOCK=$(1) FFU_MODE=$(2) FFU_DATABASE=$(DIR_$(1))/final.odb FFU_SPEF=$(DIR_$(1))/final/$(1).spef \
+	  FFU_SDC=$$@ FFU_FIGURES=$(HANDOFF_SDC)/$(1).$(2).figures \
+	  $$(PNR_RUN) scripts/write_handoff_sdc.tcl > $(HANDOFF_SDC)/write_$(1)_$(2).log 2>&1 \
+	  || { grep -E '^(CHECK|FLOW) FAIL' $(HANDOFF_SDC)/write_$(1)_$(2).log || tail -n 20 $(HANDOFF_SDC)/write_$(1)_$(2).log; exit 1; }
+	@tail -n 1 $(HANDOFF_SDC)/write_$(1)_$(2).log
+endef
+
+LEVEL_MODES := ffu_slice.func ffu_slice.shift ffu_top.func ffu_top.shift
+
+$(foreach level_mode,$(LEVEL_MODES),$(eval $(call handoff_sdc_rules,$(basename $(level_mode)),$(subst .,,$(suffix $(level_mode))))))
+
+handoff-sdc: $(foreach level_mode,$(LEVEL_MODES),$(HANDOFF_SDC)/$(level_mode).sdc)
+
+# Reads one hand-off constraint file alone on a level's final netlist:
+# $(1) level, $(2) mode, $(3) constraints, $(4) folder of the netlist and
+# parasitics, $(5) folder of the slice views, $(6) log
+define check_handoff_sdc
+	FFU_BLOCK=$(1) FFU_MODE=$(2) FFU_SDC=$(3) FFU_NETLIST=$(4)/$(1).v FFU_SPEF=$(4)/$(1).spef \
+	  FFU_FIGURES=$(HANDOFF_SDC)/$(1).$(2).figures FFU_SLICE_LEF=$(5)/ffu_slice.lef \
+	  FFU_SLICE_LIBS='slow $(5)/ffu_slice_SS.lib fast $(5)/ffu_slice_FF.lib' \
+	  $(PNR_RUN) scripts/check_handoff_sdc.tcl > $(6) 2>&1
+endef
+
+# A constraint file with a port and a register that the slice lacks must
+# fail the check on exactly those two names.
+check-handoff-sdc-bad: $(HANDOFF_SDC)/ffu_slice.func.sdc $(SLICE)/final.odb tests/cases/ffu_slice_handoff_unmatched.sdc
+	@if $(call check_handoff_sdc,ffu_slice,func,tests/cases/ffu_slice_handoff_unmatched.sdc,$(SLICE)/final,$(VIEWS),$(HANDOFF_SDC)/check_bad.log); then \
+	  echo "the hand-off constraint check passed a file with unmatched names"; exit 1; fi
+	@grep -E '^handoff-check .*(not found|FAIL)' $(HANDOFF_SDC)/check_bad.log
+	@grep -qE '^handoff-check .* objects not found +2 .*FAIL' $(HANDOFF_SDC)/check_bad.log \
+	  || { echo "the bad constraints did not fail on two objects not found"; exit 1; }
+	@for name in "port 'beat_count'" "pin 'u_gains.bank\[3\].gain\[40\]"; do \
+	  grep -q "note: while reading: .*$$name" $(HANDOFF_SDC)/check_bad.log \
+	    || { echo "the check did not name $$name"; exit 1; }; \
+	done
+	@echo "the hand-off constraint check failed the bad constraints, as it should"
+
+# ==========================================================================
+# Timing models
+# ==========================================================================
+
+MODEL_CHECK := python3 scripts/check_timing_models.py
+
+# With both corners loaded the fast model takes the slow minimum period,
+# which the model check must find.
+check-models-bad: $(SLICE)/final.odb $(VIEWS)/ffu_slice_SS.lib tests/cases/ffu_slice_model_two_corners.tcl
+	@mkdir -p $(VIEWS_WORK)/models_bad
+	@FFU_BLOCK=ffu_slice FFU_MODEL=$(VIEWS_WORK)/models_bad/ffu_slice_FF.lib \
+	  $(PNR_RUN) tests/cases/ffu_slice_model_two_corners.tcl > $(VIEWS_WORK)/models_bad/write.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_WORK)/models_bad/write.log; exit 1; }
+	@if $(MODEL_CHECK) --level ffu_slice $(VIEWS)/ffu_slice_SS.lib $(VIEWS_WORK)/models_bad/ffu_slice_FF.lib \
+	     > $(VIEWS_WORK)/models_bad/check.log 2>&1; then \
+	  echo "the model check passed a fast model written with both corners loaded"; exit 1; fi
+	@grep -E 'FAIL' $(VIEWS_WORK)/models_bad/check.log
+	@grep -q 'minimum_period' $(VIEWS_WORK)/models_bad/check.log \
+	  || { echo "the model check did not name the minimum period"; exit 1; }
+	@echo "the model check failed the two-corner model, as it should"
+
+# ==========================================================================
+# Reports
+# ==========================================================================
+
+# The flat timing and clock checks run afresh on the routed levels, into
+# a folder of their own, so that no report of an earlier layout is taken.
+HANDOFF_CHECKS := $(VIEWS_WORK)/own_checks
+
+FLAT_PARTS_func  := all into out_of fused_ready axil_phase
+FLAT_PARTS_shift := all into out_of
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach check,slow_setup slow_hold fast_hold,\
+                  $(foreach part,$(FLAT_PARTS_$(mode)),flat/$(mode)_$(check)_$(part).rpt)))
+CHECK_LOGS   := flat_timing_slow.log flat_timing_fast.log clock_ffu_slice.log clock_ffu_top.log clock_flat.log
+
+handoff-reports: $(SLICE)/final.odb $(TOP)/final.odb
+	rm -rf $(HANDOFF_CHECKS)
+	$(MAKE) --no-print-directory CHECKS=$(HANDOFF_CHECKS) CHECK_SLICE_DB=$(SLICE)/final.odb \
+	  CHECK_TOP_DB=$(TOP)/final.odb CHECK_PARASITICS=extract flat-timing clock-report
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# GDS, abstracts, timing models, netlists, parasitics and resolved
+# constraints of both levels, the flat timing and clock reports, a README
+# and a list of checksums.  A file that should be there and is not fails
+# the target by name, and so does each check on the collected files.  The
+# failing cases of the constraint and model checks run first, so that
+# neither check can pass unseen.
+HANDOFF := build/handoff
+
+HANDOFF_SLICE := $(SLICE)/final/ffu_slice.gds $(VIEWS)/ffu_slice.lef \
+  $(VIEWS)/ffu_slice_SS.lib $(VIEWS)/ffu_slice_TT.lib $(VIEWS)/ffu_slice_FF.lib \
+  $(SLICE)/final/ffu_slice.v $(SLICE)/final/ffu_slice.pg.v $(SLICE)/final/ffu_slice.spef \
+  $(HANDOFF_SDC)/ffu_slice.func.sdc $(HANDOFF_SDC)/ffu_slice.shift.sdc
+HANDOFF_TOP := $(TOP)/final/ffu_top.gds $(TOP_VIEWS_DIR)/ffu_top.lef $(TOP_MODELS) \
+  $(TOP)/final/ffu_top.v $(TOP)/final/ffu_top.pg.v $(TOP)/final/ffu_top.spef \
+  $(HANDOFF_SDC)/ffu_top.func.sdc $(HANDOFF_SDC)/ffu_top.shift.sdc
+HANDOFF_REPORTS := $(addprefix $(HANDOFF_CHECKS)/,$(FLAT_REPORTS) $(CHECK_LOGS))
+
+define HANDOFF_README
+Polegate-FFU hand-off views
+===========================
+
+This folder holds the views of the hard block ffu_top and of its partition
+ffu_slice, as the flow wrote them from the routed databases. MANIFEST gives
+the SHA-256 checksum of every other file, in the form that sha256sum -c
+reads.
+
+1 Views
+-------
+
+Each level has a folder of its own, which holds the files below.
+
+  =========================  ================================================
+  File                       Content
+  =========================  ================================================
+  LEVEL.gds                  layout, the top's with its four slices
+  LEVEL.lef                  abstract
+  LEVEL_SS.lib               timing model at SS, TT and FF, one corner a
+  LEVEL_TT.lib               session, from constraints without the driving
+  LEVEL_FF.lib               cell, on the extracted wires
+  LEVEL.v                    final netlist, fill and decap cells left out
+  LEVEL.pg.v                 final netlist with supply connections
+  LEVEL.spef                 extracted parasitics, for every corner
+  LEVEL.func.sdc             constraints of functional mode, port budgets
+  LEVEL.shift.sdc            constraints of scan shift mode, port budgets
+  =========================  ================================================
+
+The kit has one set of extraction rules, so one SPEF of each level serves
+the SS, TT and FF corners alike.
+
+2 Constraints
+-------------
+
+The constraints were written by the timer from the routed database with its
+parasitics and propagated clocks, with every value resolved. Times are in
+ps and loads in fF, which a set_units line states. The port budgets count
+from the clock arrival at one register of the level, the one nearest the
+mean arrival of its clock tree at SS and FF, which each set_input_delay and
+set_output_delay names by -reference_pin. Each file was read alone on the
+final netlist of this folder, with the slice's abstract and SS and FF
+models at the top. It gave no warning or error while it was read, and the
+same slacks as the flow's own constraints on the routed database.
+
+3 Estimates
+-----------
+
+The memories (fakeram7_256x32, fakeregfile_128x64 and fakeram7_2048x39) have
+a typical timing view and an abstract layout only, and the typical view
+stands in at every corner. Every timing model of both levels is therefore
+an estimate, which the comment of each top library repeats. In the flat
+timing reports a figure whose path starts or ends at a memory carries the
+word estimate, and each path report names its paths at memories.
+
+4 Reports
+---------
+
+The folder reports holds the flat timing of the top and its slices together
+(flat_timing_slow.log, flat_timing_fast.log and the path reports in flat)
+and the arrival, skew and insertion of each clock at each level and in the
+flat design (clock_*.log). Each figure is a line that starts with the name
+of its check.
+
+5 Checks
+--------
+
+The folder logs holds the checks that were run on the files of this folder:
+each constraint file read alone on its netlist (check_LEVEL_MODE.log), and
+the timing models of each level compared corner by corner
+(models_LEVEL.log). In every model the clock-to-output delays, clock
+insertion, minimum period and pulse width fall from SS to TT to FF, and so
+do setup plus the latest clock insertion and that insertion less hold.
+endef
+export HANDOFF_README
+
+handoff: slice-final slice-views top-final top-views handoff-sdc check-handoff-sdc-bad check-models-bad handoff-reports
+	rm -rf $(HANDOFF)
+	@missing=0; \
+	for file in $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_REPORTS); do \
+	  [ -s $$file ] || { echo "hand-off: missing $$file"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "hand-off views not collected"; exit 1; }
+	mkdir -p $(HANDOFF)/ffu_slice $(HANDOFF)/ffu_top $(HANDOFF)/reports/flat $(HANDOFF)/logs
+	cp $(HANDOFF_SLICE) $(HANDOFF)/ffu_slice/
+	cp $(HANDOFF_TOP) $(HANDOFF)/ffu_top/
+	cp $(addprefix $(HANDOFF_CHECKS)/,$(FLAT_REPORTS)) $(HANDOFF)/reports/flat/
+	cp $(addprefix $(HANDOFF_CHECKS)/,$(CHECK_LOGS)) $(HANDOFF)/reports/
+	printf '%s\n' "$$HANDOFF_README" > $(HANDOFF)/README
+	@status=0; \
+	for level_mode in $(LEVEL_MODES); do \
+	  level=$${level_mode%.*}; mode=$${level_mode#*.}; \
+	  $(call check_handoff_sdc,$$level,$$mode,$(HANDOFF)/$$level/$$level_mode.sdc,$(HANDOFF)/$$level,$(HANDOFF)/ffu_slice,$(HANDOFF)/logs/check_$${level}_$${mode}.log); \
+	  result=$$?; \
+	  tail -n 1 $(HANDOFF)/logs/check_$${level}_$${mode}.log; \
+	  grep -hE '^(CHECK|FLOW) FAIL|^handoff-check .* FAIL$$' $(HANDOFF)/logs/check_$${level}_$${mode}.log; \
+	  [ $$result -eq 0 ] || status=1; \
+	done; \
+	for level in ffu_slice ffu_top; do \
+	  $(MODEL_CHECK) --level $$level $(foreach corner,SS TT FF,$(HANDOFF)/$$level/$${level}_$(corner).lib) \
+	    > $(HANDOFF)/logs/models_$$level.log 2>&1 || status=1; \
+	  grep -E 'FAIL|PASS' $(HANDOFF)/logs/models_$$level.log; \
+	done; \
+	[ $$status -eq 0 ] || { echo "hand-off checks failed, no MANIFEST written"; exit 1; }
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@echo "hand-off views in $(HANDOFF): $$(wc -l < $(HANDOFF)/MANIFEST) files, commit $$(git rev-parse --short HEAD)"
