@@ -133,16 +133,16 @@ $(eval $(call stage_rules,ffu_slice,floorplan,flow/ffu_slice/floorplan.tcl,\
     flow/ffu_slice/pdn.tcl $(SLICE_NETLIST) $(SLICE_SDC),$(SLICE_SETUP)))
 $(eval $(call stage_rules,ffu_slice,scan,scripts/scan_swap.tcl,\
     $(SLICE)/floorplan.odb,$(SLICE_SETUP)))
-$(eval $(call stage_rules,ffu_slice,gplace,flow/ffu_slice/place.tcl,\
+$(eval $(call stage_rules,ffu_slice,gplace,flow/lib/place.tcl,\
     $(SLICE)/scan.odb $(SLICE_SDC),$(SLICE_SETUP)))
 $(eval $(call stage_rules,ffu_slice,stitch,scripts/scan_stitch.tcl,\
     $(SLICE)/gplace.odb $(SLICE_SDC),$(SLICE_SETUP)))
-$(eval $(call stage_rules,ffu_slice,dplace,flow/ffu_slice/place.tcl,\
+$(eval $(call stage_rules,ffu_slice,dplace,flow/lib/place.tcl,\
     $(SLICE)/stitch.odb $(SLICE_SDC),$(SLICE_SETUP)))
-$(eval $(call stage_rules,ffu_slice,place,flow/ffu_slice/eco.tcl,\
-    $(SLICE)/dplace.odb $(SLICE_SDC) flow/ffu_slice/clock.tcl,$(SLICE_SETUP)))
+$(eval $(call stage_rules,ffu_slice,place,flow/lib/repair.tcl,\
+    $(SLICE)/dplace.odb $(SLICE_SDC) flow/lib/clock.tcl,$(SLICE_SETUP)))
 
-$(eval $(call backend_rules,ffu_slice,$(SLICE_SDC) flow/ffu_slice/clock.tcl,$(SLICE_SETUP),constraints/ffu_slice.shift.sdc))
+$(eval $(call backend_rules,ffu_slice,$(SLICE_SDC) flow/lib/clock.tcl,$(SLICE_SETUP),constraints/ffu_slice.shift.sdc))
 
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-scan:      $(SLICE)/scan.odb
@@ -183,16 +183,16 @@ $(eval $(call stage_rules,ffu_top,floorplan,flow/ffu_top/floorplan.tcl,\
     flow/ffu_top/pdn.tcl $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETUP),memories $(TOP_MEMORIES)))
 $(eval $(call stage_rules,ffu_top,scan,scripts/scan_swap.tcl,\
     $(TOP)/floorplan.odb,$(TOP_SETUP)))
-$(eval $(call stage_rules,ffu_top,gplace,flow/ffu_top/place.tcl,\
+$(eval $(call stage_rules,ffu_top,gplace,flow/lib/place.tcl,\
     $(TOP)/scan.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETUP)))
 $(eval $(call stage_rules,ffu_top,stitch,scripts/scan_stitch.tcl,\
     $(TOP)/gplace.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETUP)))
-$(eval $(call stage_rules,ffu_top,dplace,flow/ffu_top/place.tcl,\
+$(eval $(call stage_rules,ffu_top,dplace,flow/lib/place.tcl,\
     $(TOP)/stitch.odb $(TOP_SDC) $(TOP_VIEWS),$(TOP_SETUP)))
-$(eval $(call stage_rules,ffu_top,place,flow/ffu_top/eco.tcl,\
-    $(TOP)/dplace.odb $(TOP_SDC) $(TOP_VIEWS) flow/ffu_top/clock.tcl,$(TOP_SETUP)))
+$(eval $(call stage_rules,ffu_top,place,flow/lib/repair.tcl,\
+    $(TOP)/dplace.odb $(TOP_SDC) $(TOP_VIEWS) flow/lib/clock.tcl,$(TOP_SETUP)))
 
-$(eval $(call backend_rules,ffu_top,$(TOP_SDC) $(TOP_VIEWS) flow/ffu_top/clock.tcl,$(TOP_SETUP),constraints/ffu_top.shift.sdc))
+$(eval $(call backend_rules,ffu_top,$(TOP_SDC) $(TOP_VIEWS) flow/lib/clock.tcl,$(TOP_SETUP),constraints/ffu_top.shift.sdc))
 $(eval $(call gds_rule,ffu_top,$(TOP_LEFS),$(SLICE)/final/ffu_slice.gds))
 
 top-floorplan: $(TOP)/floorplan.odb

@@ -139,7 +139,7 @@ proc check::constrain {sdc level built} {
     set ::clock_tree_built $built
     check::read_constraints $sdc
     ffu::set_wire_values
-    uplevel #0 [list source $check::root/flow/$level/clock.tcl]
+    uplevel #0 [list source $check::root/flow/lib/clock.tcl]
     if {$built} {
         set_propagated_clock [all_clocks]
     }

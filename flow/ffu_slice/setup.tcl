@@ -58,6 +58,9 @@ set ::ffu::divided_clocks {}
 # no synchronizers inside the slice
 set ::ffu::sync_first_stages {}
 
+# no port paths reported on their own
+set ::ffu::watched_ports {}
+
 proc ffu::open_netlist {} {
     ffu::read_physical $::ffu::macro_masters
     ffu::read_timing $::ffu::macro_masters

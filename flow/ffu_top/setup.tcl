@@ -71,6 +71,10 @@ set ::ffu::eco_hold_margin 3
 set ::ffu::divided_clocks {axil_clk core_clk u_clock_divider.divided*}
 set ::ffu::divider_clock_buffer BUFx4_ASAP7_75t_L
 
+# Ports whose placed paths are reported, and from which end: fused_ready
+# arrives late in the cycle and axil_phase leaves it early
+set ::ffu::watched_ports {fused_ready from axil_phase to}
+
 # Port stage of each slice, held in a band of rows under it
 set ::ffu::port_stages {u_port0 u_port1 u_port2 u_port3}
 set ::ffu::region_density 0.5

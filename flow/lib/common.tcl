@@ -235,7 +235,7 @@ proc ffu::prepare_timing {{tree_built 0}} {
     set ::clock_tree_built $tree_built
     ffu::read_constraints $::ffu::sdc
     ffu::set_wire_values
-    source $::ffu::root/flow/$::ffu::block/clock.tcl
+    source $::ffu::root/flow/lib/clock.tcl
     if {$tree_built} {
         set_propagated_clock [all_clocks]
         ffu::hook estimates

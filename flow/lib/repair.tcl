@@ -1,14 +1,19 @@
 # ==========================================================================
-# eco.tcl : placement repair of the top
+# repair.tcl : placement repair of a level
 # ==========================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../$::env(FFU_BLOCK)/setup.tcl
 
 ffu::open_stage dplace
 ffu::prepare_timing
+
+set memories {}
+foreach master $::ffu::macro_masters {
+    lappend memories {*}[ffu::macros $master]
+}
 estimate_parasitics -placement
 ffu::report_timing_summary before_repair
-ffu::report_macro_nets before_repair [ffu::macros fakeram7_2048x39]
+ffu::report_macro_nets before_repair $memories
 
 # A buffer on every port, which sign-off asks for, then electrical repair
 # and the scan_en tree
@@ -25,14 +30,14 @@ estimate_parasitics -placement
 ffu::report_area place
 ffu::report_utilization
 ffu::report_timing_summary place
-ffu::report_macro_nets place [ffu::macros fakeram7_2048x39]
+ffu::report_macro_nets place $memories
 ffu::report_paths place
 
-# fused_ready and axil_phase paths
-report_checks -path_delay max -corner slow -from [get_ports fused_ready] -digits 1 \
-    > $::ffu::build/reports/place_fused_ready.rpt
-report_checks -path_delay max -corner slow -to [get_ports axil_phase] -digits 1 \
-    > $::ffu::build/reports/place_axil_phase.rpt
+# Ports whose paths the floorplan was built around
+foreach {port direction} $::ffu::watched_ports {
+    report_checks -path_delay max -corner slow -$direction [get_ports $port] -digits 1 \
+        > $::ffu::build/reports/place_$port.rpt
+}
 
 ffu::require supply constrained
 ffu::save_stage place

@@ -1,8 +1,8 @@
 # ==========================================================================
-# place.tcl : global and detailed placement of the top
+# place.tcl : global and detailed placement of a level
 # ==========================================================================
 
-source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../$::env(FFU_BLOCK)/setup.tcl
 
 switch -- $::env(FFU_STAGE) {
     gplace {
