@@ -47,7 +47,7 @@ close $target
 set ::clock_tree_built 1
 ffu::read_constraints $model_sdc
 ffu::set_wire_values
-source [file dirname [info script]]/clock.tcl
+source [file dirname [info script]]/../lib/clock.tcl
 set_propagated_clock [all_clocks]
 read_spef $::ffu::build/final/ffu_top.spef
 

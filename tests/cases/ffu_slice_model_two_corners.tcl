@@ -25,7 +25,7 @@ close $target
 set ::clock_tree_built 1
 ffu::read_constraints $model_sdc
 ffu::set_wire_values
-source $::ffu::root/flow/ffu_slice/clock.tcl
+source $::ffu::root/flow/lib/clock.tcl
 set_propagated_clock [all_clocks]
 read_spef $::ffu::build/final/ffu_slice.spef
 
