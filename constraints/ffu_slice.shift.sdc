@@ -1,7 +1,7 @@
 # ==========================================================================
 # ffu_slice.shift.sdc : slice constraints, scan shift mode
 # ==========================================================================
-# Times in ps, loads in fF.
+# Times in ps, loads in fF
 
 # --------------------------------------------------------------------------
 # Clock
@@ -14,10 +14,10 @@ set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Every scan flop takes its scan input in shift mode.
+# Scan shift on
 set_case_analysis 1 [get_ports scan_en]
 
-# The slice reset is held inactive in shift, as rst_n is at the top.
+# Slice reset inactive in shift
 set_case_analysis 0 [get_ports rst]
 
 # --------------------------------------------------------------------------
@@ -41,7 +41,7 @@ set_load 5 [all_outputs]
 # --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
-# Shift keeps the functional share, 65% of the period outside the slice.
+# Functional share, 65% outside
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 

@@ -1,7 +1,7 @@
 # ==========================================================================
 # ffu_top.func.sdc : top-level constraints, functional mode
 # ==========================================================================
-# Times in ps, loads in fF.
+# Times in ps, loads in fF
 
 # --------------------------------------------------------------------------
 # Clocks
@@ -19,10 +19,10 @@ set_clock_uncertainty -hold  8  [get_clocks {core_clk axil_clk}]
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Scan shift is off in functional mode.
+# Scan shift off
 set_case_analysis 0 [get_ports scan_en]
 
-# The divider drives axil_clk in functional mode, with its bypass off.
+# Divider bypass off
 set_case_analysis 0 [get_ports test_mode]
 
 # --------------------------------------------------------------------------
@@ -83,7 +83,7 @@ set_input_delay  {*}$core_outside -min 0   $table_in
 set_output_delay {*}$core_outside -max 530 $table_out
 set_output_delay {*}$core_outside -min 0   $table_out
 
-# South: axil_phase is a core_clk register under the AXI budget
+# South: axil_phase, a core_clk register at the AXI budget
 set_output_delay {*}$core_outside -max 940 [get_ports axil_phase]
 set_output_delay {*}$core_outside -min 0   [get_ports axil_phase]
 
@@ -112,7 +112,7 @@ set_output_delay {*}$axil_outside -min 0   $axil_out
 # --------------------------------------------------------------------------
 # Asynchronous resets
 # --------------------------------------------------------------------------
-# rst_n and axil_aresetn enter two-stage synchronizers.  Only the wire to
+# rst_n and axil_aresetn enter two-stage synchronizers. Only the wire to
 # their first stages is bounded, to the 400 ps that a 765 ps budget leaves
 # inside.
 set_max_delay -ignore_clock_latency 400 -from [get_ports {rst_n axil_aresetn}]

@@ -1,7 +1,7 @@
 # ==========================================================================
 # ffu_top.shift.sdc : top-level constraints, scan shift mode
 # ==========================================================================
-# Times in ps, loads in fF.
+# Times in ps, loads in fF
 
 # --------------------------------------------------------------------------
 # Clock
@@ -15,13 +15,13 @@ set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 # --------------------------------------------------------------------------
 # Mode
 # --------------------------------------------------------------------------
-# Every scan flop takes its scan input in shift mode.
+# Scan shift on
 set_case_analysis 1 [get_ports scan_en]
 
 # The divider bypass puts the AXI registers on scan_clk in test mode.
 set_case_analysis 1 [get_ports test_mode]
 
-# The core reset is held inactive while the chains shift.
+# Core reset inactive in shift
 set_case_analysis 1 [get_ports rst_n]
 
 # --------------------------------------------------------------------------
@@ -45,7 +45,7 @@ set_load 5 [all_outputs]
 # --------------------------------------------------------------------------
 # Port budgets
 # --------------------------------------------------------------------------
-# Every port has 5 ns outside against scan_clk.
+# 5 ns outside every port
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 

@@ -1,11 +1,11 @@
 # ==========================================================================
 # handoff.mk : top views, hand-off constraints and the hand-off folder
 # ==========================================================================
-# Included by the root Makefile after the stage rules of both levels.
+# Included after the stage rules
 
 .PHONY: top-views handoff handoff-sdc handoff-reports check-handoff-sdc-bad check-models-bad
 
-# Working files of the views and checks, apart from the layout's folders
+# Views and checks work folder
 VIEWS_WORK := build/views_work
 
 # --------------------------------------------------------------------------
@@ -45,7 +45,7 @@ top-views: $(TOP_VIEWS_DIR)/ffu_top.lef $(TOP_MODELS)
 
 # Each level and mode is read as the flow reads it on the routed database,
 # with extracted wires and propagated clocks, and written out with every
-# value resolved.  The slacks of that session go beside it, for the check.
+# value resolved. The slacks of that session go beside it, for the check.
 HANDOFF_SDC := $(VIEWS_WORK)/sdc
 SDC_SCRIPTS := scripts/write_handoff_sdc.tcl scripts/handoff_common.tcl scripts/report_common.tcl
 
@@ -140,12 +140,7 @@ handoff-reports: $(SLICE)/final.odb $(TOP)/final.odb
 # Hand-off views
 # ==========================================================================
 
-# GDS, abstracts, timing models, netlists, parasitics and resolved
-# constraints of both levels, the flat timing and clock reports, a README
-# and a list of checksums.  A file that should be there and is not fails
-# the target by name, and so does each check on the collected files.  The
-# failing cases of the constraint and model checks run first, so that
-# neither check can pass unseen.
+# Collected files
 HANDOFF := build/handoff
 
 HANDOFF_SLICE := $(SLICE)/final/ffu_slice.gds $(VIEWS)/ffu_slice.lef \
@@ -157,6 +152,7 @@ HANDOFF_TOP := $(TOP)/final/ffu_top.gds $(TOP_VIEWS_DIR)/ffu_top.lef $(TOP_MODEL
   $(HANDOFF_SDC)/ffu_top.func.sdc $(HANDOFF_SDC)/ffu_top.shift.sdc
 HANDOFF_REPORTS := $(addprefix $(HANDOFF_CHECKS)/,$(FLAT_REPORTS) $(CHECK_LOGS))
 
+# README of the hand-off folder
 define HANDOFF_README
 Polegate-FFU hand-off views
 ===========================
@@ -233,6 +229,8 @@ do setup plus the latest clock insertion and that insertion less hold.
 endef
 export HANDOFF_README
 
+# The failing cases of the constraint and model checks run first, so that
+# neither check can pass unseen.
 handoff: slice-final slice-views top-final top-views handoff-sdc check-handoff-sdc-bad check-models-bad handoff-reports
 	rm -rf $(HANDOFF)
 	@missing=0; \

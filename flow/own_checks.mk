@@ -1,7 +1,7 @@
 # ==========================================================================
 # own_checks.mk : flat timing, clock trees, cell mix and scan shift
 # ==========================================================================
-# Included by the root Makefile, after tools/tools.mk.
+# Included after tools/tools.mk
 
 include tools/own_checks.mk
 
@@ -9,20 +9,20 @@ include tools/own_checks.mk
 
 CHECKS := build/own_checks
 
-# Databases of the two levels.  Until routing these are the placed ones,
-# and the parasitics are estimated from placement.  With routed databases
-# give CHECK_PARASITICS=extract.  They are never prerequisites here, so
+# Databases of the two levels. Until routing these are the placed ones,
+# and the parasitics are estimated from placement. With routed databases
+# give CHECK_PARASITICS=extract. They are never prerequisites here, so
 # that a check cannot start the layout flow, and the scripts fail on one
 # that is missing.
 CHECK_SLICE_DB   ?= build/ffu_slice/place.odb
 CHECK_TOP_DB     ?= build/ffu_top/place.odb
 CHECK_PARASITICS ?= estimate
 
-# Chain order as the stitch wrote it
+# Stitched chain order
 CHECK_SLICE_CHAINS ?= build/ffu_slice/reports/scan_chains.txt
 CHECK_TOP_CHAINS   ?= build/ffu_top/reports/scan_chains.txt
 
-# Broken case of the scan shift check
+# Chain broken by scan-shift-bad
 SCAN_BROKEN_CHAIN ?= 3
 
 CHECK_SCRIPTS := scripts/report_common.tcl scripts/export_level.tcl
@@ -48,7 +48,7 @@ $(CHECKS)/ffu_top/ffu_top.v: $(CHECK_SCRIPTS) FORCE
 
 check-exports: $(CHECKS)/ffu_slice/ffu_slice.v $(CHECKS)/ffu_top/ffu_top.v
 
-# Estimates come one file a corner, an extraction one file for both.  A
+# Estimates come one file a corner, an extraction one file for both. A
 # level's own clock report estimates in its session, or reads the
 # extraction.
 ifeq ($(CHECK_PARASITICS),extract)
@@ -66,8 +66,7 @@ CHECK_FLAT_ENV = FFU_TOP_NETLIST=$(CHECKS)/ffu_top/ffu_top.v FFU_SLICE_NETLIST=$
   FFU_PARASITICS='$(parasitics_text)' \
   FFU_SOURCES='$(patsubst build/%,%,$(CHECK_TOP_DB))+$(patsubst build/%,%,$(CHECK_SLICE_DB))'
 
-# $(1) job, $(2) log, $(3) environment, $(4) script; prints the summary
-# lines and keeps the script's exit status
+# $(1) job, $(2) log, $(3) environment, $(4) script
 define run_check
 	$(3) $(CHECK_PNR) $(4) > $(2) 2>&1; result=$$?; \
 	grep -E '^$(1) ' $(2) || tail -n 20 $(2); \
@@ -79,7 +78,7 @@ endef
 # Reports
 # ==========================================================================
 
-# One session a corner, and the target fails if either does
+# One session a corner
 flat-timing: check-exports scripts/report_flat_timing.tcl
 	@status=0; \
 	$(call run_check,flat-timing,$(CHECKS)/flat_timing_slow.log,$(CHECK_FLAT_ENV) FFU_CORNER=slow FFU_OUT=$(CHECKS)/flat,\
@@ -88,8 +87,7 @@ flat-timing: check-exports scripts/report_flat_timing.tcl
 	  scripts/report_flat_timing.tcl) || status=1; \
 	exit $$status
 
-# Each level and the flat design are reported, and the target fails if
-# any of them does
+# Both levels and the flat design
 clock-report: check-exports scripts/report_clock_tree.tcl
 	@status=0; \
 	$(call run_check,clock-report,$(CHECKS)/clock_ffu_slice.log,FFU_SCOPE=ffu_slice FFU_DATABASE=$(CHECK_SLICE_DB) \
@@ -102,7 +100,7 @@ clock-report: check-exports scripts/report_clock_tree.tcl
 	  scripts/report_clock_tree.tcl) || status=1; \
 	exit $$status
 
-# The slice's counts feed the assembled figures of the top's run
+# Slice first, its counts feed the top
 cell-mix: scripts/report_cell_mix.tcl scripts/report_common.tcl
 	@rm -f $(CHECKS)/cell_mix_slice.txt
 	@status=0; \

@@ -12,7 +12,7 @@ module fakeram7_2048x39 (
 
     reg [38:0] memory [0:2047];
 
-    // Write stores the word as given
+    // Write replaces the word
     always @(posedge clk) begin
         if (ce_in && we_in) begin
             memory[addr_in] <= wd_in;

@@ -17,7 +17,7 @@ module fakeram7_256x32 (
             mem[addr_in] <= wd_in;
     end
 
-    // Read data only after a read; a write cycle returns X
+    // Read data is X after a cycle without a read
     always @(posedge clk) begin
         if (ce_in && !we_in)
             rd_out <= mem[addr_in];

@@ -6,8 +6,8 @@
 R02 First placement and routed trials
 =====================================
 
-Both levels were placed from the R01 netlists on the floorplan of the plan:
-slices in a row on the north, and the two ``fakeram7_2048x39`` macros turned
+Both levels were placed from the R01 netlists on the planned floorplan, with
+the slices in a row on the north and the two ``fakeram7_2048x39`` macros turned
 by 90 degrees along the south edge with their pins facing north. Timing is at
 the slow corner with ideal clocks, scan flops, clock gates, 5% derates and
 35 ps of setup uncertainty.
@@ -54,8 +54,8 @@ drawn back by 0.1 um still left 44 pins without access and 106 spacing faults
 at the ends of the supply bars, and was dropped, because the layout must use
 the kit's view.
 
-The fix is a floorplan change: both segment-table macros stand upright with
-their pins facing the top logic. The die height is then set by the macro
+The fix is a floorplan change, in which both segment-table macros stand
+upright with their pins facing the top logic. The die height is then set by the macro
 height, and the slices and the strip are reshaped to keep 53% in each region
 (record R03). The top's 8,455 flops also did not fit eight scan chains of 800,
 so the top now has twelve chains of its own.

@@ -12,7 +12,7 @@ walker and the input stage, which sit at the west end of the strip. At the
 east end they would have put about 390 um of wire between one macro and the
 walker, which reads both at one address. The die height is now set by the
 macro height (166.6 um) plus margins. To keep 53% in both regions the slice
-became taller and narrower: its three ``fakeram7_256x32`` are stacked in a
+became taller and narrower. Its three ``fakeram7_256x32`` are stacked in a
 middle column, with three ``fakeregfile_128x64`` in a column on each side,
 all pins toward the logic channels.
 

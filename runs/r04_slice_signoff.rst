@@ -36,11 +36,11 @@ These checks failed on their own merits::
 
 The bench failure came from a bench and RTL pair in the middle of the reset
 change, and both passed together from commit f56c17e on. The drivers finding
-is real: the scan stitch connects each chain's last flop to a ``scan_out``
+is real. The scan stitch connects each chain's last flop to a ``scan_out``
 port that the RTL ties low, and leaves the tie cell on the net. The IR drop
 is above the slice's 0.5% share at a register file in the north-east corner,
 where the 2.0 mW macro is fed through one or two M5 straps. Both are open
-items, and neither was fixed in this session.
+items, and neither was fixed in this run.
 
-What was not run: the top's whole sign-off on the revised RTL, and the
-record of figures in runs/signoff.csv.
+The top's whole sign-off on the revised RTL was not run, and no figures
+were recorded in runs/signoff.csv.

@@ -12,9 +12,9 @@ slice. Sign-off then ran group by group, not as one whole run.
 
 On an earlier routed top, placement, macros, grid, routing, DRC, LVS,
 corners, parasitics, sdc, constrained and exceptions passed. Two fixes
-followed: the divided AXI clock arrived 300 to 400 ps after the core clock,
+followed. The divided AXI clock arrived 300 to 400 ps after the core clock,
 which left about -250 ps on the AXI ports, so the clock-tree stage now moves
-the divider flop up the tree and buffers its clock pin; and the scan-enable
+the divider flop up the tree and buffers its clock pin. The scan-enable
 tree was 0.1 to 0.3 ps over the 320 ps slew limit, so it is now repaired with
 its constant lifted. On the final layout only slack, electrical and clocks
 were run again, and all three pass.

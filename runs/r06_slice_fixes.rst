@@ -75,9 +75,9 @@ Mutants
 
 Three whole slice runs caught 13 of the 20 control mutants, one short of
 the bar, where R04's run caught 14. The difference is mutant 112, which
-holds ``load_total_out`` of lane 1 at 1: an enable whose extra loads
+holds ``load_total_out`` of lane 1 at 1, an enable whose extra loads
 nothing uses. In the first run sign-off's own analysis proved it and set it
-aside in 8.8 s, and the next mutant drawn was caught; in the later runs on
+aside in 8.8 s, and the next mutant drawn was caught. In the later runs on
 the same RTL the same analysis was cut at its 11 s CPU limit, and 112 stood
 as a survivor. A patience of 3 in the slice configuration did not move
 that limit. Six more survivors change the read enables of the register

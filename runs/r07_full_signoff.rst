@@ -17,7 +17,7 @@ Routed repair
 Before these stages the flat timing of the routed top failed hold at FF:
 -14.1 ps in shift mode, on AXI inputs into ``u_axil_slave`` whose clock
 arrives 47 ps after the mean in shift mode, and -2.5 ps in functional mode.
-The shift-mode repair stage added 579 hold buffers; the functional stage
+The shift-mode repair stage added 579 hold buffers. The functional stage
 then found setup at -37.0 ps in the router's own timing and brought it back
 to +10.7 ps.
 
@@ -75,8 +75,9 @@ The top's power and IR figures of this run are wrong. The top started one
 second after the slice's run, which empties its folder first, and its power
 note reads "the power of fakeram7_2048x39, ffu_slice is only what Liberty
 and power.macro_mw state", where a later run reads "each ffu_slice counts
-with the 54.01 mW of its own run". Each slice was counted at 0 W. Record R08 gives the figures with the slices'
-54 mW each, which failed the limit, and the grid that followed.
+with the 54.01 mW of its own run". Each slice was counted at 0 W. Record
+R08 gives the figures with the slices' 54 mW each, which failed the limit,
+and the grid that followed.
 
 The top's IR drop rests on the assumed bump array of the integration
 notes, section 6.

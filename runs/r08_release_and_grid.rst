@@ -9,8 +9,8 @@ R08 Release run, top IR drop and denser mesh
 ``make signoff`` ran on a clean clone of commit e7b48bd, from synthesis to
 the hand-off views, in 58 minutes. Every own check passed and the hand-off
 views were collected, 47 files. The slice failed only on a stale pending
-row: its control mutants reached 14 of 20, since sign-off proved mutant 112
-equivalent this time (record R06). The top failed two checks:
+row, because its control mutants reached 14 of 20 when sign-off proved
+mutant 112 equivalent this time (record R06). The top failed two checks:
 
 .. code-block:: text
 
@@ -33,8 +33,8 @@ straps in pairs every 6.48 um, the narrowest pitch that the spacing of wide
 wires allows, which is over four times the metal of before. Each slice gets
 M7 straps of its own every 2.7 um, joined to its M6 pins and to M8. The
 assumed bump array is now 32.4 um, a bump over every fifth strap pair, with
-30 bumps of each rail. The signal routing of the top was not affected: the
-router again left no violation.
+30 bumps of each rail. The signal routing of the top was not affected, and
+the router again left no violation.
 
 .. table:: Top static IR drop, sign-off, 235 mW (estimates)
 
@@ -56,7 +56,7 @@ Whole runs on the denser mesh
 Both levels then ran the whole sign-off again, slice first, on the layout of
 commit 70cd21c rebuilt with the new mesh, and the project's own checks ran
 on the same databases. The top passed every check but levels, which failed
-because the slice's run failed on its control mutants (13 of 20); the
+because the slice's run failed on its control mutants (13 of 20). The
 pending list now holds both. The top's figures were recorded in
 ``signoff.csv``.
 

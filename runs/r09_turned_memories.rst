@@ -43,7 +43,8 @@ reached every pin with a via but left 502 violations:
 
 The kit's only V4 via has an M4 pad of 46 by 24 nm along M4, which is
 horizontal. On a turned pin the pad runs along the edge, 11 nm past the pin
-on each side, into the obstruction: one short for each of the 177 pins. The
+on each side, into the obstruction, which gives one short for each of the
+177 pins. The
 same pads come within the spacing rules of the supply bar ends, which gives
 the spacing, corner and end-of-line faults. The 120 faults on M9 are the
 top's supply pins, whose straps the trial removes, and are not counted.
@@ -53,8 +54,8 @@ Attempt b: stubs out of the obstruction
 
 Attempt a showed that no M4 shape wider than the pin may touch it inside the
 memory. The second idea was therefore to leave the obstruction on the pin's
-own layer: a fixed M4 wire 24 nm wide, drawn from each pin centre 2 um north
-across the edge and the halo, with the V4 via at its end, outside the
+own layer, with a fixed M4 wire 24 nm wide drawn from each pin centre 2 um
+north across the edge and the halo, and the V4 via at its end, outside the
 memory. The router then has to reach only the via.
 
 .. code-block:: text

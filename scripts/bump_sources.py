@@ -16,8 +16,8 @@ STRAP_WIDTH = 2.0
 STRAP_SPACING = 1.0
 STRAP_OFFSET = 2.0
 
-# Bump array: a square grid, rails alternating like a checkerboard, each
-# bump a 16 um pad joined to the straps of its own rail below it
+# Bump array, a square grid with the rails alternating like a checkerboard.
+# Each bump is a 16 um pad joined to the straps of its own rail below it.
 BUMP_PITCH = 32.4
 PAD_SIZE = 16.0
 PAD_ROWS = (-6.0, 0.0, 6.0)

@@ -8,6 +8,7 @@ source [file normalize [file dirname [info script]]/../flow/$::env(FFU_BLOCK)/se
 # Targets
 # ==========================================================================
 
+# Targets of each level
 set targets [dict create \
     ffu_slice [dict create \
         utilization 0.53 tolerance 0.03 max_layer M6 supply_layer M6 \
@@ -20,6 +21,7 @@ set targets [dict create \
         max_channel 12.0 slices 4]]
 set target [dict get $targets $::ffu::block]
 
+# Target value
 proc target {key} {
     return [dict get $::target $key]
 }
@@ -38,6 +40,7 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set results {}
 
+# Result line of an item
 proc verdict {item faults detail} {
     if {$faults == 0} {
         puts "PASS $item: $detail"
@@ -47,12 +50,13 @@ proc verdict {item faults detail} {
     lappend ::results [list $item $faults]
 }
 
+# Box overlap
 proc overlaps {a b} {
     return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
                   [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
 }
 
-# Hard blocks of the level: the macros, and at the top the slices
+# Memories and slices
 set memories {}
 set slices {}
 foreach inst [ffu::macros] {
@@ -93,7 +97,7 @@ verdict settings $faults [expr {$faults ? [join $notes ", "] : "utilization, cha
 # Utilization of the region that holds cells and memories
 # ==========================================================================
 
-# The core less the slice row and its channels at the top
+# Core less the slice row
 set region_area [ffu::region_area]
 set used 0.0
 foreach inst [$block getInsts] {
@@ -110,12 +114,12 @@ verdict utilization $faults [format "%.1f%% of %.1f um2, target %.0f%% within %.
     [expr {100 * [target utilization]}] [expr {100 * [target tolerance]}]]
 
 # ==========================================================================
-# Macros: legal, kept out of, and facing their channels
+# Macro legality, halos and orientation
 # ==========================================================================
 
 verdict macro_legality [ffu::check_macro_placement] "inside the core, on the grid, fixed and apart"
 
-# Each memory has a halo, and no row or standard cell reaches into it
+# Memory halos kept clear
 set faults 0
 set notes {}
 set keepouts {}
@@ -158,8 +162,7 @@ foreach inst [$block getInsts] {
 }
 verdict halos $faults [expr {$faults ? [join [lrange $notes 0 4] ", "] : "[llength $memories] memories with halos, none entered"}]
 
-# Memory pins face a channel: the free room in front of the pin edge, up
-# to the core edge or the next memory, is at least the least pin channel
+# Room before a pin edge
 proc room_in_front {inst side} {
     set box  [$inst getBBox]
     set core [[ord::get_db_block] getCoreArea]
@@ -199,7 +202,7 @@ foreach inst $memories {
         incr faults
         lappend notes "[$inst getName] ([$inst getOrient]) faces $side with [format %.2f $room] um"
     }
-    # At the top the memories stand upright, pins toward the strip
+    # Upright memories at the top
     if {[llength $slices] > 0 && $side ni {east west}} {
         incr faults
         lappend notes "[$inst getName] faces $side"
@@ -214,7 +217,7 @@ foreach inst $slices {
 verdict orientation $faults [expr {$faults ? [join $notes ", "] : "every memory faces a channel, every slice R0"}]
 
 # ==========================================================================
-# Slices at the top: one row along the north edge, narrow channels
+# Slice row and channels at the top
 # ==========================================================================
 
 if {[dict exists $target slices]} {
@@ -275,6 +278,7 @@ if {[llength $slices] > 0} {
 # Pins on their edges
 # ==========================================================================
 
+# Die edge of a pin
 proc pin_edge {bterm} {
     set box [$bterm getBBox]
     set die [[ord::get_db_block] getDieArea]
@@ -376,8 +380,7 @@ verdict layers $faults [expr {$faults ? [join [lrange $notes 0 4] ", "] : "signa
 # Scan chains, traced through the netlist
 # ==========================================================================
 
-# The next scan flop or the output port that a chain net reaches, through
-# any buffers and inverters that repair put on it
+# Next chain flop or port
 proc chain_step {net out_name} {
     set frontier [list $net]
     while {[llength $frontier] > 0} {
@@ -409,7 +412,7 @@ proc chain_step {net out_name} {
     return ""
 }
 
-# Whether a net reaches an instance pin, through buffers and inverters
+# Net reaches an instance pin
 proc reaches_pin {net inst pin} {
     set frontier [list $net]
     while {[llength $frontier] > 0} {
@@ -434,6 +437,7 @@ proc reaches_pin {net inst pin} {
     return 0
 }
 
+# Net on a named port
 proc reaches_port {net name} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $name} {
@@ -443,6 +447,7 @@ proc reaches_port {net name} {
     return 0
 }
 
+# Scan flop count
 set all_scan 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -450,6 +455,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Chains from scan_in to scan_out
 set faults 0
 set notes {}
 set lengths {}
@@ -507,8 +513,7 @@ if {[dict size $seen] != $all_scan} {
 }
 verdict scan_chains $faults [expr {$faults ? [join [lrange $notes 0 9] ", "] : "[llength $lengths] chains of $lengths flops, all $all_scan scan flops"}]
 
-# At the top, the ports above the top's own chains pass to the slices'
-# chains
+# Slice chains on top ports
 if {[llength $slices] > 0} {
     set faults 0
     set notes {}

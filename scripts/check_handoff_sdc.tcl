@@ -12,7 +12,7 @@ set spef    [check::require_file [check::env FFU_SPEF]]
 set sdc     [check::require_file [check::env FFU_SDC]]
 set figures [check::require_file [check::env FFU_FIGURES]]
 
-# Slack may differ from the writing session by the rounding of write_sdc
+# Slack may differ from the writing session by the rounding of write_sdc.
 set tolerance 0.05
 
 check::begin handoff-check "$level $mode" [check::short $sdc]
@@ -22,7 +22,7 @@ check::begin handoff-check "$level $mode" [check::short $sdc]
 # ==========================================================================
 
 # Every line must be a plain SDC command with its values written out: no
-# sourced file, variable, procedure or computed value.  Names in braces
+# sourced file, variable, procedure or computed value. Names in braces
 # are literal and may hold a $.
 set commands {
     current_design set_units create_clock create_generated_clock set_propagated_clock
@@ -67,7 +67,7 @@ check::figure "unresolved statements" $faults "" 0 [expr {$faults == 0}]
 # ==========================================================================
 
 # The kit's cells and memories, and at the top the slice's abstract and
-# its timing view of each corner, as chip integration has them.  The
+# its timing view of each corner, as chip integration has them. The
 # level's settings give only the names of its memories.
 uplevel #0 [list source $check::root/flow/$level/setup.tcl]
 set macros $::ffu::macro_masters

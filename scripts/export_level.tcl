@@ -20,7 +20,7 @@ check::constrain $::ffu::sdc $level [dict get $tree built]
 
 # A net that carries a port's name without being on that port (a tie
 # buffer left behind by the scan stitch) would be written under another
-# name, while its parasitics keep the port's.  It is renamed first, so
+# name, while its parasitics keep the port's. It is renamed first, so
 # that netlist and parasitics agree.
 set block [ord::get_db_block]
 set renamed 0
@@ -42,8 +42,8 @@ write_verilog -remove_cells $::ffu::fill_cells $out/$level.v
 check::figure "cells written" [llength [$block getInsts]] ""
 
 # Clocks are propagated so that the estimate takes in the clock nets too,
-# which it leaves out of ideal clocks.  It writes one file a corner, as
-# NAME_CORNER.spef.  The kit has one set of extraction rules, so an
+# which it leaves out of ideal clocks. It writes one file a corner, as
+# NAME_CORNER.spef. The kit has one set of extraction rules, so an
 # extraction gives one file for both corners.
 switch -- $parasitics {
     estimate {

@@ -12,7 +12,7 @@ foreach lef $::env(FFU_IMAGE_LEFS) {
 }
 read_def $::env(FFU_IMAGE_DEF)
 
-# Supply wires hidden, so that the placed cells show.  The picture is drawn
+# Supply wires hidden, so that the placed cells show. The picture is drawn
 # three times too wide and shrunk after, since cells under a pixel are not
 # drawn at all.
 save_image -width 2400 \

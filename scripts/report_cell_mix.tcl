@@ -8,6 +8,7 @@ set level    [check::env FFU_BLOCK]
 set database [check::env FFU_DATABASE]
 set figures  [check::path [check::env FFU_FIGURES]]
 
+# Limits in percent
 set hold_area_limit 10.0
 set slvt_limit      28.0
 
@@ -18,7 +19,7 @@ check::open_level $level $database {slow SS}
 # Count
 # ==========================================================================
 
-# Hold repair names each buffer it inserts hold<N>.  Buffers that later
+# Hold repair names each buffer it inserts hold<N>. Buffers that later
 # steps rename, resize into another function or take out are not seen, nor
 # are hold fixes made by sizing or by hand under another name.
 proc is_hold_buffer {inst} {
@@ -26,7 +27,7 @@ proc is_hold_buffer {inst} {
                   [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
 }
 
-# Taps, end caps, fill and decaps are no logic and are left out
+# Logic cells only
 proc is_logic_cell {master} {
     return [expr {![$master isBlock] &&
                   [$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST CORE_ANTENNACELL} &&
@@ -59,6 +60,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Figures
 # ==========================================================================
 
+# Figures and their limits
 proc report {count} {
     set cells [dict get $count cells]
     set area  [dict get $count area]

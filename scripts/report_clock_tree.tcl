@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/report_common.tcl
 
-# Targets at the slow corner, in ps
+# Slow-corner targets in ps
 set targets {
     core_clk {skew 100 insertion 595}
     axil_clk {insertion 714}
@@ -65,7 +65,7 @@ check::note "parasitics $parasitics, slow corner, late rising arrival"
 # Arrivals
 # ==========================================================================
 
-# Late arrival of the rising edge at each pin, derates included.  For a
+# Late arrival of the rising edge at each pin, derates included. For a
 # slice register in the flat design that is the top's latency to the slice
 # clock pin plus the slice's own insertion.
 proc arrivals {pins} {
@@ -80,6 +80,7 @@ proc arrivals {pins} {
     return $values
 }
 
+# Spread of arrivals
 proc spread {label values} {
     if {[llength $values] == 0} {
         return
@@ -94,6 +95,7 @@ proc spread {label values} {
     return [list $low $high]
 }
 
+# Slice clock pins
 proc block_clock_pins {} {
     set pins {}
     foreach cell [get_cells -quiet -filter "ref_name == ffu_slice" *] {
@@ -108,12 +110,13 @@ proc block_clock_pins {} {
 
 # The source register of a generated clock (the divider flop) is clocked
 # early on purpose, since its clock-to-output starts the divided clock's
-# tree.  It is left out of the register skew, and reported on its own with
+# tree. It is left out of the register skew, and reported on its own with
 # the slack of its data paths, which the timer checks with its real arrival.
 set sources [check::clock_source_registers]
 check::note "left out as part of a tree: [join $sources {, }]"
 check::note "macro clock-pin figures rest on typical-only SRAM views and are estimates"
 
+# Source register slacks
 proc source_paths {cell} {
     foreach {label direction} {from -from to -to} {
         foreach {kind delay} {setup max hold min} {
@@ -157,7 +160,7 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
         set insertion [expr {max($insertion, $macro_high)}]
     }
 
-    # Skew with the clock-source registers counted in as well
+    # Skew with clock-source registers
     set source_pins {}
     foreach name $sources {
         foreach pin [get_pins -quiet $name/*] {

@@ -9,7 +9,7 @@ namespace eval check {
     variable source  ""
     variable failed  0
 
-    # Most clock pins on one leaf net of a built tree
+    # Largest leaf of a tree
     variable tree_fanout 64
 }
 
@@ -17,6 +17,7 @@ namespace eval check {
 # Inputs
 # ==========================================================================
 
+# Environment value or default
 proc check::env {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
@@ -27,10 +28,12 @@ proc check::env {name {default ""}} {
     check::stop "$name is not set"
 }
 
+# Path from the project root
 proc check::path {name} {
     return [file normalize [file join $check::root $name]]
 }
 
+# Existing file, else stop
 proc check::require_file {name} {
     set file [check::path $name]
     if {![file isfile $file]} {
@@ -39,7 +42,7 @@ proc check::require_file {name} {
     return $file
 }
 
-# Name of a file as the summary lines give it, relative to build/
+# File name relative to build
 proc check::short {name} {
     set file [check::path $name]
     set build [file dirname [file normalize $check::root/build/x]]/
@@ -49,7 +52,7 @@ proc check::short {name} {
     return $name
 }
 
-# A level's database, with the libraries of the given corners.  A DEF needs
+# A level's database, with the libraries of the given corners. A DEF needs
 # the LEF files first, an .odb carries them.
 proc check::open_level {level database {corners {slow SS fast FF}}} {
     uplevel #0 [list source $check::root/flow/$level/setup.tcl]
@@ -83,6 +86,7 @@ proc check::open_flat {top_netlist slice_netlist {corners {slow SS fast FF}}} {
     read_verilog [check::require_file $top_netlist]
 }
 
+# Flat link with slice cells
 proc check::link_flat {} {
     link_design -hier ffu_top
     set slices [check::slice_instances]
@@ -96,6 +100,7 @@ proc check::link_flat {} {
     }
 }
 
+# Slice instances
 proc check::slice_instances {} {
     set found {}
     foreach cell [get_cells -quiet u_slice*] {
@@ -115,7 +120,7 @@ proc check::derate_slice_macros {} {
 }
 
 # Every warning while the constraints are read fails the check, so that a
-# name that matches nothing cannot drop a constraint.  Behind a tree the
+# name that matches nothing cannot drop a constraint. Behind a tree the
 # port budgets time the design while they are read, which warns of nets
 # without parasitics (counted on their own) and of Liberty arcs that the
 # cells lack.
@@ -132,9 +137,7 @@ proc check::read_constraints {sdc} {
     }
 }
 
-# Constraints as the flow reads them.  Once the tree is built the port
-# delays follow its mean arrival and the clocks are propagated, before
-# that the level's clock estimates stand in.
+# Constraints as the flow reads them
 proc check::constrain {sdc level built} {
     set ::clock_tree_built $built
     check::read_constraints $sdc
@@ -145,8 +148,8 @@ proc check::constrain {sdc level built} {
     }
 }
 
-# Parasitics of one level, given as corner and file pairs; a single file
-# serves every corner.  Files of corners not loaded are passed by.
+# Parasitics of one level, given as corner and file pairs. A single file
+# serves every corner, and files of corners not loaded are passed by.
 # Without -path they belong to the design's top.
 proc check::read_parasitics {files {instance ""}} {
     if {[llength $files] == 1} {
@@ -168,7 +171,7 @@ proc check::read_parasitics {files {instance ""}} {
     }
 }
 
-# Share of drivers without parasitics.  Over 5% means that a parasitics
+# Share of drivers without parasitics. Over 5% means that a parasitics
 # file does not match its netlist.
 proc check::annotation {} {
     utl::redirectStringBegin
@@ -184,9 +187,9 @@ proc check::annotation {} {
 # Clock trees
 # ==========================================================================
 
-# Clock pins of registers that the clock reaches.  The memories count
+# Clock pins of registers that the clock reaches. The memories count
 # apart, and the hardened slice too, though their timing models give them
-# as registers (their Liberty marks no macro).  A divider flop, whose
+# as registers (their Liberty marks no macro). A divider flop, whose
 # output is a clock, belongs to the tree and is left out.
 proc check::register_clock_pins {clock} {
     set pins {}
@@ -202,8 +205,7 @@ proc check::register_clock_pins {clock} {
     return $pins
 }
 
-# Registers in the fan-in of a clock's source pin, such as the divider
-# flop ahead of the mux that defines the divided clock
+# Registers behind clock sources
 proc check::clock_source_registers {} {
     set names {}
     foreach clock [all_clocks] {
@@ -225,6 +227,7 @@ proc check::drives_clock {cell} {
     return [expr {[get_full_name $cell] in $check::clock_sources}]
 }
 
+# Memory clock pins
 proc check::macro_clock_pins {clock} {
     set pins {}
     foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ fake*" *] {
@@ -244,7 +247,7 @@ proc check::reaches {clock pin} {
     return [expr {$clock in [lmap item [get_property $pin clocks] {get_name $item}]}]
 }
 
-# The net that drives the most register and clock-gate clock pins.  The
+# The net that drives the most register and clock-gate clock pins. The
 # tree builder fills a leaf with 64 sinks at most, so a net with more has
 # no tree above it.
 proc check::widest_clock_net {} {
@@ -272,6 +275,7 @@ proc check::widest_clock_net {} {
 # Summary lines
 # ==========================================================================
 
+# Job, scope and source
 proc check::begin {job scope source} {
     set check::job $job
     set check::scope $scope
@@ -300,6 +304,7 @@ proc check::figure {name value unit {limit ""} {passed -}} {
         $check::job $check::scope $check::source $name $value $unit $limit $verdict]
 }
 
+# Stop and verdict
 proc check::stop {message} {
     puts stderr "CHECK FAIL: $message"
     puts "[expr {$check::job eq "" ? "check" : $check::job}] FAIL: $message"

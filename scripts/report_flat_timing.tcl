@@ -17,7 +17,7 @@ set modes {
     shift constraints/ffu_top.shift.sdc
 }
 
-# One corner a session.  With both loaded, the divided clock would take
+# One corner a session. With both loaded, the divided clock would take
 # the slow latency up to its divider at the fast corner too.
 set corner [check::env FFU_CORNER]
 switch -- $corner {
@@ -54,8 +54,7 @@ check::open_flat $top_netlist $slice_netlist [list $corner $library]
 # Slice boundary
 # ==========================================================================
 
-# Pins of each slice copy, clock aside, by direction.  A path through an
-# input pin enters that slice and one through an output leaves it.
+# Slice boundary pins by direction
 proc boundary_pins {} {
     set pins [dict create]
     foreach slice [check::slice_instances] {
@@ -72,7 +71,7 @@ proc boundary_pins {} {
     return $pins
 }
 
-# Worst path of a check through or to the given objects, or nothing
+# Worst path of a check
 proc worst_path {side corner args} {
     set worst ""
     set slack inf
@@ -85,15 +84,13 @@ proc worst_path {side corner args} {
     return $worst
 }
 
-# Paths named in the design review: fused_ready into the output stage,
-# and the axil_phase register out to its port
+# Ports with the tightest budgets
 set named_paths {
     fused_ready {-from [get_ports fused_ready]}
     axil_phase  {-to [get_ports axil_phase]}
 }
 
-# Each path report starts with what it was timed on, and names the
-# reported paths that rest on a memory's typical view as estimates
+# Path report with its estimates
 proc path_report {name header args} {
     set file [open $::out/$name.rpt w]
     puts $file $header
@@ -114,6 +111,7 @@ proc path_report {name header args} {
     report_checks {*}$args -group_path_count $::path_count -digits 1 >> $::out/$name.rpt
 }
 
+# Slack in ps
 proc seconds_to_ps {value} {
     if {![string is double -strict $value] || abs($value) > 1e-3} {
         check::stop "no timed path behind a slack of $value"
@@ -127,7 +125,7 @@ proc seconds_to_ps {value} {
 
 # The memories have a typical timing view only, which stands in at every
 # corner, so a figure set by a path that starts or ends at one is an
-# estimate.  No path runs through a memory.
+# estimate. No path runs through a memory.
 proc memory_of {path} {
     foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
         if {[get_property $pin is_port]} {
@@ -141,7 +139,7 @@ proc memory_of {path} {
     return ""
 }
 
-# Limit text of a figure, marked when one of its paths rests on a memory
+# Limit text, marked as estimate
 proc limit_of {limit paths} {
     foreach path $paths {
         if {[memory_of $path] ne ""} {
@@ -151,7 +149,7 @@ proc limit_of {limit paths} {
     return $limit
 }
 
-# Paths with negative slack, which make up a total
+# Failing paths
 proc failing_paths {side corner} {
     return [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
         -group_path_count 100000 -endpoint_path_count 1]
@@ -168,7 +166,7 @@ dict for {mode sdc} $modes {
         check::read_parasitics $slice_spef $slice
     }
 
-    # Clocks propagate once the trees are built, and stay ideal before
+    # Propagated once trees exist
     set tree [check::widest_clock_net]
     set built [dict get $tree built]
     check::constrain [check::path $sdc] ffu_top $built

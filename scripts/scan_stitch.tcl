@@ -7,6 +7,7 @@ ffu::open_stage gplace
 
 set block [ord::get_db_block]
 
+# Port and cell positions
 proc port_x {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -21,6 +22,7 @@ proc center {inst} {
     return [list [$box xCenter] [$box yCenter]]
 }
 
+# Synchronizer first stage
 proc is_sync_first_stage {name} {
     foreach pattern $::ffu::sync_first_stages {
         if {[string match $pattern $name]} {
@@ -30,7 +32,7 @@ proc is_sync_first_stage {name} {
     return 0
 }
 
-# Flop behind a synchronizer's first stage, through one buffer at most
+# Second synchronizer stage
 proc sync_second_stage {first} {
     set net [[$first findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -62,7 +64,7 @@ proc sync_second_stage {first} {
 }
 
 # ==========================================================================
-# Scan units: single flops, and synchronizer pairs that travel together
+# Scan units, single flops and synchronizer pairs
 # ==========================================================================
 
 set flops {}
@@ -104,7 +106,7 @@ if {$count > $chains * $::ffu::chain_limit} {
 # Order by location
 # ==========================================================================
 
-# A unit stands where its last flop stands.  That flop drives the next hop,
+# A unit stands where its last flop stands. That flop drives the next hop,
 # and in a synchronizer pair it is the reset driver, whose net must not grow
 # a long scan wire.
 proc unit_x {unit} {
@@ -144,7 +146,7 @@ proc serpentine {units upward} {
     return $order
 }
 
-# Chain k takes the strip whose rank matches the rank of its scan_in pin
+# Chains ranked by scan_in position
 proc by_pin_x {a b} {
     set xa [port_x "scan_in\[$a\]"]
     set xb [port_x "scan_in\[$b\]"]
@@ -156,7 +158,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set chain_order [lsort -command by_pin_x $chain_order]
 
-# Strips of equal flop count, west to east.  Each chain climbs the west
+# Strips of equal flop count, west to east. Each chain climbs the west
 # half of its strip and comes back down the east half, so that it starts
 # and ends near its pins on the south edge.
 set units [lsort -command by_x $units]
@@ -184,7 +186,7 @@ for {set strip 0} {$strip < $chains} {incr strip} {
         lappend order {*}$unit
     }
 
-    # no chain ends on a synchronizer's first stage
+    # Chain end check
     if {[is_sync_first_stage [[lindex $order end] getName]]} {
         ffu::fail "chain of strip $strip would end on [[lindex $order end] getName]"
     }
@@ -195,6 +197,7 @@ for {set strip 0} {$strip < $chains} {incr strip} {
 # Connect
 # ==========================================================================
 
+# Flop output net, made if missing
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -205,9 +208,9 @@ proc output_net {inst} {
     return $net
 }
 
-# Output port freed of the constant that held it low
+# Port freed of its constant
 # Synthesis drives each constant output through a buffer from one tie
-# cell.  Once the port is taken over by the chain, that buffer and the
+# cell. Once the port is taken over by the chain, that buffer and the
 # tie are left without a load and are removed.
 proc free_port {bterm} {
     set net [$bterm getNet]
@@ -244,6 +247,7 @@ proc free_port {bterm} {
     }
 }
 
+# Stitch and report
 set report [open $::ffu::build/reports/scan_chains.txt w]
 foreach {chain order} $stitched {
     set in_port  [$block findBTerm "scan_in\[$chain\]"]

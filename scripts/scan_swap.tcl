@@ -14,7 +14,7 @@ if {$scan_enable eq "NULL"} {
 }
 
 # The scan flop has no reset and only QN, like the plain one, so CLK, D and
-# QN move across unchanged, and the flop keeps its placement group.  SI
+# QN move across unchanged, and the flop keeps its placement group. SI
 # stays open until the chains are stitched.
 set swapped 0
 set left    [dict create]

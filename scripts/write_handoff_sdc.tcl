@@ -20,7 +20,7 @@ set source [check::require_file constraints/$level.$mode.sdc]
 # ==========================================================================
 
 # The routed database with its extracted wires, both corners and
-# propagated clocks.  The wires are read first, since the port budgets
+# propagated clocks. The wires are read first, since the port budgets
 # resolve against the mean arrival of the tree while the constraints are
 # read.
 check::open_level $level $database
@@ -37,7 +37,7 @@ write_sdc $sdc
 check::require_file $sdc
 
 # The writer leaves out the units, which the values take from the first
-# library read.  A set_units line warns a session whose units differ.
+# library read. A set_units line warns a session whose units differ.
 set channel [open $sdc]
 set lines [split [read $channel] "\n"]
 close $channel

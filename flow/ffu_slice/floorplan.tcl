@@ -42,7 +42,7 @@ set margin 2.16
 set die_w  [expr {$core_w + 2 * $margin}]
 set die_h  [expr {$core_h + 2 * $margin}]
 
-# Two pin channels, one each side of the middle column
+# Pin channels beside the RAMs
 set channel_w [expr {($core_w - $ram_w - 2 * $rf_w) / 2.0}]
 if {$channel_w < 12.0} {
     ffu::fail [format "pin channels of %.2f um are too narrow" $channel_w]
@@ -67,7 +67,7 @@ source $::ffu::platform/openRoad/make_tracks.tcl
 # Macros
 # ==========================================================================
 
-# Macros by table, else by name order
+# Macros grouped by table
 set by_table [dict create]
 foreach inst [concat $rams $regfiles] {
     dict lappend by_table [ffu::table_of $inst] $inst
@@ -107,8 +107,7 @@ foreach inst [list [lindex $action 1] [lindex $action 2] [lindex $time 2]] {
     set y [expr {$y - $stack_gap}]
 }
 
-# Middle column: position and time RAMs face the west channel, action the
-# east one, each toward the register files of its table
+# Middle column, each RAM facing its table's register files
 set middle_x [ffu::round_down [expr {$core_x1 + ($core_w - $ram_w) / 2.0}] 0.432]
 set y $core_y2
 foreach inst [list [lindex $pos 0] [lindex $action 0] [lindex $time 0]] orient {R0 MY R0} {
@@ -117,7 +116,7 @@ foreach inst [list [lindex $pos 0] [lindex $action 0] [lindex $time 0]] orient {
     set y [expr {$y - $stack_gap}]
 }
 
-# Keep-outs, wider on the pin sides
+# Halos, wider on pin sides
 set pin_halo   1.62
 set other_halo 0.54
 foreach inst [ffu::macros] {
@@ -128,12 +127,12 @@ foreach inst [ffu::macros] {
 # Pins
 # ==========================================================================
 
-# South edge between the edge columns
+# South edge pin span
 set pin_x1 [expr {$core_x1 + $rf_w + $pin_halo}]
 set pin_x2 [expr {$core_x2 - $rf_w - $pin_halo}]
 
-# Scan pins in pairs at even steps, so that chain k serves the k-th strip
-# from the west and returns to its own pins
+# Scan pins are placed in pairs at even steps, so that chain k serves the
+# k-th strip from the west and returns to its own pins.
 set chains [ffu::own_scan_chains]
 set scan_step [expr {($pin_x2 - $pin_x1) / $chains}]
 for {set k 0} {$k < $chains} {incr k} {
@@ -144,6 +143,7 @@ for {set k 0} {$k < $chains} {incr k} {
         -location [list [expr {$x + 0.48}] 0] -force_to_die_boundary
 }
 
+# Other pins
 set other_pins [lsearch -all -inline -not -regexp [ffu::port_bits *] {^scan_(in|out)\[}]
 set_io_pin_constraint -pin_names $other_pins -region bottom:$pin_x1-$pin_x2
 place_pins -hor_layers M4 -ver_layers $::ffu::pin_layer -min_distance 2 -min_distance_in_tracks

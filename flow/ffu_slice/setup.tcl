@@ -18,8 +18,8 @@ set ::ffu::sdc     $::ffu::root/constraints/ffu_slice.func.sdc
 set ::ffu::shift_sdc $::ffu::root/constraints/ffu_slice.shift.sdc
 set ::ffu::macro_masters {fakeram7_256x32 fakeregfile_128x64}
 
-# Macros of each table; accumulator k belongs to table k.  Bus brackets
-# may come escaped in instance names.
+# Accumulator k belongs to table k. Bus brackets may come escaped in
+# instance names.
 set ::ffu::table_patterns {
     pos    {{u_gather\.u_pos\.} {accumulator\\?\[0\\?\]}}
     time   {{u_gather\.u_time\.} {accumulator\\?\[1\\?\]}}
@@ -45,22 +45,23 @@ set ::ffu::clock_pin_slew 50
 set ::ffu::hold_margin    10
 
 # Hold in scan shift is repaired before the global route, on estimated
-# wires.  Its paths are short flop-to-flop hops, which routing only makes
-# longer; a 25 ps margin put a buffer on nine of ten flops.
+# wires. Its paths are short flop-to-flop hops, which routing only makes
+# longer, and a 25 ps margin put a buffer on nine of ten flops.
 set ::ffu::shift_hold_margin 5
 
-# Hold on the routed, extracted database, in each mode
+# Routed hold margin, each mode
 set ::ffu::eco_hold_margin 3
 
-# no divided clocks inside the slice
+# No divided clocks
 set ::ffu::divided_clocks {}
 
-# no synchronizers inside the slice
+# No synchronizers
 set ::ffu::sync_first_stages {}
 
-# no port paths reported on their own
+# No watched ports
 set ::ffu::watched_ports {}
 
+# Design loading
 proc ffu::open_netlist {} {
     ffu::read_physical $::ffu::macro_masters
     ffu::read_timing $::ffu::macro_masters

@@ -8,14 +8,15 @@ set views $::ffu::build/views
 file mkdir $views
 set view [string range $::env(FFU_STAGE) [string length views_] end]
 
+# Abstract
 if {$view eq "lef"} {
     ffu::load_stage final
     write_abstract_lef -bloat_occupied_layers $views/ffu_slice.lef
     exit 0
 }
 
-# One corner a session: with several loaded, every model would take the
-# slow clock-to-output.
+# Load one corner a session. With several loaded, every model would take
+# the slow clock-to-output.
 ffu::load_stage final
 ffu::read_timing $::ffu::macro_masters {} [list $view $view]
 
@@ -32,7 +33,7 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $target
 
-# The routed slice, with its tree and extracted wires
+# Routed timing, extracted wires
 set ::clock_tree_built 1
 ffu::read_constraints $model_sdc
 ffu::set_wire_values

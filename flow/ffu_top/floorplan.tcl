@@ -68,8 +68,8 @@ set strip_top [expr {$core_y1 + $strip_h}]
 # ==========================================================================
 
 # The segment walker reads both memories at one address and the table
-# engine writes both.  Plan split puts one memory at each end of the core,
-# pins toward the strip.  Plan west puts both at the west end, pins facing
+# engine writes both. Plan split puts one memory at each end of the core,
+# pins toward the strip. Plan west puts both at the west end, pins facing
 # across a channel between them, and the slice row against the east edge.
 # The LEF has the pins on the west edge, so MY faces them east.
 lassign $rams west_ram east_ram
@@ -107,7 +107,7 @@ foreach ram $rams side {east west} {
     }
 }
 
-# Slices in one row along the north edge, all R0
+# Slice row, north edge
 set x $row_x1
 foreach slice $slices {
     ffu::place_macro_at $slice $x [expr {$core_y2 - $slice_h}] R0
@@ -130,8 +130,7 @@ puts "rows cut at macro keep-outs: [ffu::cut_rows_at_keepouts $cut_boxes]"
 # Port stages under their slices
 # ==========================================================================
 
-# Each stage, its flops and the logic around them, keeps to a band of rows
-# at the top of the strip under its slice's pins, one band height for all
+# Cells of each port stage
 set units [ffu::cell_units]
 set stages [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -140,6 +139,8 @@ foreach inst [[ord::get_db_block] getInsts] {
         dict lappend stages [dict get $units $name] $inst
     }
 }
+
+# Common band height
 set band 2.16
 foreach stage $::ffu::port_stages slice $slices {
     set area 0.0
@@ -149,6 +150,8 @@ foreach stage $::ffu::port_stages slice $slices {
     set width [ffu::um [[$slice getBBox] dx]]
     set band [expr {max($band, [ffu::round_up [expr {$area / $::ffu::region_density / $width}] $::ffu::macro_grid])}]
 }
+
+# Bands atop the strip
 foreach stage $::ffu::port_stages slice $slices {
     set box [$slice getBBox]
     ffu::make_region $stage \
@@ -160,7 +163,7 @@ foreach stage $::ffu::port_stages slice $slices {
 # Pins
 # ==========================================================================
 
-# Streams west and east, the rest south along the strip.  An edge behind a
+# Streams west and east, the rest south along the strip. An edge behind a
 # memory gets its pins on M6 alone, since M1 to M4 are blocked over the
 # memory, and over the lower half of the core, where the wires cross it.
 set west_pins  [concat [ffu::port_bits meta_*] [ffu::port_bits emb_*]]
@@ -172,7 +175,7 @@ foreach bit [ffu::port_bits *] {
     }
 }
 
-# The strip runs between the keep-outs of the memories on either half
+# Strip between the memory keep-outs
 set strip_x1 $core_x1
 set strip_x2 $core_x2
 set core_mid [expr {($core_x1 + $core_x2) / 2.0}]
@@ -185,7 +188,7 @@ foreach ram $rams {
     }
 }
 
-# Pins behind a memory are spread evenly on M6 tracks, in index order
+# Pins behind a memory
 set covered_top [expr {$core_y1 + $core_h / 2.0}]
 foreach {side pins} [list west $west_pins east $east_pins] {
     set behind_memory [expr {$side eq "west" || $::ffu::memory_plan eq "split"}]

@@ -1,5 +1,5 @@
 # ==========================================================================
-# pdn.tcl : power grid of the top, rails to an M8 and M9 mesh
+# pdn.tcl : power grid of the top, rails to M9
 # ==========================================================================
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -9,9 +9,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M8 and M9 carry the current of all four slices from the bumps, and at
-# the kit's 2 um width limit a 21.6 um pitch gave 8.5% of drop; the pitch
-# is now the narrowest that the spacing of wide wires allows.
+# M8 and M9 carry the current of all four slices from the bumps, and a
+# 21.6 um strap pitch there gave 8.5% of drop. The straps are now 2 um
+# wide, the kit's limit, at the narrowest pitch that the spacing of wide
+# wires allows.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -30,13 +31,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Memory M4 supply bars to the M5 straps
+# Memory supply bars to M5
 define_pdn_grid -name memories -macro -cells fakeram7_2048x39 -voltage_domains CORE \
     -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# Slice M6 supply pins to M7 straps of their own, four times as dense as
-# the core's, since each slice draws 54 mW through them
+# Each slice draws 54 mW through its M6 supply pins, so it gets M7 straps
+# of its own at four times the density of the core's.
 define_pdn_grid -name slices -macro -cells ffu_slice -voltage_domains CORE
 add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08

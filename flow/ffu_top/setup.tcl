@@ -21,7 +21,7 @@ set ::ffu::sdc     $::ffu::root/constraints/ffu_top.func.sdc
 set ::ffu::shift_sdc $::ffu::root/constraints/ffu_top.shift.sdc
 set ::ffu::macro_masters {fakeram7_2048x39}
 
-# The slice as a hardened block, with the views of its own run
+# Slice views from its own run
 set ::ffu::slice_views $::ffu::root/build/ffu_slice/views
 set ::ffu::slice_lef   $::ffu::slice_views/ffu_slice.lef
 set ::ffu::slice_libs  [dict create \
@@ -39,16 +39,16 @@ set ::ffu::clock_layers  M4-M7
 set ::ffu::chain_limit   800
 set ::ffu::slice_channel 10.08
 
-# Segment-table memories: west, both at the west end, or split, one at
-# each end of the core.  West gave the memory nets half the wire and
-# 300 ps more slack at placement.
+# Plan west puts both segment-table memories at the west end, and plan
+# split puts one at each end of the core. West gave the memory nets half
+# the wire and 300 ps more slack at placement.
 set ::ffu::memory_plan west
 if {[info exists ::env(FFU_MEMORY_PLAN)] && $::env(FFU_MEMORY_PLAN) ne ""} {
     set ::ffu::memory_plan $::env(FFU_MEMORY_PLAN)
 }
 
-# First stages of the reset synchronizers (ffu_sync2), which no chain may
-# end on
+# No scan chain may end on the first stage of a reset synchronizer
+# (ffu_sync2).
 set ::ffu::sync_first_stages {*_sync.stage1*}
 
 # Clock tree and hold
@@ -59,26 +59,27 @@ set ::ffu::clock_pin_slew 50
 set ::ffu::hold_margin    10
 
 # Hold in scan shift is repaired before the global route, on estimated
-# wires.  Its paths are short flop-to-flop hops, which routing only makes
-# longer; a 25 ps margin put a buffer on nine of ten flops.
+# wires. Its paths are short flop-to-flop hops, which routing only makes
+# longer, and a 25 ps margin put a buffer on nine of ten flops.
 set ::ffu::shift_hold_margin 5
 
-# Hold on the routed, extracted database, in each mode
+# Routed hold margin, each mode
 set ::ffu::eco_hold_margin 3
 
-# Divided clock, its master, and its divider flop, with the buffer that
-# drives the flop's clock pin where the tree net it moves to is slow
+# Divided clock, master and divider flop
 set ::ffu::divided_clocks {axil_clk core_clk u_clock_divider.divided*}
+
+# Divider clock pin buffer
 set ::ffu::divider_clock_buffer BUFx4_ASAP7_75t_L
 
-# Ports whose placed paths are reported, and from which end: fused_ready
-# arrives late in the cycle and axil_phase leaves it early
+# Port paths reported after placement
 set ::ffu::watched_ports {fused_ready from axil_phase to}
 
-# Port stage of each slice, held in a band of rows under it
+# Port stages under their slices
 set ::ffu::port_stages {u_port0 u_port1 u_port2 u_port3}
 set ::ffu::region_density 0.5
 
+# Design loading
 proc ffu::open_netlist {} {
     ffu::read_physical $::ffu::macro_masters [list $::ffu::slice_lef]
     ffu::read_timing $::ffu::macro_masters $::ffu::slice_libs

@@ -11,8 +11,7 @@ ffu::prepare_timing
 ffu::trial_power_grid
 ffu::trial_pin_access
 
-# Strip under the slice row, between the memory keep-outs, and its middle
-# half from west to east
+# Strip and its middle half
 set block  [ord::get_db_block]
 set rams   [ffu::macros fakeram7_2048x39]
 set core   [$block getCoreArea]
@@ -37,10 +36,10 @@ ffu::trial_global_route global_route [list \
     strip  [list $x1 $y1 $x2 $strip_top] \
     middle [list [expr {$x1 + $quarter}] $y1 [expr {$x2 - $quarter}] $strip_top]]
 
-# Memory nets on the global routes
+# Memory nets, global routes
 estimate_parasitics -global_routing
 ffu::report_timing_summary global_route
 ffu::report_macro_nets global_route $rams 1
 
-# The memories routed alone
+# Memory nets routed alone
 ffu::trial_route_macro_nets memory_route $rams

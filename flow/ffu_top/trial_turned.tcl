@@ -17,8 +17,8 @@ set core  [$block getCoreArea]
 
 # Only the memories and the cells on their nets stay, so that the cells
 # fit the rows beside the turned memories, and the taps go with the rest,
-# since the memories now cover some of them.  The supply wiring goes too:
-# the grid of the upright plan has no straps for turned memories.
+# since the memories now cover some of them. The supply wiring goes too,
+# because the grid of the upright plan has no straps for turned memories.
 set memory_nets [dict create]
 set keep [dict create]
 foreach ram $rams {
@@ -54,7 +54,7 @@ puts "trial cells: [dict size $keep] kept on [dict size $memory_nets] memory net
 # Memories on their side along the south edge
 # ==========================================================================
 
-# R270 and MYR90 both put the pin edge on the north.  The west memory has
+# R270 and MYR90 both put the pin edge on the north. The west memory has
 # its address pins at its east end and the east memory at its west end, so
 # that the shared address lies between them.
 # The east memory moves first, since the west one turned would overlap it
@@ -73,7 +73,7 @@ foreach ram [lreverse $rams] orient {MYR90 R270} x [list [expr {$x0 + $ram_w + $
         [$ram getName] $orient [ffu::um [[$ram getBBox] xMin]] [ffu::um [[$ram getBBox] yMin]] $lift $shift [ffu::pin_side $ram]]
 }
 
-# The kept cells go to the nearest free sites
+# Kept cells to free sites
 detailed_placement -max_displacement {400 200}
 check_placement
 

@@ -11,6 +11,7 @@ if {[info exists ::env(FFU_VIEWS)] && $::env(FFU_VIEWS) ne ""} {
 file mkdir $views
 set view [string range $::env(FFU_STAGE) [string length views_] end]
 
+# Abstract
 if {$view eq "lef"} {
     ffu::load_stage final
     write_abstract_lef -bloat_occupied_layers $views/ffu_top.lef
@@ -20,9 +21,9 @@ if {$view ni {SS TT FF}} {
     ffu::fail "views.tcl writes lef, SS, TT or FF, not $view"
 }
 
-# One corner a session, the slices read from their own view of that
-# corner.  With both corners loaded the fast model took the slow minimum
-# period.
+# Load one corner a session, with the slices read from their own view of
+# that corner. With both corners loaded the fast model took the slow
+# minimum period.
 set slice_lib [file join $::ffu::slice_views ffu_slice_$view.lib]
 if {![file isfile $slice_lib]} {
     ffu::fail "missing slice view $slice_lib"
@@ -43,7 +44,7 @@ foreach line [split [read $source] "\n"] {
 close $source
 close $target
 
-# The routed top, with its tree and extracted wires
+# Routed timing, extracted wires
 set ::clock_tree_built 1
 ffu::read_constraints $model_sdc
 ffu::set_wire_values

@@ -2,7 +2,7 @@
 # checks.tcl : stage checks that stop the flow
 # ==========================================================================
 
-# Macros lie inside the core, on the manufacturing grid, fixed, and apart
+# Macro placement legality
 proc ffu::check_macro_placement {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -41,7 +41,7 @@ proc ffu::check_macro_placement {} {
     return $faults
 }
 
-# Every supply pin of every instance sits on a supply net of its own kind
+# Supply pin connections
 proc ffu::check_supply_pins {} {
     set faults 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -65,6 +65,7 @@ proc ffu::check_supply_pins {} {
     return $faults
 }
 
+# Power grid connectivity
 proc ffu::check_grid {floorplanning} {
     set faults 0
     foreach net {VDD VSS} {
@@ -80,7 +81,7 @@ proc ffu::check_grid {floorplanning} {
     return $faults
 }
 
-# Run the listed checks and stop the stage on the first that fails
+# Listed checks, failing the stage
 proc ffu::require {args} {
     file mkdir $::ffu::build/reports
     set failed {}

@@ -1,5 +1,5 @@
 # ==========================================================================
-# clock.tcl : clock estimates of a level before its tree is built
+# clock.tcl : clock wire and slew estimates before the tree
 # ==========================================================================
 
 # Clock wires will run on M5, whose resistance is well under the

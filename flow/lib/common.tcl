@@ -8,8 +8,8 @@ namespace eval ffu {
     variable vts      {R L}
 }
 
-# Fill, decaps first, in each threshold flavour, since a gap takes the
-# implant of the cells beside it
+# Fill cells come in each threshold flavour, decaps first, since a gap
+# takes the implant of the cells beside it.
 set ::ffu::fill_cells {}
 foreach vt $::ffu::vts {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
@@ -21,7 +21,7 @@ foreach vt $::ffu::vts {
 # Library files
 # --------------------------------------------------------------------------
 
-# Cell libraries of one corner (SS or FF) for every threshold flavour in use
+# Cell libraries of one corner
 proc ffu::cell_libs {corner} {
     variable platform
     variable vts
@@ -35,6 +35,7 @@ proc ffu::cell_libs {corner} {
     return $files
 }
 
+# Technology, cell and macro views
 proc ffu::read_physical {macros {block_lefs {}}} {
     variable platform
     variable vts
@@ -50,9 +51,8 @@ proc ffu::read_physical {macros {block_lefs {}}} {
     }
 }
 
-# Slow corner for setup and fast corner for hold, unless other corners are
-# named (name and library tag pairs).  The macros have a typical view only,
-# which stands in at every corner.
+# Corners are given as name and library tag pairs. The macros have a
+# typical view only, which stands in at every corner.
 proc ffu::read_timing {macros {block_libs {}} {corners {slow SS fast FF}}} {
     variable platform
     define_corners {*}[dict keys $corners]
@@ -121,7 +121,7 @@ proc ffu::set_wire_values {} {
     source $::ffu::platform/setRC.tcl
 }
 
-# A step that only the tool of the flow offers, kept in tools/hooks
+# Tool-specific step from tools/hooks
 proc ffu::hook {name} {
     set file $::ffu::root/tools/hooks/$name.tcl
     if {![file isfile $file]} {
@@ -135,10 +135,10 @@ proc ffu::hook {name} {
 # --------------------------------------------------------------------------
 
 # Unconstrained endpoints, less the SI pins of scan flops whose chain is not
-# stitched yet, when asked to leave those out.  check_setup also lists pins
+# stitched yet, when asked to leave those out. check_setup also lists pins
 # timed by a set_max_delay alone, such as the first stage of a reset
-# synchronizer, so each pin it names is held to the timer: one with a
-# reported path is constrained.
+# synchronizer, so each pin it names is held to the timer, and one with a
+# reported path counts as constrained.
 proc ffu::unconstrained_endpoints {{skip_open_scan_inputs 0}} {
     utl::redirectStringBegin
     check_setup -verbose -unconstrained_endpoints
@@ -152,7 +152,7 @@ proc ffu::unconstrained_endpoints {{skip_open_scan_inputs 0}} {
         if {$pin eq "" || [string match "Warning:*" $pin] || [string match {\[*} $pin]} {
             continue
         }
-        # An input that drives nothing ends no path
+        # Unloaded inputs end no path
         if {[string first / $pin] < 0} {
             set bterm [[ord::get_db_block] findBTerm $pin]
             if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
@@ -196,6 +196,7 @@ proc ffu::unconstrained_endpoints {{skip_open_scan_inputs 0}} {
     return $count
 }
 
+# Worst and total slack
 proc ffu::report_timing_summary {label} {
     puts "timing $label"
     foreach corner {slow fast} {
@@ -209,6 +210,7 @@ proc ffu::report_timing_summary {label} {
     }
 }
 
+# Cell and macro area
 proc ffu::report_area {label} {
     set cells 0
     set cell_area 0.0
@@ -228,9 +230,7 @@ proc ffu::report_area {label} {
 # --------------------------------------------------------------------------
 
 # Weak xp cells, scan flops, clock gates and flops without a scan twin are
-# kept out of every cell that repair adds or resizes.  Once the tree is
-# built, the constraints take their port delays from its mean arrival and
-# the clocks are propagated.
+# kept out of every cell that repair adds or resizes.
 proc ffu::prepare_timing {{tree_built 0}} {
     set ::clock_tree_built $tree_built
     ffu::read_constraints $::ffu::sdc
@@ -245,19 +245,21 @@ proc ffu::prepare_timing {{tree_built 0}} {
 }
 
 # Hold repair with the kit's hold buffers (HB*xp67), which the dont-use
-# list bars elsewhere.  At FF and a light load HB4xp67 gives about 2.5
-# times the delay of a BUFx2 for 1.4 times its area; with buffers alone
+# list bars elsewhere. At FF and a light load HB4xp67 gives about 2.5
+# times the delay of a BUFx2 for 1.4 times its area. With buffers alone
 # the top took 7,764 hold cells, 11.3% of its cell area.
 proc ffu::repair_hold {margin} {
     unset_dont_use {HB*xp67_ASAP7*}
     repair_timing -hold -hold_margin $margin
     set_dont_use {HB*xp67_ASAP7*}
 
-    # A hold buffer is weak, and one that lands on a long net to two
-    # memories gave a 376 ps slew against the 320 ps limit
+    # A hold buffer is weak, and one that landed on a long net to two
+    # memories gave a 376 ps slew against the 320 ps limit, so slew is
+    # repaired again.
     repair_design -slew_margin 10 -cap_margin 10
 }
 
+# Direct loads of a net
 proc ffu::report_fanout {net_name} {
     set net [[ord::get_db_block] findNet $net_name]
     set loads 0
@@ -269,7 +271,7 @@ proc ffu::report_fanout {net_name} {
     puts "net $net_name drives $loads pins directly"
 }
 
-# Cells and memories over the region that holds them, fill left out
+# Region utilization, fill left out
 proc ffu::report_utilization {} {
     set region_area [ffu::region_area]
     set cell_area 0.0
@@ -285,7 +287,7 @@ proc ffu::report_utilization {} {
         [expr {100.0 * ($cell_area + $memory_area) / $region_area}]]
 }
 
-# Worst setup path at the slow corner and worst hold path at the fast one
+# Worst setup and hold paths
 proc ffu::report_paths {label} {
     file mkdir $::ffu::build/reports
     report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 \
@@ -296,9 +298,7 @@ proc ffu::report_paths {label} {
         > $::ffu::build/reports/${label}_setup_ends.rpt
 }
 
-# Signal nets of some macros, clocks aside: count, wire length (half
-# perimeter, or the global routes once they exist) and the worst setup
-# slack at the slow corner through their input and output pins
+# Macro net length and slack
 proc ffu::report_macro_nets {label macros {routed 0}} {
     set nets [dict create]
     set worst [dict create input inf output inf]
@@ -340,6 +340,7 @@ proc ffu::report_macro_nets {label macros {routed 0}} {
         [dict get $worst input] [dict get $worst output]]
 }
 
+# Half-perimeter wire length
 proc ffu::net_hpwl {net} {
     set boxes {}
     foreach iterm [$net getITerms] {
@@ -364,8 +365,7 @@ proc ffu::net_hpwl {net} {
     return [ffu::um [expr {$x2 - $x1 + $y2 - $y1}]]
 }
 
-# Clock arrival (late, rising) at the register clock pins and at every
-# clock pin of the macros, over all corners, and the worst slew there
+# Clock arrivals and worst slew
 proc ffu::report_clock_tree {label} {
     set pins [dict create registers {} macros {}]
     foreach pin [all_registers -clock_pins] {
@@ -403,8 +403,7 @@ proc ffu::report_clock_tree {label} {
     puts [format "clock %s: worst slew at a clock pin %.1f ps" $label $worst_slew]
 }
 
-# Violations left by the detailed router, from its report, and the wire
-# from its log
+# Router violations and wire length
 proc ffu::report_route {label drc_report log} {
     if {![file exists $drc_report]} {
         ffu::fail "no report of the detailed route at $drc_report"

@@ -13,17 +13,18 @@ estimate_parasitics -placement
 # ==========================================================================
 
 # One tree for the registers and the macro clock pins, both pins of each
-# register file included.  Each macro is balanced against the flops by the
-# insertion its timing view gives: none for the kit's memories, the slice's
-# own tree for a slice at the top.  The skew bound keeps the tree builder
-# from spending skew on data paths, which the port budgets would not allow.
+# register file included. Each macro is balanced against the flops by the
+# insertion its timing view gives, which is none for the kit's memories and
+# the slice's own tree for a slice at the top. The skew bound keeps the tree
+# builder from spending skew on data paths, which the port budgets would
+# not allow.
 clock_tree_synthesis \
     -root_buf $::ffu::clock_root \
     -buf_list $::ffu::clock_buffers \
     -max_skew $::ffu::clock_max_skew
 
 # The constraints are read again so that the port delays count from the
-# tree's mean arrival
+# tree's mean arrival.
 set ::clock_tree_built 1
 ffu::read_constraints $::ffu::sdc
 set_propagated_clock [all_clocks]
@@ -35,9 +36,10 @@ estimate_parasitics -placement
 
 # A divided clock starts at its divider flop, which the tree clocks as late
 # as any register, and then has a tree of its own, so its registers come
-# hundreds of ps after the master's.  Paths between the two are one master
+# hundreds of ps after the master's. Paths between the two are one master
 # period, so the divider flop is moved up the tree to the net whose arrival,
 # with the divided branch on top, meets the master's mean arrival.
+# Mean late arrival at some pins
 proc mean_arrival {pins} {
     set sum 0.0
     set count 0
@@ -63,8 +65,7 @@ foreach {divided master pattern} $::ffu::divided_clocks {
         set start [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
         set target [expr {$start - ($divided_mean - $master_mean)}]
 
-        # Nets of the master's tree and the arrival at their drivers, the
-        # nearest to the target first
+        # Candidate tree nets by arrival
         set candidates {}
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
@@ -86,7 +87,7 @@ foreach {divided master pattern} $::ffu::divided_clocks {
 
         # The upper nets of the tree are long, so where the slew at the
         # divider's clock pin would pass the limit, the pin gets a clock
-        # buffer of its own on that net
+        # buffer of its own on that net.
         lassign [lindex [lsort -real -index 0 $candidates] 0] gap best best_arrival
         if {$best eq ""} {
             ffu::fail "no clock net found for divider [$inst getName]"
@@ -105,7 +106,7 @@ foreach {divided master pattern} $::ffu::divided_clocks {
             [expr {$divided_mean - $master_mean}] $master]
 
         # The divider's output feeds the divided tree, so repair leaves that
-        # net alone.  A scan input on it now takes data 300 ps before its own
+        # net alone. A scan input on it now takes data 300 ps before its own
         # clock edge, so it gets a buffer of its own, which hold repair pads.
         foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {

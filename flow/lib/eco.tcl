@@ -7,9 +7,9 @@ source [file dirname [info script]]/../$::env(FFU_BLOCK)/setup.tcl
 set reports $::ffu::build/reports
 file mkdir $reports
 
-# Shift mode first, on its own constraints: its hold paths from the ports
-# and across the bypassed divider are not seen by the functional repair.
-# The functional repair then keeps those buffers.
+# Shift mode is repaired first, on its own constraints, because the
+# functional repair does not see its hold paths from the ports and across
+# the bypassed divider. The functional repair then keeps those buffers.
 switch -- $::env(FFU_STAGE) {
     eco_shift {
         ffu::open_stage droute
@@ -29,8 +29,8 @@ ffu::prepare_timing 1
 ffu::hook routed_repair
 ffu::routed_repair 5 $::ffu::eco_hold_margin
 
-# Saved before the extraction of the report, which drops the router's
-# patches
+# The stage is saved before the extraction of the report, which drops the
+# router's patches.
 ffu::require supply
 ffu::save_stage $::env(FFU_STAGE)
 

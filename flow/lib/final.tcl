@@ -7,14 +7,14 @@ source [file dirname [info script]]/../$::env(FFU_BLOCK)/setup.tcl
 ffu::open_stage eco
 ffu::prepare_timing 1
 
-# Fill every free site, decaps first
+# Fill, decaps first
 filler_placement $::ffu::fill_cells
 global_connect
 check_placement -verbose
 ffu::require supply grid_placed
 
 # The database and DEF are written before extraction, which drops the
-# router's patches
+# router's patches.
 set final $::ffu::build/final
 file mkdir $final
 write_db  $final/$::ffu::block.odb
@@ -23,7 +23,7 @@ write_verilog -remove_cells $::ffu::fill_cells $final/$::ffu::block.v
 write_verilog -include_pwr_gnd $final/$::ffu::block.pg.v
 ffu::save_stage final
 
-# Timing on extracted wires.  The kit has one set of extraction rules, and
+# Timing on extracted wires. The kit has one set of extraction rules, and
 # each corner reads the result on its own, or the fast corner's hold is
 # timed on the slow one's wires.
 extract_parasitics -ext_model_file $::ffu::platform/rcx_patterns.rules

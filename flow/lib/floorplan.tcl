@@ -34,6 +34,7 @@ proc ffu::round_down {value step} {
 # Netlist queries
 # --------------------------------------------------------------------------
 
+# Macros and blocks in name order
 proc ffu::macros {{master_pattern *}} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -49,7 +50,7 @@ proc ffu::compare_names {a b} {
     return [string compare [$a getName] [$b getName]]
 }
 
-# RAMs before register files, then by name
+# RAMs first, then by name
 proc ffu::compare_masters {a b} {
     set order [string compare [[$a getMaster] getName] [[$b getMaster] getName]]
     if {$order != 0} {
@@ -57,7 +58,6 @@ proc ffu::compare_masters {a b} {
     }
     return [ffu::compare_names $a $b]
 }
-
 
 proc ffu::master_area {master} {
     return [expr {[ffu::um [$master getWidth]] * [ffu::um [$master getHeight]]}]
@@ -71,7 +71,7 @@ proc ffu::macro_area {{master_pattern *}} {
     return $area
 }
 
-# Cell area after the scan swap
+# Cell area after scan swap
 proc ffu::scan_cell_area {} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -99,7 +99,7 @@ proc ffu::scan_twin {master_name} {
     return ""
 }
 
-# Table of a macro, by the level's name patterns
+# Table of a macro
 proc ffu::table_of {inst} {
     set name [$inst getName]
     dict for {table patterns} $::ffu::table_patterns {
@@ -116,14 +116,14 @@ proc ffu::table_of {inst} {
 # Macro placement
 # --------------------------------------------------------------------------
 
-# Fixed macro with its box's lower-left corner at x y
+# Fixed macro by lower-left corner
 proc ffu::place_macro_at {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
 
 # Lift a macro by the least amount that puts its pin centres on the tracks
-# of their horizontal layer.  A macro on its side has its pin edge at its
+# of their horizontal layer. A macro on its side has its pin edge at its
 # width above its origin, which no row or site step keeps on the grid.
 proc ffu::lift_to_tracks {inst layer_name} {
     set block [ord::get_db_block]
@@ -148,7 +148,7 @@ proc ffu::lift_to_tracks {inst layer_name} {
     return [ffu::um [expr {$step - $offset}]]
 }
 
-# Edge of a placed macro nearest its signal pins
+# Pin edge of a macro
 proc ffu::pin_side {inst} {
     set box [$inst getBBox]
     set sx 0.0
@@ -184,7 +184,7 @@ proc ffu::pin_side {inst} {
     return $best
 }
 
-# Placed side of each side of the master
+# Master sides to placed sides
 proc ffu::side_map {inst} {
     set master [$inst getMaster]
     set w [$master getWidth]
@@ -212,7 +212,7 @@ proc ffu::side_map {inst} {
     return $map
 }
 
-# Macro halo, given by its placed sides.  It is kept in the master's
+# Macro halo, given by its placed sides. It is kept in the master's
 # frame, in which tapcell reads its margins too.
 proc ffu::set_halo {inst west south east north} {
     set wanted [dict create west $west south $south east $east north $north]
@@ -224,7 +224,7 @@ proc ffu::set_halo {inst west south east north} {
         [dict get $margin east] [dict get $margin north]
 }
 
-# Keep-out box of a placed macro, or nothing without a halo
+# Keep-out box, empty without halo
 proc ffu::keepout {inst} {
     set halo [$inst getHalo]
     if {$halo eq "NULL"} {
@@ -246,8 +246,8 @@ proc ffu::keepout {inst} {
 # Units and regions
 # --------------------------------------------------------------------------
 
-# Unit of every standard cell.  Flops keep their module path in their
-# names; other cells take, round by round, the unit that most of their
+# Unit of every standard cell. Flops keep their module path in their
+# names, and other cells take, round by round, the unit that most of their
 # neighbours on small nets belong to.
 proc ffu::cell_units {} {
     set block [ord::get_db_block]
@@ -297,7 +297,7 @@ proc ffu::cell_units {} {
     return $units
 }
 
-# Row area in um2 within a box given in microns
+# Row area inside a box
 proc ffu::row_area {x1 y1 x2 y2} {
     set area 0.0
     foreach row [[ord::get_db_block] getRows] {
@@ -311,7 +311,7 @@ proc ffu::row_area {x1 y1 x2 y2} {
     return $area
 }
 
-# Region whose cells stay inside a box given in microns
+# Inclusive region of given cells
 proc ffu::make_region {name box members} {
     set block [ord::get_db_block]
     lassign $box x1 y1 x2 y2
@@ -330,9 +330,7 @@ proc ffu::make_region {name box members} {
 # Rows
 # --------------------------------------------------------------------------
 
-# Region of the level's own cells and memories in square microns: the core
-# less the row of hardened blocks, from the first block's west edge to the
-# last one's east edge and from their south edge to the core's north edge
+# Core less the block row
 proc ffu::region_area {} {
     set core [[ord::get_db_block] getCoreArea]
     set area [expr {[ffu::um [$core dx]] * [ffu::um [$core dy]]}]
@@ -358,7 +356,7 @@ proc ffu::region_area {} {
 }
 
 # Rows cut out of every macro keep-out, in the placed frame, and out of
-# further boxes given in microns.  tapcell's own cut reads its margins in
+# further boxes given in microns. tapcell's own cut reads its margins in
 # the master's frame, which turns them for a macro on its side.
 proc ffu::cut_rows_at_keepouts {{boxes {}}} {
     set block [ord::get_db_block]
@@ -430,7 +428,7 @@ proc ffu::cut_rows_at_keepouts {{boxes {}}} {
 # Pins
 # --------------------------------------------------------------------------
 
-# Signal port bits in index order
+# Signal port bits, sorted
 proc ffu::port_bits {pattern} {
     set bits {}
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -446,7 +444,7 @@ proc ffu::port_bits {pattern} {
 # Scan chains
 # --------------------------------------------------------------------------
 
-# Chains follow the scan ports.  The level's own chains take the lowest
+# Chains follow the scan ports. The level's own chains take the lowest
 # scan_in bits, and the chains of each hardened block the bits above them,
 # block by block in name order.
 proc ffu::scan_port_count {} {

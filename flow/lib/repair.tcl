@@ -7,6 +7,7 @@ source [file dirname [info script]]/../$::env(FFU_BLOCK)/setup.tcl
 ffu::open_stage dplace
 ffu::prepare_timing
 
+# Memory nets before repair
 set memories {}
 foreach master $::ffu::macro_masters {
     lappend memories {*}[ffu::macros $master]
@@ -15,13 +16,12 @@ estimate_parasitics -placement
 ffu::report_timing_summary before_repair
 ffu::report_macro_nets before_repair $memories
 
-# A buffer on every port, which sign-off asks for, then electrical repair
-# and the scan_en tree
+# Port buffers and electrical repair
 buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
 ffu::report_fanout scan_en
 
-# Setup only, hold waits for the clock tree
+# Setup only, hold after the tree
 repair_timing -setup -setup_margin 10
 detailed_placement
 check_placement -verbose
@@ -33,7 +33,7 @@ ffu::report_timing_summary place
 ffu::report_macro_nets place $memories
 ffu::report_paths place
 
-# Ports whose paths the floorplan was built around
+# Watched port paths
 foreach {port direction} $::ffu::watched_ports {
     report_checks -path_delay max -corner slow -$direction [get_ports $port] -digits 1 \
         > $::ffu::build/reports/place_$port.rpt

@@ -9,10 +9,11 @@ file mkdir $reports
 
 switch -- $::env(FFU_STAGE) {
     shift {
-        # Hold in scan shift, with the shift constraints alone: the bypassed
-        # divider and the slow scan clock move the clock arrivals, and the
-        # functional repair does not see those paths.  It comes before the
-        # functional repair on global routes, which then keeps its buffers.
+        # Hold in scan shift is repaired with the shift constraints alone,
+        # because the bypassed divider and the slow scan clock move the clock
+        # arrivals and the functional repair does not see those paths. It
+        # comes before the functional repair on global routes, which then
+        # keeps its buffers.
         ffu::open_stage cts
         set ::ffu::sdc $::ffu::shift_sdc
         ffu::prepare_timing 1
@@ -37,10 +38,11 @@ switch -- $::env(FFU_STAGE) {
         estimate_parasitics -global_routing
         ffu::report_timing_summary global_route
 
-        # Repair on the global routes, which are updated where cells changed
-        # The scan enable is a constant in both modes, so the timer gives
-        # its tree no slew.  It is repaired with the constant lifted.
+        # Repair on incremental global routes
         global_route -start_incremental
+
+        # The scan enable is a constant in both modes, so the timer gives
+        # its tree no slew. It is repaired with the constant lifted.
         unset_case_analysis [get_ports scan_en]
         repair_design -slew_margin 20 -cap_margin 10
         set_case_analysis 0 [get_ports scan_en]
@@ -63,7 +65,7 @@ switch -- $::env(FFU_STAGE) {
         ffu::open_stage groute
         ffu::prepare_timing 1
 
-        # The guides are made again from the repaired placement
+        # Fresh guides after repair
         global_route
         utl::teeStringBegin
         detailed_route -output_drc $reports/droute_drc.rpt -verbose 1

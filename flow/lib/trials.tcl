@@ -1,16 +1,14 @@
 # ==========================================================================
-# trials.tcl : routed trials that test a floorplan before it is trusted
+# trials.tcl : routed trials of a floorplan before it is trusted
 # ==========================================================================
 
-# Each trial prints one line that starts with "trial", and the details go
-# to a report of its own under build/<level>/reports.
-
+# Report file of a trial
 proc ffu::trial_report {name} {
     file mkdir $::ffu::build/reports
     return $::ffu::build/reports/trial_$name.rpt
 }
 
-# Supply nets with the placed cells
+# Grid with placed cells
 proc ffu::trial_power_grid {} {
     foreach net {VDD VSS} {
         set failed [catch {check_power_grid -net $net -error_file [ffu::trial_report grid_$net]} message]
@@ -18,7 +16,7 @@ proc ffu::trial_power_grid {} {
     }
 }
 
-# Access points for every pin of every instance
+# Pin access points
 proc ffu::trial_pin_access {{options {}}} {
     utl::teeStringBegin
     set failed [catch {pin_access {*}$options} message]
@@ -31,8 +29,7 @@ proc ffu::trial_pin_access {{options {}}} {
     puts "trial pin_access: $missing pins without access points ([expr {$failed ? "failed" : "passed"}])"
 }
 
-# Global route of the placed design, with the overflow of each layer and
-# the congested gcells that lie inside each named box of interest (microns)
+# Global route and congested gcells
 proc ffu::trial_global_route {label boxes} {
     set congestion [ffu::trial_report ${label}_congestion]
     file delete $congestion
@@ -74,7 +71,7 @@ proc ffu::trial_global_route {label boxes} {
     puts "trial $label: usage $usage, total overflow $overflow, congested gcells in [join $counts {, }]; tightest $tightest"
 }
 
-# Detailed route of the nets on the given macros alone: every other signal
+# Detailed route of the nets on the given macros alone. Every other signal
 # net is dropped from this session, so the route shows how the macro pins
 # are reached through the channels.
 proc ffu::trial_route_macro_nets {label macros {options {}}} {
@@ -113,7 +110,7 @@ proc ffu::trial_route_macro_nets {label macros {options {}}} {
 }
 
 # Shift a macro east by the least amount that puts its pin centres on the
-# tracks of a vertical layer.  A macro turned on its side has its pins on a
+# tracks of a vertical layer. A macro turned on its side has its pins on a
 # horizontal edge, and they are reached from the vertical layer above.
 proc ffu::shift_to_tracks {inst layer_name} {
     set block [ord::get_db_block]
@@ -143,10 +140,10 @@ proc ffu::shift_to_tracks {inst layer_name} {
     return [ffu::um [expr {$step - $offset}]]
 }
 
-# Extend each signal pin of a turned macro out of its obstruction: a wire
-# of the pin's width on the pin layer, from the pin centre straight out
-# across the pin edge by the given length, and a via to the layer above at
-# its end.  Returns the number of pins extended.
+# Each signal pin of a turned macro is extended out of its obstruction by
+# a wire of the pin's width on the pin layer, drawn from the pin centre
+# straight out across the pin edge by the given length, with a via to the
+# layer above at its end. Returns the number of pins extended.
 proc ffu::draw_pin_stubs {macros layer_name via_name length} {
     set tech  [[ord::get_db] getTech]
     set layer [$tech findLayer $layer_name]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==========================================================================
-# scan_shift_break.py : netlist copy with one scan chain short of a flop
+# scan_shift_break.py : netlist copy whose scan chain skips one flop
 # ==========================================================================
 
 import json
@@ -45,8 +45,8 @@ def main():
         return 1
 
     # The middle flop takes its scan input from the net that feeds the flop
-    # before it, so the chain skips a flop: one shorter, and inverting the
-    # other way.
+    # before it, so the chain skips a flop. It is then one flop shorter and
+    # inverts the other way.
     with open(netlist) as handle:
         text = handle.read()
     middle = len(flops) // 2

@@ -31,7 +31,7 @@ fi
 [[ -n $SIM_CMD ]] || die "empty simulator command"
 read -r -a sim <<< "$SIM_CMD"
 
-# Kit cell models of the clock gate and the divider's bypass cells
+# Kit cell models
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 cell_models=(
     "$cells"/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -42,8 +42,7 @@ for model in "${cell_models[@]}"; do
     [[ -f $model ]] || die "missing cell model $model"
 done
 
-# $1 source tree, $2 run folder; prints one line per scenario, returns the
-# number of scenarios that did not pass
+# $1 source tree, $2 run folder, returning the number of failed scenarios
 check_tree() {
     local tree=$1 run=$2 failed=0 scenario log status
     mkdir -p "$run"
@@ -86,7 +85,7 @@ if [[ -z $patch_file ]]; then
     exit 0
 fi
 
-# Check a patched copy, which must fail
+# Patched copy, which must fail
 name=$(basename "$patch_file" .patch)
 copy=$work/$name
 rm -rf "$copy"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==========================================================================
-# run.sh : scan shift simulation of one level or the assembled design
+# run.sh : scan shift simulation of a level or both assembled
 # ==========================================================================
 set -uo pipefail
 
@@ -37,7 +37,7 @@ mkdir -p "$work"
 # Cell models
 # ==========================================================================
 
-# The kit models its cells in the RVT flavour only.  The LVT and SLVT
+# The kit models its cells in the RVT flavour only. The LVT and SLVT
 # cells have the same functions, so their models are copies renamed at
 # run time.
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
@@ -97,7 +97,7 @@ done
     || { cat "$work/trace.log"; die "the chains of $level do not trace"; }
 grep -E '^scan_in|^FAULT|chains of the top' "$work/trace.log"
 
-# The top alone keeps the slice as an empty box, and checks its own chains
+# Slice stub for the top alone
 sources=("${netlists[@]}")
 if [[ $level == ffu_top ]]; then
     python3 "$here/scan_chains.py" stub "$(netlist_for "$SCAN_SLICE_NETLIST")" --module ffu_slice \

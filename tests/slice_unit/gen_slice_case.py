@@ -145,7 +145,7 @@ def build(seed):
         model.cycle(rst=1)
     model.idle(4)
 
-    # Gains, read back at once and after the writes
+    # Gains written and read back
     gains = [0x3F800000, 0x3F400000, 0xBFC00000, 0x38000000,
              0x3F800001, 0x40200000, 0xBDCCCCCD, 0x447A0000]
     for index in range(8):
@@ -157,7 +157,7 @@ def build(seed):
         model.read_gain(7 - index)
     model.idle(ROUND_TRIP)
 
-    # Clear every accumulator, load every table word
+    # Clear accumulators, load tables
     for address in range(256):
         model.clear(3, address)
     for table in range(3):
@@ -165,7 +165,7 @@ def build(seed):
             model.load(table, address, pair(rng))
     model.idle(ROUND_TRIP)
 
-    # Forward pass, with register reads beside it
+    # Forward pass with register reads
     specials = [0x7FC1, 0x7F80, 0xFF80, 0x0001, 0x8000, 0x0000, 0x7F00, 0x0080]
     model.load(0, (7 << 2) | 1, 0x7F807F00)
     model.load(1, (7 << 2) | 1, 0xFF807F00)
@@ -186,7 +186,7 @@ def build(seed):
             model.forward_beat(beat, indices, data, **others)
     model.idle(ROUND_TRIP)
 
-    # Backward pass: items back to back unless a gap is given
+    # Backward pass, gaps as given
     def item(indices, gap=0, low=110, high=140):
         for beat in range(4):
             model.backward_beat(beat, indices, pair(rng, low, high))

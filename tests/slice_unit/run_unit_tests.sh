@@ -14,7 +14,7 @@ rtl=("$root"/rtl/common/ffu_clock_gate.v "$root"/rtl/slice/*.v)
 models=("$root"/models/fakeram7_256x32.v "$root"/models/fakeregfile_128x64.v "$here"/icg_model.v)
 bench_flags=(--binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style)
 
-# Lint: only unused bits are waived
+# Lint, only unused bits waived
 echo "== lint"
 verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module ffu_slice "${rtl[@]}" "${models[@]}"
 
@@ -28,7 +28,7 @@ verilator "${bench_flags[@]}" --top-module tb_fp_units -Mdir "$work"/fp_obj \
     "$root"/rtl/slice/ffu_bf16_round.v "$root"/rtl/slice/ffu_lzc32.v "$here"/icg_model.v > "$work"/fp_build.log
 "$work"/fp_obj/Vtb_fp_units +vectors="$work"/fp_vectors.txt
 
-# Slice: forward, scatter-add merge, drains, register reads
+# Slice forward, scatter-add, drains and reads
 echo "== slice"
 python3 "$here"/gen_slice_case.py --seed 1 --stim "$work"/slice_stim.hex --expect "$work"/slice_expect.hex
 verilator "${bench_flags[@]}" --x-assign unique --x-initial unique --top-module tb_slice_scatter \
@@ -38,7 +38,7 @@ for seed in 1 2 3; do
         +verilator+rand+reset+2 +verilator+seed+$seed
 done
 
-# The same in four states, where an X at an output fails
+# Slice again, four states
 echo "== slice, four states"
 iverilog -g2005 -o "$work"/slice.vvp "$here"/tb_slice_scatter.v "${rtl[@]}" "${models[@]}"
 vvp -n "$work"/slice.vvp +stim="$work"/slice_stim.hex +expect="$work"/slice_expect.hex

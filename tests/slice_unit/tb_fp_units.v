@@ -41,7 +41,7 @@ module tb_fp_units;
         .rounded (rounded)
     );
 
-    // Expected results of the vectors in the two stages
+    // Expected results per stage
     reg  [127:0] in_mid = 128'd0;
     reg  [127:0] in_out = 128'd0;
     reg  [15:0]  rounded_mid = 16'd0;
@@ -84,7 +84,7 @@ module tb_fp_units;
             $fatal(1, "cannot open %0s", path);
     end
 
-    // Checks and new inputs at the falling edge; about one cycle in eight
+    // Checks and new inputs at the falling edge. About one cycle in eight
     // holds both stages with garbage inputs to exercise the clock gates.
     always @(negedge clk) begin
         if (out_full)

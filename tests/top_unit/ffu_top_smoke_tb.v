@@ -54,11 +54,13 @@ module ffu_top_smoke_tb;
     wire         axil_phase;
 
     // Inputs change a quarter period after the clock edge, clear of the
-    // divided clock, which rises a delta after clk in simulation.
+    // divided clock, which rises a delta after clk in simulation. Every
+    // simulator then samples them at the next edge whatever order it runs
+    // processes in.
     localparam real PERIOD = 1.176;
     localparam real DRIVE  = PERIOD / 4.0;
 
-    // Reset times of the interface and of this design, in clk edges
+    // Reset times in clk edges
     localparam CORE_READY   = 16;
     localparam AXI_READY    = 24;
     localparam CORE_CLOSE   = 3;
@@ -167,8 +169,7 @@ module ffu_top_smoke_tb;
         endcase
     endfunction
 
-    // Power-up record: the last cycle in which each control output was
-    // unknown, up to some cycles past the ready-again time
+    // Last unknown cycle of each control output after power-up
     integer release_cycle = -1;
     integer unknown_last [0:CONTROLS-1];
     integer bit_index;
@@ -659,9 +660,6 @@ module ffu_top_smoke_tb;
         end
     endtask
 
-    // Stimulus changes a quarter period after the clock edge, so that every
-    // simulator samples it at the next edge whatever order it runs
-    // processes in.
     initial begin
         // ------------------------------------------------------------------
         // Reset from an all-X start, both resets at minimum length and
@@ -729,7 +727,7 @@ module ffu_top_smoke_tb;
         expect_read(12'h000, 32'h2, 2'd0);
         expect_write(12'h000, 32'h0, 4'hF, 2'd0);
 
-        // write and read offered together: the write goes first
+        // write and read offered together, the write first
         axil_edge;
         axil_awvalid <= #DRIVE 1'b1;
         axil_awaddr <= #DRIVE 12'h11C;
@@ -979,10 +977,10 @@ module ffu_top_smoke_tb;
         end
 
         // ------------------------------------------------------------------
-        // Core reset while running: the table port closes at the third
-        // edge, the AXI response soon after, and both stay closed while
-        // the core registers are in reset
+        // Core reset while running
         // ------------------------------------------------------------------
+        // The table port closes at the third edge and the AXI response soon
+        // after, and both stay closed while the core registers are in reset.
         expect_write(12'h114, 32'h0000_5555, 4'hF, 2'd0);
         axil_edge;
         axil_awvalid <= #DRIVE 1'b1;
@@ -1041,9 +1039,10 @@ module ffu_top_smoke_tb;
         expect_read(12'h27C, 32'h3F80_0000, 2'd0);
 
         // ------------------------------------------------------------------
-        // AXI reset alone: the response drops, the core runs on and keeps
-        // the write that was taken
+        // AXI reset alone
         // ------------------------------------------------------------------
+        // The response drops, and the core runs on and keeps the write that
+        // was taken.
         axil_edge;
         axil_awvalid <= #DRIVE 1'b1;
         axil_awaddr <= #DRIVE 12'h11C;

@@ -14,7 +14,7 @@ die() {
     exit 1
 }
 
-# Four-state simulator command, as the tool layer gives it
+# Four-state simulator command
 if [[ -z ${SIM_CMD:-} ]]; then
     SIM_CMD=$(make --no-print-directory -s -C "$root" -f tools/reset_check.mk reset-check-command) \
         || die "no simulator command from tools/reset_check.mk"
@@ -25,7 +25,7 @@ read -r -a sim <<< "$SIM_CMD"
 mkdir -p "$work"
 cd "$root" || die "no project root"
 
-# File list with the kit's cell models resolved
+# File lists
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 [[ -d $cells ]] || die "no cell models in $cells"
 grep -v -e '^#' -e '^$' "$here/ffu_top_smoke.f" \
@@ -73,7 +73,7 @@ grep -q '^SMOKE PASS' "$work/smoke_verilator.log" 2> /dev/null && ! grep -q 'FAI
     || status=1
 step "smoke, Verilator" $status
 
-# Smoke test, four-state from an all-X start
+# Smoke test from all X
 (cd "$work" && "${sim[@]}" -f "$work/smoke.f" --top ffu_top_smoke_tb) > "$work/smoke_sim.log" 2>&1
 status=$?
 grep -q '^SMOKE PASS' "$work/smoke_sim.log" && ! grep -q 'FAIL' "$work/smoke_sim.log" || status=1
