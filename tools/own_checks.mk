@@ -1,7 +1,7 @@
 # ==========================================================================
 # own_checks.mk : tool commands of the flat, clock and scan checks
 # ==========================================================================
-# Included by flow/own_checks.mk, after tools.mk has named the tools.
+# Included after tools/tools.mk
 
 CHECK_PNR ?= $(PNR) -exit -no_init -threads $(TOOL_THREADS)
 

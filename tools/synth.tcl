@@ -1,7 +1,7 @@
 # ==========================================================================
 # synth.tcl : gatesyn synthesis script for both design levels
 # ==========================================================================
-# Settings come from the environment, as tools/tools.mk sets them.
+# Settings from tools/tools.mk
 
 set top      $::env(SYNTH_TOP)
 set out_dir  $::env(SYNTH_OUT)
@@ -31,8 +31,8 @@ set_dont_use $::env(SYNTH_DONT_USE)
 # Registers keep their RTL names and polarity, and constant or duplicate
 # ones stay, so that the register-level checks can pair them with the RTL.
 # The policy alone still joins equal registers, such as those of the four
-# slice port stages, which must stay apart to sit under their slices:
-# set_keep_registers is what keeps them, before read_rtl.
+# slice port stages, which must stay apart to sit under their slices.
+# set_keep_registers keeps them, and is given before read_rtl.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -48,7 +48,7 @@ foreach module $::env(SYNTH_BLACKBOX) {
 }
 read_rtl -top $top {*}$boxes {*}$::env(SYNTH_SOURCES)
 
-# The signoff port-budget helper is read from its own folder.
+# The SDC sources the sign-off port-budget procedures from their own folder.
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # --------------------------------------------------------------------------

@@ -14,7 +14,7 @@ EQ    ?= eqcheck
 SYNTH_THREADS ?= 8
 TOOL_THREADS  ?= 4
 
-# Steps of the layout flow that only this router offers
+# Router-only flow steps
 TOOL_HOOKS := tools/hooks/estimates.tcl tools/hooks/routed_repair.tcl
 
 # --------------------------------------------------------------------------
@@ -23,7 +23,7 @@ TOOL_HOOKS := tools/hooks/estimates.tcl tools/hooks/routed_repair.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 
-# Synthesis mixes RVT and LVT. SLVT is left out.
+# RVT and LVT, no SLVT
 SYNTH_VTS  := RVT LVT
 SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS), \
                 $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -56,7 +56,7 @@ TOP_NETLIST   := build/ffu_top/synth/ffu_top.v
 # Synthesis
 # --------------------------------------------------------------------------
 # Like the layout stages, synthesis reruns when the contents of its inputs
-# change: synth.sum holds their hashes (stamp, in the root Makefile) and is
+# change. synth.sum holds their hashes (stamp, in the root Makefile) and is
 # rewritten only when one differs. A source edited during a run changes
 # the hashes again, so the next make synthesizes anew.
 # $(1) top, $(2) sources, $(3) constraints, $(4) black boxes
@@ -86,7 +86,7 @@ $(SLICE_NETLIST): build/ffu_slice/synth/synth.sum
 build/ffu_top/synth/synth.sum: $(TOP_SOURCES) constraints/ffu_top.func.sdc $(SYNTH_INPUTS) FORCE
 	$(stamp)
 
-# The slice is a hardened block at the top, so it stays a black box there.
+# Slice as a black box
 $(TOP_NETLIST): build/ffu_top/synth/synth.sum
 	$(call synthesize,ffu_top,$(TOP_SOURCES),constraints/ffu_top.func.sdc,ffu_slice)
 
@@ -153,5 +153,5 @@ eq-slice-placed: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
 # --------------------------------------------------------------------------
 # Simulation
 # --------------------------------------------------------------------------
-# four-state simulation of a file list: $(1) list, $(2) top, $(3) seed, $(4) plusargs
+# Four-state simulation, $(1) list, $(2) top, $(3) seed, $(4) plusargs
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps $(4)

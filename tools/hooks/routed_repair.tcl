@@ -3,7 +3,7 @@
 # ==========================================================================
 
 # Repairs on extracted parasitics, routes the changed nets again and takes
-# back a round that made timing worse.  Hold repair may use the kit's hold
+# back a round that made timing worse. Hold repair may use the kit's hold
 # buffers, as in the placed stages.
 proc ffu::routed_repair {setup_margin hold_margin} {
     unset_dont_use {HB*xp67_ASAP7*}
