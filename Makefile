@@ -102,7 +102,7 @@ $(call stage_rules,$(1),final,flow/lib/final.tcl,$(DIR_$(1))/eco.odb $(2),$(3))
 endef
 
 # --------------------------------------------------------------------------
-# GDS: the final DEF merged with the cell layouts
+# GDS from the final DEF and the cell layouts
 # --------------------------------------------------------------------------
 
 # The kit's memories have no layout and stay empty cells.  The technology
@@ -159,7 +159,7 @@ slice-final:     $(SLICE)/final.odb $(SLICE)/final/ffu_slice.gds
 $(eval $(call gds_rule,ffu_slice,$(SLICE_LEFS),))
 
 # --------------------------------------------------------------------------
-# Slice views for the top: abstract and one timing model per corner
+# Slice abstract and timing models
 # --------------------------------------------------------------------------
 
 $(VIEWS)/views.sum: flow/ffu_slice/views.tcl $(SLICE)/final.odb $(SLICE_SDC) $(SLICE_SETUP) FORCE
@@ -230,7 +230,7 @@ top-check: $(TOP)/place.odb scripts/check_floorplan.tcl
 	@grep -E '^(PASS|FAIL)' $(TOP)/logs/check_place.log
 
 # The bad case turns a macro, moves a pin to the north edge and drops a
-# halo; the check must fail on exactly those three counts.
+# halo. The check must fail on exactly those three counts.
 check-floorplan-bad: $(SLICE)/place.odb scripts/check_floorplan.tcl tests/cases/ffu_slice_bad_floorplan.tcl
 	@if $(call check_floorplan,ffu_slice,place,tests/cases/ffu_slice_bad_floorplan.tcl); then \
 	  echo "the floorplan check passed a bad floorplan"; exit 1; fi
@@ -257,8 +257,8 @@ check-flow-guards: $(SLICE)/stitch.odb tests/cases/ffu_slice_guards.tcl
 # Routed trials of the floorplans
 # ==========================================================================
 
-# Grid with cells, pin access, global route and the macro nets routed alone;
-# each prints "trial" lines, and details go to build/<level>/reports.
+# Grid with cells, pin access, global route and macro nets routed alone.
+# Each prints "trial" lines, with details in build/<level>/reports.
 slice-trials: $(SLICE)/place.odb flow/ffu_slice/trial.tcl flow/lib/trials.tcl
 	$(call run_stage,ffu_slice,trial,flow/ffu_slice/trial.tcl)
 	@grep -E '^trial' $(SLICE)/logs/trial.log
@@ -267,9 +267,9 @@ top-trials: $(TOP)/place.odb flow/ffu_top/trial.tcl flow/lib/trials.tcl
 	$(call run_stage,ffu_top,trial,flow/ffu_top/trial.tcl)
 	@grep -E '^trial' $(TOP)/logs/trial.log
 
-# The segment-table memories turned on their side, pins north on the
-# tracks of M5, with their nets routed alone: a, a via inside each pin;
-# b, a stub drawn from each pin out of the memory's obstruction
+# Segment-table memories on their side, memory nets routed alone.
+# Attempt a puts a via inside each pin, attempt b draws a stub from each
+# pin out of the memory's obstruction.
 top-trial-turned: $(TOP)/place.odb flow/ffu_top/trial_turned.tcl flow/lib/trials.tcl
 	$(call run_stage,ffu_top,trial_turned_a,flow/ffu_top/trial_turned.tcl)
 	$(call run_stage,ffu_top,trial_turned_b,flow/ffu_top/trial_turned.tcl)
