@@ -31,43 +31,26 @@
     "sync": true
   },
   "bench": {
-    "top": "ffu_tb",
+    "top": "ffu_slice_tb",
     "files": [
-      "rtl/top/ffu_axil_slave.v",
-      "rtl/top/ffu_beat_queue.v",
-      "rtl/top/ffu_grad_input.v",
-      "rtl/top/ffu_index_gen.v",
-      "rtl/top/ffu_input_stage.v",
-      "rtl/top/ffu_issue_ctrl.v",
-      "rtl/top/ffu_output_buffer.v",
-      "rtl/top/ffu_reg_fifo.v",
-      "rtl/top/ffu_regfile.v",
-      "rtl/top/ffu_reset_ctrl.v",
-      "rtl/top/ffu_seg_walker.v",
-      "rtl/top/ffu_slice_port.v",
-      "rtl/top/ffu_sram_2048x39.v",
-      "rtl/top/ffu_table_engine.v",
-      "rtl/top/ffu_top.v",
       "tb/ffu_model_pkg.sv",
       "tb/ffu_tb_pkg.sv",
-      "tb/ffu_tb_source.sv",
-      "tb/ffu_tb.sv"
+      "tb/ffu_slice_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
-      "+test=ordering",
-      "+test=drain",
-      "+test=segtable",
-      "+test=axi",
-      "+test=reset",
+      "+test=regs",
+      "+test=lanes",
+      "+test=table",
+      "+test=scatter",
+      "+test=order",
       "+test=fp",
-      "+test=index",
+      "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ],
     "timescale": "1ns/1ps"
   },

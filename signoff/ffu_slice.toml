@@ -59,11 +59,6 @@ model = ["models/fakeram7_256x32.v"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
-# The top's segment table, which the bench around the slice needs.
-[[macro]]
-name  = "fakeram7_2048x39"
-model = ["models/fakeram7_2048x39.v"]
-
 # --------------------------------------------------------------------------
 # Scan
 # --------------------------------------------------------------------------
