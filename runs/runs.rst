@@ -170,3 +170,12 @@ figures that sign-off recorded in run R07, which later runs are held to.
      - n/a
      - n/a
      - n/a
+   * - R11
+     - slice
+     - bench, coverage and mutants of the slice's own bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
