@@ -266,6 +266,112 @@ The top's own chains run from ``scan_in[11:0]`` to ``scan_out[11:0]``, and
 slice chain k of slice s from ``scan_in[12+8s+k]`` to ``scan_out[12+8s+k]``.
 The kit's scan flop has only an inverted output, so chains invert.
 
+6.1 Reset tests
+---------------
+
+The resets are tested at the pins of ``ffu_top`` by the top testbench. In
+every cycle of every run it checks that each ready and valid output is low
+from the edge at which section 9.1 of the Polegate-FFU interface
+specification closes its port until the port's domain is out of reset, and
+it counts the rising edges of ``clk`` that see each reset pin low. A pulse
+shorter than its minimum is a bench error, and a test that asks for a length
+must see exactly that count. The reference model follows the state after
+each reset. A core reset that lands while an operation or its round trip is
+under way leaves the tables and accumulators unknown to the model, and they
+are reloaded before they are read again.
+
+Both resets act only through clocked logic, so ``clk`` must run for the
+whole pulse. ``axil_clk`` comes from the divider, which keeps running in
+either reset once it has been cleared.
+
+``rst_n`` is held for at least 16 cycles of ``clk``. Its synchronizer takes
+two edges, or three with a metastable first stage. The delay line then
+resets the core registers from the 11th edge for as many cycles as the pin
+is low, and the slices two cycles later, through the port stage and their
+pin register. The core ports stay closed until the core registers leave
+reset, so no result of an item issued before the reset leaves the block
+after it. Datapath registers without a reset load in every cycle of the
+reset, because their clock-gate enables are forced on, so 16 cycles replace
+every value in the deepest slice pipeline (16 cycles from beat to
+accumulator write). A GAIN read on the slice register bus, the longest
+request of the four-phase handshake, is cut off by the slice reset. The AXI
+protocol logic is held by the core for the pin length plus 8 cycles. After an
+all-X power-up ``axil_clk`` starts only at the release, and the delay line
+alone then gives the AXI logic four ``axil_clk`` edges of reset.
+
+``axil_aresetn`` is held for at least 4 cycles of ``axil_clk`` (8 of
+``clk``). Its synchronizer and the AXI reset register close the AXI ports
+from the 4th ``axil_clk`` edge when the first stage goes metastable, and the
+pin must still be low at that edge. A response that the logic raises in the
+closing window is then cleared inside the reset, and none appears after the
+release. A request already passed to the core is still carried out there, in
+at most 8 cycles of ``clk``, and the AXI logic takes no new transaction
+until it has ended.
+
+The cases below are each covered by a run of the top testbench. The run
+``reset`` holds the directed cases. After their random traffic, the three
+``random`` runs land one reset of each kind at a random point of a further
+pass or table operation.
+
+.. table:: Reset test cases
+
+   ==================================  ============  ==========================================================
+   Case                                Run           Check
+   ==================================  ============  ==========================================================
+   ``rst_n`` alone                     reset,        every register reads its reset value, SEQ_COUNT and
+                                       random        ITEM_TOTAL are 0, no beat, word or response of the dropped
+                                                     work appears, and tables and accumulators survive an idle
+                                                     reset (drain and pass after it)
+   ``axil_aresetn`` alone              reset,        the running pass or drain completes with the expected
+                                       random        words, registers are unchanged, the dropped transaction
+                                                     gets no response, a write taken before the reset acts
+   Forward pass, each reset            reset,        as for the reset alone, with the pass under way
+                                       random
+   Backward pass, each reset           reset,        as for the reset alone, and after the AXI reset every
+                                       random        accumulator is drained and compared
+   Table operation, core reset         reset         segment-table write with gaps, accumulator clear
+   Table operation, AXI reset          reset         drain with ``tbl_out_ready`` random, every word compared
+   AXI read or write, each reset       reset,        as in the handshake row below, with the written
+                                       random        address read back
+   First cycle after ``rst_n``         reset         a segment-table header, drain headers, metadata,
+                                                     embedding beats and an AXI read are offered inside the
+                                                     reset and held, the header is taken within 16 cycles and
+                                                     the read within 25, and drained words and fused beats
+                                                     match the model
+   First cycle after                   reset         START write offered inside the reset and taken within
+   ``axil_aresetn``                                  25 cycles, a clear header taken during the reset, and the
+                                                     pass that follows
+   First cycle after both              reset         as after ``rst_n``, with gradient beats and a backward
+                                                     pass, and ``axil_aresetn`` released last
+   ``rst_n`` at 16 cycles alone        reset,        each pulse asked for at the minimum is seen low by
+                                       random        exactly 16 edges
+   ``axil_aresetn`` at 8 cycles        reset,        each pulse asked for at the minimum is seen low by
+   alone                               random        exactly 8 edges
+   Both at their minimum, each order   reset,        ``axil_aresetn`` falling from 7 cycles before to 15
+                                       random        after ``rst_n``, which covers either first, the same
+                                                     fall, the same release and one inside the other
+   Power-up at the minimum             every run     both released together, AXI first, AXI again across
+                                                     the core release, or ``rst_n`` alone, by run
+   Random start state                  every run     gate-level simulation, see below
+   Random traffic state                random,       resets land at random points of passes, table operations
+                                       reset         and transactions, drawn from the run's seed
+   Each cycle of the four-phase        reset         BOUND write, GAIN write and GAIN read, with a reset
+   handshake, each reset                             landing in each ``clk`` cycle from before the address
+                                                     to two cycles after the response, one in three on a
+                                                     falling edge, for ``axil_aresetn``, ``rst_n`` and both
+   ==================================  ============  ==========================================================
+
+The register-level simulation starts every run from zeros. Gate-level
+sign-off repeats every run on the synthesized and the final netlist from
+three random states and from all ones, and only there does the power-up
+reset meet an arbitrary start. The runs differ in their power-up order, so
+each order meets these starts. No run starts from an all-X state.
+
+The bench does not judge an AXI response in the closing window after a pin
+falls. It also cannot see the guard that keeps a new AXI transaction waiting
+for a dropped GAIN read, since at the minimum lengths the ports reopen only
+after that read has ended.
+
 7 Sizes and floorplan
 =====================
 

@@ -247,6 +247,38 @@ module ffu_tb;
     else if (axil_phase === 1'b1) axil_pin_seen <= {axil_pin_seen[1:0], axil_aresetn === 1'b1};
   end
 
+  // Edges that saw each pin low in the pulse that just ended. A test that
+  // asks for a length sets the want, and no pulse may be shorter than the
+  // minimum.
+  int core_pulse_want = 0;
+  int axil_pulse_want = 0;
+  int core_pulses_min = 0;
+  int core_pulses_long = 0;
+  int axil_pulses_min = 0;
+  int axil_pulses_long = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && core_low != 0) begin
+      if (core_low < CORE_RESET_MIN)
+        fail($sformatf("bench: rst_n low for %0d edges, under its minimum", core_low));
+      else if (core_pulse_want != 0 && core_low != core_pulse_want)
+        fail($sformatf("bench: rst_n low for %0d edges, %0d asked for", core_low, core_pulse_want));
+      if (core_low == CORE_RESET_MIN) core_pulses_min++;
+      else                            core_pulses_long++;
+      core_pulse_want = 0;
+    end
+    if (axil_aresetn === 1'b1 && axil_low != 0) begin
+      if (axil_low < AXIL_RESET_MIN)
+        fail($sformatf("bench: axil_aresetn low for %0d edges, under its minimum", axil_low));
+      else if (axil_pulse_want != 0 && axil_low != axil_pulse_want)
+        fail($sformatf("bench: axil_aresetn low for %0d edges, %0d asked for", axil_low,
+                       axil_pulse_want));
+      if (axil_low == AXIL_RESET_MIN) axil_pulses_min++;
+      else                            axil_pulses_long++;
+      axil_pulse_want = 0;
+    end
+  end
+
   // Ports closed at this edge. Counted from the first edge that sees a pin
   // low, rst_n closes the core ports from the 4th clk edge and the AXI ports
   // from the 6th, and axil_aresetn the AXI ports from the 4th axil_clk edge.
@@ -384,6 +416,7 @@ module ffu_tb;
     end
 
     if (tbl_in_valid && tbl_in_ready === 1'b1) begin
+      if (tbl_hs_count == tbl_mark_count) tbl_mark_cycle = cycle;
       last_tbl_cycle = cycle;
       tbl_hs_count++;
       if (tbl_hs_count == meta_wait_count) meta_wait_cycle = cycle;
@@ -850,58 +883,77 @@ module ffu_tb;
     known_idle = 1'b1;
   endtask
 
-  // Resets at edges counted from now (-1 leaves that reset alone). Returns just
-  // after the edge where the later one rises.
-  task automatic reset_schedule(int core_on, int core_off, int axil_on, int axil_off);
-    int last;
+  // Words and an AXI transaction offered from inside a reset, held until the
+  // block takes them, so that each port is offered in the first cycle after
+  // the release. Under a core reset the segment table is written first and
+  // the accumulators are drained. Under an AXI reset alone a clear header
+  // goes in at once and the START write waits for the AXI ports.
+  bit        offer_backward = 1'b0;
+  int        offer_rows = 64;
+  longint    offer_ticket = -1;
+  longint    tbl_mark_count = -1;
+  longint    tbl_mark_cycle = -1;
 
-    last = (core_off > axil_off) ? core_off : axil_off;
+  task automatic offer_in_reset(bit core);
+    tbl_mark_count = tbl_hs_count;
+    tbl_mark_cycle = -1;
+    if (core) begin
+      op_seg_now();
+      for (int t = 0; t < TABLES; t++) op_drain(t, rng.range(0, 63), offer_rows);
+    end else begin
+      op_clear(rng.range(0, 3), rng.range(0, 63), 1);
+    end
+    if (offer_backward) expect_backward_now();
+    else                expect_forward_now();
+    feed_now(offer_backward);
+    if (core) offer_ticket = axi_submit(1'b0, A_BOUND + 12'd12, 32'd0, 4'h0);
+    else      offer_ticket = axi_submit(1'b1, A_CTRL, {30'd0, offer_backward, 1'b1}, 4'hF);
+  endtask
+
+  // Resets at edges counted from now (-1 leaves that reset alone), each pin
+  // moving a quarter cycle after its edge, or on the falling edge. A pin held
+  // from step a to step b is seen low by exactly b - a rising edges. Returns
+  // just after the later release.
+  task automatic reset_schedule(int core_on, int core_off, int axil_on, int axil_off,
+                                bit at_negedge = 1'b0, bit offer = 1'b0);
+    int last;
+    int offer_at;
+
+    last     = (core_off > axil_off) ? core_off : axil_off;
+    offer_at = ((core_on > axil_on) ? core_on : axil_on) + 3;
     for (int t = 0; t <= last; t++) begin
-      @(posedge clk);
-      release_cycle = cycle;
-      reset_point();
+      if (at_negedge) begin
+        @(negedge clk);
+      end else begin
+        @(posedge clk);
+        reset_point();
+      end
       if (t == core_on) begin
         rst_n = 1'b0;
+        core_pulse_want = core_off - core_on;
         drop_axi_master();
         drop_core_traffic();
       end
       if (t == axil_on) begin
         axil_aresetn = 1'b0;
+        axil_pulse_want = axil_off - axil_on;
         drop_axi_master();
       end
       if (core_on >= 0 && t == core_on + 1) forget_core_state();
+      if (offer && t == offer_at) offer_in_reset(core_on >= 0);
       if (t == core_off) rst_n = 1'b1;
       if (t == axil_off) axil_aresetn = 1'b1;
     end
+
+    // the last rising edge before the release, as the monitors count it
+    release_cycle = cycle - 1;
   endtask
 
-  // Pulse of one or both resets. It may also start and end on a falling edge,
-  // since both resets are asynchronous.
-  task automatic reset_pulse(bit core, bit axil, int cycles, bit at_negedge);
-    if (at_negedge) begin
-      @(negedge clk);
-    end else begin
-      @(posedge clk);
-      reset_point();
-    end
-    if (core) rst_n = 1'b0;
-    if (axil) axil_aresetn = 1'b0;
-    drop_axi_master();
-    if (core) drop_core_traffic();
-    @(posedge clk);
-    reset_point();
-    if (core) forget_core_state();
-    repeat (cycles - 1) @(posedge clk);
-    if (at_negedge) begin
-      release_cycle = cycle;
-      @(negedge clk);
-    end else begin
-      @(posedge clk);
-      release_cycle = cycle;
-      reset_point();
-    end
-    if (core) rst_n = 1'b1;
-    if (axil) axil_aresetn = 1'b1;
+  // Pulse of one or both resets, falling together. It may also start and end
+  // on a falling edge, since both resets are asynchronous.
+  task automatic reset_pulse(bit core, bit axil, int core_cycles, int axil_cycles, bit at_negedge);
+    reset_schedule(core ? 0 : -1, core ? core_cycles : -1, axil ? 0 : -1, axil ? axil_cycles : -1,
+                   at_negedge);
   endtask
 
   // ========================================================================
@@ -2290,14 +2342,64 @@ module ffu_tb;
       reg_write(A_BOUND + 12'd12, 32'h0000_B003);
       ticket = sweep_transaction(kind, rng.next() | 32'h1);
       repeat (offset) @(posedge clk);
-      reset_pulse(reset_kind != 0, reset_kind != 1,
-                  (reset_kind == 0) ? AXIL_RESET_MIN : CORE_RESET_MIN, offset % 3 == 2);
+      reset_pulse(reset_kind != 0, reset_kind != 1, CORE_RESET_MIN, AXIL_RESET_MIN, offset % 3 == 2);
       axi_collect(ticket, data, resp, done);
       probe_ready(reset_kind != 0, 1'b1);
       reg_read(A_BOUND + 12'd28, data);
       reg_read(A_GAIN + 12'd20, data);
       if (reset_kind != 0) settle();
     end
+  endtask
+
+  // Ready times of the offers made inside a reset. Under an AXI reset alone
+  // the core ports stay open, so the clear header is taken before the release.
+  task automatic check_offers(bit core);
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit        done;
+
+    longint    axi_wait;
+    longint    tbl_wait;
+
+    axi_collect(offer_ticket, data, resp, done);
+    axi_wait = axi_addr_cycle - release_cycle;
+    tbl_wait = tbl_mark_cycle - release_cycle;
+    if (!done) begin
+      fail("AXI transaction offered in reset was dropped");
+    end else begin
+      if (axi_wait > slowest_axi_ready) slowest_axi_ready = axi_wait;
+      if (axi_wait > AXI_READY_MAX + 1) fail($sformatf("AXI offer taken %0d cycles after reset", axi_wait));
+    end
+    if (tbl_mark_cycle < 0)
+      fail("table header offered in reset not taken");
+    else if (core && tbl_wait > CORE_READY_MAX)
+      fail($sformatf("table header offered in reset taken %0d cycles after it", tbl_wait));
+    else if (!core && tbl_wait >= 0)
+      fail("table header waited for an AXI reset");
+    if (core && tbl_wait > slowest_core_ready) slowest_core_ready = tbl_wait;
+    tbl_mark_count = -1;
+  endtask
+
+  // Both resets at their minimum lengths, axil_aresetn falling lead cycles
+  // after rst_n (before it if negative), at a random point of a transaction.
+  task automatic overlap_reset(int lead);
+    int        core_on;
+    int        axil_on;
+    longint    ticket;
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit        done;
+
+    core_on = (lead < 0) ? -lead : 0;
+    axil_on = (lead < 0) ? 0 : lead;
+    ticket  = sweep_transaction(rng.range(0, 2), rng.next() | 32'h1);
+    repeat (rng.range(0, 24)) @(posedge clk);
+    reset_schedule(core_on, core_on + CORE_RESET_MIN, axil_on, axil_on + AXIL_RESET_MIN, lead[0]);
+    axi_collect(ticket, data, resp, done);
+    probe_ready(1'b1, 1'b1);
+    reg_read(A_BOUND + 12'd28, data);
+    reg_read(A_GAIN + 12'd20, data);
+    settle();
   endtask
 
   task automatic test_reset();
@@ -2313,7 +2415,7 @@ module ffu_tb;
     feed(1'b0);
     start_pass(1'b0);
     wait_cycles_until_meta(30);
-    reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, 1'b0);
+    reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, 0, 1'b0);
     probe_ready(1'b1, 1'b1);
     check_all_registers();
     restore_after_core_reset();
@@ -2324,7 +2426,7 @@ module ffu_tb;
     feed(1'b0);
     start_pass(1'b0);
     wait_cycles_until_meta(30);
-    reset_pulse(1'b0, 1'b1, AXIL_RESET_MIN, 1'b0);
+    reset_pulse(1'b0, 1'b1, 0, AXIL_RESET_MIN, 1'b0);
     probe_ready(1'b0, 1'b1);
     settle();
     check_all_registers();
@@ -2335,16 +2437,27 @@ module ffu_tb;
     feed(1'b1);
     start_pass(1'b1);
     wait_cycles_until_meta(20);
-    reset_pulse(1'b0, 1'b1, AXIL_RESET_MIN, 1'b1);
+    reset_pulse(1'b0, 1'b1, 0, AXIL_RESET_MIN, 1'b1);
     probe_ready(1'b0, 1'b1);
     settle();
     tbl_out_ready_mode = 3;
     for (int t = 0; t < TABLES; t++) op_drain(t, 0, 64);
     repeat (300) @(posedge clk);
-    reset_pulse(1'b0, 1'b1, AXIL_RESET_MIN, 1'b0);
+    reset_pulse(1'b0, 1'b1, 0, AXIL_RESET_MIN, 1'b0);
     probe_ready(1'b0, 1'b1);
     settle();
     tbl_out_ready_mode = 0;
+
+    // core reset in a backward pass
+    build_items();
+    expect_backward();
+    feed(1'b1);
+    start_pass(1'b1);
+    wait_cycles_until_meta(25);
+    reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, 0, 1'b1);
+    probe_ready(1'b1, 1'b1);
+    check_all_registers();
+    restore_after_core_reset();
 
     // both resets, core first
     build_items();
@@ -2371,7 +2484,7 @@ module ffu_tb;
     u_tbl.gap_percent = 50;
     op_load(2, 0, 64);
     repeat (200) @(posedge clk);
-    reset_pulse(1'b1, 1'b1, CORE_RESET_MIN, 1'b1);
+    reset_pulse(1'b1, 1'b1, CORE_RESET_MIN, AXIL_RESET_MIN, 1'b1);
     u_tbl.gap_percent = 0;
     probe_ready(1'b1, 1'b1);
     check_all_registers();
@@ -2382,14 +2495,14 @@ module ffu_tb;
     random_batch(300, 3, 10);
     op_seg();
     repeat (150) @(posedge clk);
-    reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, 1'b1);
+    reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, 0, 1'b1);
     u_tbl.gap_percent = 0;
     probe_ready(1'b1, 1'b1);
     check_all_registers();
     restore_after_core_reset();
     op_clear(3, 0, 64);
     repeat (3) @(posedge clk);
-    reset_pulse(1'b1, 1'b0, CORE_RESET_MIN + 5, 1'b0);
+    reset_pulse(1'b1, 1'b0, CORE_RESET_MIN + 5, 0, 1'b0);
     probe_ready(1'b1, 1'b1);
     restore_after_core_reset();
 
@@ -2399,6 +2512,46 @@ module ffu_tb;
     drain_all();
     build_items();
     run_forward();
+
+    // Offers in the first cycle after each reset. The block is idle and past
+    // its round trip, so a core reset must keep tables and accumulators.
+    build_items();
+    run_backward();
+    random_batch(40, 6, 20);
+    build_items();
+    repeat (ROUND_TRIP + 10) @(posedge clk);
+    reset_schedule(0, CORE_RESET_MIN, -1, -1, 1'b0, 1'b1);
+    check_offers(1'b1);
+    wait_source_empty(3);
+    start_pass(1'b0);
+    settle();
+    check_all_registers();
+    restore_after_core_reset();
+
+    build_items();
+    repeat (10) @(posedge clk);
+    reset_schedule(-1, -1, 0, AXIL_RESET_MIN, 1'b1, 1'b1);
+    check_offers(1'b0);
+    settle();
+
+    offer_backward = 1'b1;
+    offer_rows     = 4;
+    random_batch(40, 6, 20);
+    build_items();
+    repeat (ROUND_TRIP + 10) @(posedge clk);
+    reset_schedule(0, CORE_RESET_MIN, CORE_RESET_MIN - 4, CORE_RESET_MIN - 4 + AXIL_RESET_MIN, 1'b0, 1'b1);
+    offer_backward = 1'b0;
+    offer_rows     = 64;
+    check_offers(1'b1);
+    wait_source_empty(3);
+    start_pass(1'b1);
+    settle();
+    drain_all();
+    restore_after_core_reset();
+
+    // both resets at their minimum lengths, in every overlap
+    for (int lead = 1 - AXIL_RESET_MIN; lead < CORE_RESET_MIN; lead++) overlap_reset(lead);
+    restore_after_core_reset();
 
     // reset in every transaction cycle
     for (int reset_kind = 0; reset_kind < 3; reset_kind++)
@@ -2688,15 +2841,67 @@ module ffu_tb;
     endcase
   endtask
 
+  // A reset at its minimum length (0 AXI, 1 core, 2 both in a random
+  // overlap), landing at a random point of a pass or table operation with an
+  // AXI transaction in flight. Only reads run beside a pass, because a write
+  // would change its results.
+  task automatic random_reset(int reset_kind);
+    int        lead;
+    bit        in_pass;
+    bit        backward;
+    longint    ticket;
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit        done;
+
+    in_pass = rng.chance(60);
+    if (in_pass) begin
+      backward = rng.chance(40);
+      build_items();
+      if (backward) expect_backward();
+      else          expect_forward();
+      feed(backward);
+      start_pass(backward);
+      ticket = sweep_transaction(2, 32'd0);
+    end else begin
+      random_table_op();
+      ticket = sweep_transaction(rng.range(0, 2), rng.gain_normal());
+    end
+    repeat (rng.range(0, 400)) @(posedge clk);
+
+    case (reset_kind)
+      0: reset_pulse(1'b0, 1'b1, 0, AXIL_RESET_MIN, rng.chance(30));
+      1: reset_pulse(1'b1, 1'b0, CORE_RESET_MIN, 0, rng.chance(30));
+      default: begin
+        lead = rng.range(1 - AXIL_RESET_MIN, CORE_RESET_MIN - 1);
+        reset_schedule((lead < 0) ? -lead : 0, ((lead < 0) ? -lead : 0) + CORE_RESET_MIN,
+                       (lead < 0) ? 0 : lead, ((lead < 0) ? 0 : lead) + AXIL_RESET_MIN, lead[0]);
+      end
+    endcase
+    axi_collect(ticket, data, resp, done);
+    probe_ready(reset_kind != 0, 1'b1);
+    reg_read(A_BOUND + 12'd28, data);
+    reg_read(A_GAIN + 12'd20, data);
+    if (reset_kind == 0) begin
+      settle();
+    end else begin
+      check_all_registers();
+      restore_after_core_reset();
+    end
+  endtask
+
   task automatic test_random();
     bit [63:0] none[$];
     bit [31:0] data;
     int        ops = 40;
+    int        resets = 3;
+    int        first;
     int        from;
     int        shift;
     bit        backward;
 
     void'($value$plusargs("ops=%d", ops));
+    void'($value$plusargs("resets=%d", resets));
     bench_init();
     random_batch(rng.range(20, 120), rng.range(1, 20), rng.range(0, 40));
     op_seg();
@@ -2759,6 +2964,18 @@ module ffu_tb;
     tbl_out_ready_mode = 0;
     drain_all();
     check_all_registers();
+
+    // Resets from the state the traffic left, each kind in turn (AXI, core,
+    // both) from a random first one.
+    first = rng.range(0, 2);
+    for (int n = 0; n < resets; n++) begin
+      random_knobs();
+      random_reset((first + n) % 3);
+    end
+    fused_ready_mode = 0;
+    tbl_out_ready_mode = 0;
+    drain_all();
+    check_all_registers();
   endtask
 
   // ========================================================================
@@ -2767,6 +2984,8 @@ module ffu_tb;
 
   int     test_id = 0;
   bit     test_done = 1'b0;
+  int     power_up_order = 0;
+  int     power_up_last;
   longint limit = 200_000;
 
   initial begin
@@ -2782,16 +3001,39 @@ module ffu_tb;
     u_tbl.reseed(64'h7AB1_0000_0000_0000 ^ 64'(seed));
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
-    // Power-up reset. The block may start in any state, so outputs are
-    // judged only once rst_n has been low for its minimum length. From an
-    // unknown start axil_clk runs only after the release, so the AXI outputs
-    // are judged from AXI_KNOWN cycles after it.
-    repeat (CORE_RESET_MIN) @(posedge clk);
-    checking = 1'b1;
-    repeat (8) @(posedge clk);
-    reset_point();
-    rst_n        = 1'b1;
-    axil_aresetn = 1'b1;
+    // Power-up reset at the minimum lengths, in an order drawn from the run's
+    // name and seed: both released together, axil_aresetn released first,
+    // axil_aresetn low again across the core release, or rst_n alone. The
+    // block may start in any state, so outputs are judged only once rst_n
+    // has been low for its minimum length. From an unknown start axil_clk
+    // runs only after the release, so the AXI outputs are judged from
+    // AXI_KNOWN cycles after the later one.
+    foreach (test_name[i]) power_up_order += int'(test_name[i]);
+    power_up_order  = (power_up_order + seed) % 4;
+    axil_aresetn    = power_up_order == 3;
+    core_pulse_want = CORE_RESET_MIN;
+    case (power_up_order)
+      0:       axil_pulse_want = CORE_RESET_MIN;
+      3:       axil_pulse_want = 0;
+      default: axil_pulse_want = AXIL_RESET_MIN;
+    endcase
+    power_up_last   = (power_up_order == 2) ? CORE_RESET_MIN - 4 + AXIL_RESET_MIN : CORE_RESET_MIN;
+    for (int t = 1; t <= power_up_last; t++) begin
+      @(posedge clk);
+      reset_point();
+      if (t == CORE_RESET_MIN) begin
+        checking = 1'b1;
+        rst_n    = 1'b1;
+      end
+      if ((power_up_order == 0 && t == CORE_RESET_MIN) ||
+          (power_up_order inside {1, 2} && t == AXIL_RESET_MIN) ||
+          (power_up_order == 2 && t == power_up_last))
+        axil_aresetn = 1'b1;
+      if (power_up_order == 2 && t == CORE_RESET_MIN - 4) begin
+        axil_aresetn    = 1'b0;
+        axil_pulse_want = AXIL_RESET_MIN;
+      end
+    end
     repeat (AXI_KNOWN) @(posedge clk);
     drive_point();
     axi_checking = 1'b1;
@@ -2841,6 +3083,10 @@ module ffu_tb;
       fail("words left in the sources");
     $display("%0d passes, %0d fused beats, %0d drained words, %0d AXI writes, %0d AXI reads",
              passes_started, fused_seen, drained_seen, axi_aw_count, axi_ar_count);
+    $display("rst_n pulses: %0d at %0d edges, %0d longer", core_pulses_min, CORE_RESET_MIN,
+             core_pulses_long);
+    $display("axil_aresetn pulses: %0d at %0d edges, %0d longer", axil_pulses_min, AXIL_RESET_MIN,
+             axil_pulses_long);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL with %0d errors", errors);
