@@ -1,9 +1,9 @@
 name,figure,value
 ffu_slice,bench_bwd_beat_cycles_per_item,4
-ffu_slice,bench_bwd_cycles_per_item,3.982
-ffu_slice,bench_cycles,13266
+ffu_slice,bench_bwd_cycles_per_item,4
+ffu_slice,bench_cycles,6188
 ffu_slice,bench_fwd_beat_cycles_per_item,4
-ffu_slice,bench_fwd_cycles_per_item,3.982
+ffu_slice,bench_fwd_cycles_per_item,4
 ffu_slice,cell_area_um2,2286.39
 ffu_slice,core_area_um2,9221.09
 ffu_slice,die_area_um2,10111.3
@@ -18,7 +18,7 @@ ffu_slice,timed_endpoints,9409
 ffu_slice,wire_length_um,122866
 ffu_top,bench_bwd_beat_cycles_per_item,4
 ffu_top,bench_bwd_cycles_per_item,3.982
-ffu_top,bench_cycles,13266
+ffu_top,bench_cycles,13258
 ffu_top,bench_fwd_beat_cycles_per_item,4
 ffu_top,bench_fwd_cycles_per_item,3.982
 ffu_top,cell_area_um2,5310.2
