@@ -250,26 +250,39 @@ of the sign-off configuration holds the same items.
 ================
 
 ``make handoff`` builds both levels where needed and collects their views in
-``build/handoff``, with a checksum list (``MANIFEST``). Each view is written by
-the flow, never edited by hand.
+``build/handoff``, with a README and a checksum list (``MANIFEST``). Each view
+is written by the flow from the routed databases, never edited by hand.
 
-.. table:: Hand-off views
+.. table:: Hand-off views, for each of ffu_slice and ffu_top
 
    ============================  ===============================================
    View                          Content
    ============================  ===============================================
-   GDS                           slice, and the assembled top with the slices
-   LEF                           slice and top abstracts
-   Liberty                       slice timing views at SS, TT and FF
-   Netlist                       final netlists of both levels, without and
-                                 with supply connections
-   SPEF                          extracted parasitics of each level
-   SDC                           constraints by level and mode, and the slice
-                                 constraints the timing views were written from
-   Reports                       flat timing, skew and insertion per clock,
-                                 when the project's own checks have run
+   GDS                           the slice, and the top with its four slices
+   LEF                           abstract
+   Liberty                       timing models at SS, TT and FF, one corner a
+                                 session, from constraints without the driving
+                                 cell, on the extracted wires
+   Netlist                       final netlist, without and with supply
+                                 connections
+   SPEF                          extracted parasitics, one file for every
+                                 corner, since the kit has one rule set
+   SDC                           functional and shift constraints with the port
+                                 budgets, every value resolved
    ============================  ===============================================
 
-The slice's Liberty views are written from an SDC without driving cells, one
-corner a session. The macros have typical timing views only, so every figure
-that rests on them is an estimate.
+The folder ``reports`` holds the flat timing of both levels together and the
+arrival, skew and insertion of each clock at each level and in the flat
+design. The folder ``logs`` holds the checks run on the collected files: each
+constraint file read alone on its own netlist, with no unmatched object and
+the same slacks as the flow's constraints, and each timing model falling from
+SS to TT to FF.
+
+The constraint files count the port budgets from the clock arrival at one
+register of the level, the one nearest the mean arrival of its tree, which
+each input and output delay names as its reference pin. A change of that
+register's name breaks the files, and the check would show it.
+
+The SRAMs have typical timing views only, which stand in at every corner,
+so every timing model is an estimate, and so is every figure of a path that
+starts or ends at an SRAM. Each top library and each such figure says so.
