@@ -112,3 +112,39 @@ plan. Each is fixed in the interface specification and covered as follows.
      - medium
      - The start address is removed from segment-table writes; one header carries the whole table from entry 0.
      - Run ``test=segtable`` (second write over a longer table).
+
+3 Mutant survivors
+==================
+
+Sign-off's mutant check draws 20 control mutants at each level, and the bars
+allow six survivors. The survivors below were each driven against by a
+test. None was found to change an output.
+
+.. list-table:: Control survivors
+   :header-rows: 1
+   :widths: 10 34 28 28
+
+   * - No.
+     - Change
+     - Test driven against it
+     - State
+   * - slice 94, 101
+     - lane 1 embedding and operand load enables stuck on
+     - slice bench runs ``test=lanes``, ``test=order`` and ``test=reset``, and a two-copy random comparison (R11)
+     - no output changes; sign-off's analysis does not decide them within its limit
+   * - slice 112
+     - lane 1 sum load enable stuck on in reset
+     - slice bench run ``test=reset`` (R11)
+     - proved equivalent by sign-off in four of five runs, else a survivor, so the slice's control verdict moves (R11)
+   * - slice 96, 110, 102
+     - accumulator read enables of the time and action tables on in extra cycles
+     - slice bench run ``test=scatter`` (high-half updates on a word in flight, gaps 1 to 7) and the comparison (R11)
+     - no output changes; sign-off's analysis, with the macros cut out, finds a difference
+   * - slice 99
+     - drain read enable always on
+     - slice bench runs ``test=table`` and ``test=scatter`` (drains at the earliest legal cycle) and the comparison (R11)
+     - as for 96
+   * - top 98
+     - a slice pipeline enable stuck on
+     - top bench
+     - survives, inside the bar of the top (19 of 20)
