@@ -145,6 +145,6 @@ test. None was found to change an output.
      - slice bench runs ``test=table`` and ``test=scatter`` (drains at the earliest legal cycle) and the comparison (R11)
      - as for 96
    * - top 98
-     - a slice pipeline enable stuck on
+     - lane 1 pair-output load enable of slice 0 stuck on
      - top bench
      - survives, inside the bar of the top (19 of 20)
