@@ -179,3 +179,12 @@ figures that sign-off recorded in run R07, which later runs are held to.
      - n/a
      - n/a
      - n/a
+   * - R12
+     - both
+     - release run, GDS and whole sign-off, release bars
+     - +26.9
+     - 0
+     - +10.5
+     - 0
+     - 0 beyond stock
+     - 5,310

@@ -11,7 +11,7 @@ ffu_slice,excepted_endpoints,0
 ffu_slice,exceptions,3
 ffu_slice,hold_slack_ns,0.01003
 ffu_slice,period_ns,1.176
-ffu_slice,power_mw,54.0084
+ffu_slice,power_mw,58.2285
 ffu_slice,setup_slack_ns,0.032926
 ffu_slice,synth_cells,15318
 ffu_slice,timed_endpoints,9409
@@ -29,7 +29,7 @@ ffu_top,exceptions,7
 ffu_top,hold_slack_ns,0.010454
 ffu_top,max_delays_ns,0.4
 ffu_top,period_ns,1.176
-ffu_top,power_mw,235.453
+ffu_top,power_mw,252.327
 ffu_top,setup_slack_ns,0.026909
 ffu_top,synth_cells,19229
 ffu_top,timed_endpoints,36219
