@@ -218,6 +218,47 @@ Liberty pins (``rclk``, ``ren_in``, ``raddr_in``, ``rdata_out``, ``wclk``,
 ``wen_in``, ``waddr_in``, ``wdata_in``, ``wmask_in``). The macros have typical
 timing views only, so every figure that rests on them is an estimate.
 
+4.1 Memory accesses in the slice
+--------------------------------
+
+Every enabled cycle of a macro costs its read or write energy, which the
+power figures count, and each accumulator's read port serves both the
+updates and the drains. A slice therefore enables its macros only for the
+accesses below, one enabled cycle each, and in no other cycle. A read is a
+cycle with ``ce_in`` = 1 and ``we_in`` = 0 on a ``fakeram7_256x32``, or with
+``ren_in`` = 1 on a ``fakeregfile_128x64``. A write is a cycle with ``ce_in``
+= 1 and ``we_in`` = 1, or with ``wen_in`` = 1.
+
+.. table:: Accesses of the slice's macros
+
+   ========================  ==========================  ==========================================
+   Input at the slice pins   Embedding tables            Accumulators
+                             (``fakeram7_256x32``)       (``fakeregfile_128x64``)
+   ========================  ==========================  ==========================================
+   forward beat              one read in each of the     none
+                             three tables
+   backward beat             none                        one read and one write in each of the three
+                                                         tables, in the macro of the beat's half
+   write embedding word,     one write in the named      none
+   table 0 to 2              table
+   drain word, table 0 to 2  none                        one read, and one write of +0, in the macro
+                                                         of the address's half of the named table
+   clear word, table 0 to 2  none                        one write of +0 in that table, in the macro
+                                                         of the address's half
+   clear word, table 3       none                        one write of +0 in each of the three tables
+   write embedding word or   none                        none
+   drain word, table 3
+   register access           none                        none
+   ========================  ==========================  ==========================================
+
+The half of a backward beat is bit 1 of ``beat_num``, and that of a table
+command is bit 1 of ``tcmd_addr``. Idle cycles enable nothing. An input that
+a reset cuts off inside the pipeline may or may not make its accesses, and
+from the second cycle after ``rst`` is first high at the pins until the
+first input after the reset no macro is enabled. The counts of reads and
+writes over a run therefore equal those that its inputs give, and fall
+short only by inputs that a reset cut off.
+
 5 Clocks, resets and modes
 ==========================
 
