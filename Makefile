@@ -307,10 +307,23 @@ top-image: doc/images/ffu_top_placed.png doc/images/ffu_top_routed.png
 # ==========================================================================
 
 include tools/reset_check.mk
+include tools/memory_check.mk
 include flow/own_checks.mk
 
 SIGNOFF_RUN = signoff run
 CI_OUT      = build/signoff/ci
+
+# Macro accesses of the slice bench, on the RTL and on three RTL copies
+# with extra reads
+MEMORY_ACCESS := SIM_CMD='$(MEMORY_CHECK_SIM)' tests/memory_access/run.sh
+
+.PHONY: memory-access
+
+memory-access:
+	$(MEMORY_ACCESS)
+	$(MEMORY_ACCESS) --expect-fail tests/cases/memory_access_time_low_read.patch
+	$(MEMORY_ACCESS) --expect-fail tests/cases/memory_access_action_low_read.patch
+	$(MEMORY_ACCESS) --expect-fail tests/cases/memory_access_drain_read.patch
 
 # The slice from synthesis through placement, the floorplan check on it,
 # and the failing cases of that check and of the stage checks
@@ -338,6 +351,7 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) reset-check
 	tests/reset_check/run.sh --expect-fail tests/cases/reset_check_no_divider_clear.patch
+	$(MAKE) memory-access
 	$(MAKE) ci-bench
 
 # ==========================================================================
@@ -355,7 +369,7 @@ signoff/ffu_top.bumps.toml: scripts/bump_sources.py
 # check passes.
 SIGNOFF_OUT  := build/signoff
 ROUTED_CHECK := CHECK_SLICE_DB=$(SLICE)/final.odb CHECK_TOP_DB=$(TOP)/final.odb CHECK_PARASITICS=extract
-OWN_CHECKS   := flat-timing clock-report cell-mix scan-shift scan-shift-bad reset-check
+OWN_CHECKS   := flat-timing clock-report cell-mix scan-shift scan-shift-bad reset-check memory-access
 
 signoff: signoff/ffu_top.bumps.toml
 	$(MAKE) all top-views

@@ -7,6 +7,9 @@
 module ffu_slice_tb;
   import ffu_model_pkg::*;
   import ffu_tb_pkg::*;
+`ifdef FFU_MEMORY_CHECK
+  import ffu_slice_memory_pkg::*;
+`endif
 
   // ========================================================================
   // Latencies and input spacing
@@ -521,6 +524,159 @@ module ffu_slice_tb;
     end
   endfunction
 
+`ifdef FFU_MEMORY_CHECK
+  // ========================================================================
+  // Memory accesses against those the inputs give
+  // ========================================================================
+
+  // Every macro access of an input falls within ACC_LATENCY cycles of it,
+  // and a reset stops every macro from its second cycle.
+  localparam int ACC_LATENCY   = 16;
+  localparam int MEMORY_EMPTY  = ACC_LATENCY + 2;
+  localparam int MEMORY_SETTLE = 2;
+
+  // Counts run from a base taken when the first reset has stopped the
+  // macros, and are taken again after each reset.
+  bit     memory_judged = 1'b0;
+  longint memory_settle_at = -1;
+  longint last_memory_input = -1000;
+  longint memory_checks = 0;
+  longint memory_base     [KINDS];
+  longint memory_expected [KINDS];
+  longint memory_cut      [KINDS];
+  longint memory_seen     [KINDS];
+  bit     memory_over     [KINDS];
+  longint memory_unknown_seen = 0;
+  longint memory_run      [KINDS];
+
+  // accesses still to come, by the cycle of their input
+  int     memory_inputs [HORIZON][KINDS];
+
+  function automatic void clear_memory_inputs();
+    foreach (memory_inputs[s, k]) memory_inputs[s][k] = 0;
+  endfunction
+
+  // accesses that the inputs at the pins in this cycle give
+  function automatic void expect_accesses(longint now, bit may_be_cut);
+    int count [KINDS];
+    int total;
+    int at;
+
+    foreach (count[k]) count[k] = 0;
+    if (beat_valid) begin
+      if (beat_bwd) begin
+        count[ACC_READS]  = 3;
+        count[ACC_WRITES] = 3;
+      end else begin
+        count[TABLE_READS] = 3;
+      end
+    end
+    if (tcmd_valid) begin
+      if (tcmd_table != ALL_TABLES) begin
+        case (tcmd_op)
+          TCMD_WRITE: count[TABLE_WRITES] = 1;
+          TCMD_DRAIN: begin
+            count[ACC_READS]  = 1;
+            count[ACC_WRITES] = 1;
+          end
+          TCMD_CLEAR: count[ACC_WRITES] = 1;
+          default: ;
+        endcase
+      end else if (tcmd_op == TCMD_CLEAR) begin
+        count[ACC_WRITES] = 3;
+      end
+    end
+
+    at    = slot(now);
+    total = 0;
+    foreach (count[k]) begin
+      memory_expected[k]            += count[k];
+      memory_inputs[at][k]          += count[k];
+      if (may_be_cut) memory_cut[k] += count[k];
+      total                         += count[k];
+    end
+    if (total != 0) last_memory_input = now;
+  endfunction
+
+  // Counts seen now hold every enable up to the previous cycle.
+  function automatic void watch_memories(longint now);
+    longint enabled_in;
+    longint observed;
+    bit     in_flight;
+
+    enabled_in = now - 1;
+    in_flight  = 1'b0;
+    for (longint from = enabled_in - ACC_LATENCY; from < enabled_in; from++)
+      if (from >= 0)
+        for (int k = 0; k < KINDS; k++) if (memory_inputs[slot(from)][k] != 0) in_flight = 1'b1;
+
+    for (int k = 0; k < KINDS; k++) begin
+      observed = accesses[k] - memory_base[k];
+      if (memory_judged) begin
+        if (accesses[k] != memory_seen[k] && !in_flight)
+          fail($sformatf("%s: %0d in cycle %0d with no input in flight", kind_name(k),
+                         accesses[k] - memory_seen[k], enabled_in));
+        if (observed > memory_expected[k] && !memory_over[k]) begin
+          memory_over[k] = 1'b1;
+          fail($sformatf("%s: expected at most %0d, observed %0d", kind_name(k), memory_expected[k], observed));
+        end
+      end
+      memory_seen[k] = accesses[k];
+    end
+
+    if (memory_judged && unknown_enables != memory_unknown_seen)
+      fail($sformatf("macro enable unknown in cycle %0d", enabled_in));
+    memory_unknown_seen = unknown_enables;
+
+    for (int k = 0; k < KINDS; k++) memory_inputs[slot(now)][k] = 0;
+  endfunction
+
+  function automatic void check_memory_counts(string moment);
+    longint observed;
+
+    for (int k = 0; k < KINDS; k++) begin
+      observed = accesses[k] - memory_base[k];
+      if (observed != memory_expected[k])
+        fail($sformatf("%s %s: expected %0d, observed %0d", kind_name(k), moment, memory_expected[k], observed));
+    end
+    memory_checks++;
+  endfunction
+
+  // Inputs up to ACC_LATENCY cycles before the reset may have lost their
+  // accesses, and none may follow from here on.
+  function automatic void reset_memories(longint now);
+    foreach (memory_cut[k]) memory_cut[k] = 0;
+    for (longint from = now - ACC_LATENCY; from < now; from++)
+      if (from >= 0)
+        foreach (memory_cut[k]) memory_cut[k] += memory_inputs[slot(from)][k];
+    memory_settle_at = now + MEMORY_SETTLE;
+  endfunction
+
+  function automatic void settle_memories();
+    longint observed;
+
+    if (memory_judged) begin
+      for (int k = 0; k < KINDS; k++) begin
+        observed = accesses[k] - memory_base[k];
+        if (observed > memory_expected[k] || observed < memory_expected[k] - memory_cut[k])
+          fail($sformatf("%s across the reset: expected %0d to %0d, observed %0d", kind_name(k),
+                         memory_expected[k] - memory_cut[k], memory_expected[k], observed));
+      end
+      memory_checks++;
+      foreach (memory_run[k]) memory_run[k] += accesses[k] - memory_base[k];
+    end
+    memory_judged     = 1'b1;
+    last_memory_input = -1000;
+    for (int k = 0; k < KINDS; k++) begin
+      memory_base[k]     = accesses[k];
+      memory_expected[k] = 0;
+      memory_cut[k]      = 0;
+      memory_over[k]     = 1'b0;
+    end
+    clear_memory_inputs();
+  endfunction
+
+`endif
   // ========================================================================
   // Monitor, at mid-cycle where inputs and outputs are both settled
   // ========================================================================
@@ -531,6 +687,10 @@ module ffu_slice_tb;
     now = cycle;
     if (now >= judge_from) compare(now);
     clear_slot(slot(now));
+`ifdef FFU_MEMORY_CHECK
+    watch_memories(now);
+    if (now == memory_settle_at) settle_memories();
+`endif
 
     if (rst === 1'b1) begin
       if (!in_reset) begin
@@ -539,9 +699,15 @@ module ffu_slice_tb;
         judge_from  = now + RESET_ACT;
         drop_expected();
         forget_in_flight(now);
+`ifdef FFU_MEMORY_CHECK
+        reset_memories(now);
+`endif
         reset_gains();
       end
       take_input_in_reset(now);
+`ifdef FFU_MEMORY_CHECK
+      if (now == reset_began) expect_accesses(now, 1'b1);
+`endif
     end else begin
       if (in_reset) begin
         in_reset    = 1'b0;
@@ -556,6 +722,10 @@ module ffu_slice_tb;
       if (beat_valid) take_beat(now);
       if (tcmd_valid) take_table_command(now);
       if (reg_valid) take_register_access(now);
+`ifdef FFU_MEMORY_CHECK
+      expect_accesses(now, 1'b0);
+      if (memory_judged && now == last_memory_input + MEMORY_EMPTY) check_memory_counts("with the pipeline empty");
+`endif
     end
   end
 
@@ -1515,6 +1685,17 @@ module ffu_slice_tb;
     reset_gains();
     forget_history();
     clear_expected();
+`ifdef FFU_MEMORY_CHECK
+    clear_memory_inputs();
+    for (int k = 0; k < KINDS; k++) begin
+      memory_base[k]     = 0;
+      memory_expected[k] = 0;
+      memory_cut[k]      = 0;
+      memory_seen[k]     = 0;
+      memory_over[k]     = 1'b0;
+      memory_run[k]      = 0;
+    end
+`endif
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1547,6 +1728,14 @@ module ffu_slice_tb;
                      results_checked, results_expected, drains_checked, drains_expected, reads_checked,
                      reads_expected));
     if (results_checked + drains_checked == 0) fail("bench: no output was checked");
+`ifdef FFU_MEMORY_CHECK
+    if (!memory_judged) fail("bench: memory accesses were never judged");
+    else check_memory_counts("at the end of the run");
+    foreach (memory_run[k]) memory_run[k] += accesses[k] - memory_base[k];
+    $display("%0d table reads, %0d table writes, %0d accumulator reads, %0d accumulator writes, %0d count checks",
+             memory_run[TABLE_READS], memory_run[TABLE_WRITES], memory_run[ACC_READS], memory_run[ACC_WRITES],
+             memory_checks);
+`endif
     $display("%0d fused results (%0d with either gain), %0d updates, %0d drained words, %0d register reads",
              results_checked, alt_results, updates, drains_checked, reads_checked);
     $display("FIGURE cycles %0d", cycle);
