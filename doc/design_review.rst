@@ -118,7 +118,9 @@ plan. Each is fixed in the interface specification and covered as follows.
 
 Sign-off's mutant check draws 20 control mutants at each level, and the bars
 allow six survivors. The survivors below were each driven against by a
-test. None was found to change an output.
+test. None was found to change an output. Four of them change only when an
+accumulator macro is read, which the project's own memory access check
+judges against the design specification, section 4.1, outside sign-off.
 
 .. list-table:: Control survivors
    :header-rows: 1
@@ -131,18 +133,18 @@ test. None was found to change an output.
    * - slice 94, 101
      - lane 1 embedding and operand load enables stuck on
      - slice bench runs ``test=lanes``, ``test=order`` and ``test=reset``, and a two-copy random comparison (R11)
-     - no output changes; sign-off's analysis does not decide them within its limit
+     - no output changes; sign-off's analysis decides them only within its CPU limit (94 set aside in R13, neither in R11)
    * - slice 112
      - lane 1 sum load enable stuck on in reset
      - slice bench run ``test=reset`` (R11)
-     - proved equivalent by sign-off in four of five runs, else a survivor, so the slice's control verdict moves (R11)
+     - proved equivalent by sign-off in four of five runs of R11 and in R13, else a survivor, so the slice's control verdict moves
    * - slice 96, 110, 102
      - accumulator read enables of the time and action tables on in extra cycles
-     - slice bench run ``test=scatter`` (high-half updates on a word in flight, gaps 1 to 7) and the comparison (R11)
-     - no output changes; sign-off's analysis, with the macros cut out, finds a difference
+     - slice bench run ``test=scatter`` (high-half updates on a word in flight, gaps 1 to 7) and the comparison (R11); the memory access check of design specification section 4.1, with bad cases of the same change (R14)
+     - no output changes, so no sign-off bench can catch them, since a bench may not look inside the design; the memory access check catches them
    * - slice 99
      - drain read enable always on
-     - slice bench runs ``test=table`` and ``test=scatter`` (drains at the earliest legal cycle) and the comparison (R11)
+     - slice bench runs ``test=table`` and ``test=scatter`` (drains at the earliest legal cycle) and the comparison (R11); the memory access check, with a bad case of the same change (R14)
      - as for 96
    * - top 98
      - lane 1 pair-output load enable of slice 0 stuck on

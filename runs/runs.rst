@@ -11,7 +11,7 @@ slow corner (SS) for setup and at the fast corner (FF) for hold, with 5%
 derates and the locked uncertainties. Figures that rest on the macros'
 typical-only views are estimates. A record of each run that decided
 something is in the file of the same name. ``signoff.csv`` holds the main
-figures that sign-off recorded in run R07, which later runs are held to.
+figures that sign-off recorded, last after run R12, which later runs are held to.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -188,3 +188,21 @@ figures that sign-off recorded in run R07, which later runs are held to.
      - 0
      - 0 beyond stock
      - 5,310
+   * - R13
+     - both
+     - whole run from a clean clone, SIGNOFF PASS at both levels
+     - +26.9
+     - 0
+     - +10.5
+     - 0
+     - 0 beyond stock
+     - 5,310
+   * - R14
+     - slice
+     - memory access check, RTL and three bad cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
