@@ -230,7 +230,7 @@ chip's own.
 ============
 
 The items below are open, with their best figure and cause. The pending list
-of the sign-off configuration holds the same items.
+of the sign-off configuration holds the first two.
 
 .. table:: Open items
 
@@ -241,6 +241,10 @@ of the sign-off configuration holds the same items.
                                  must stand upright, since their pins cannot be
                                  reached on a turned SRAM with the kit's rules
                                  (records R02 and R09).
+   Slice mutant verdict          the slice's control mutants meet sign-off's bar
+                                 only when its analysis decides two of them within
+                                 a fixed CPU limit (15 of 20 in record R13, 13 of
+                                 20 once in R11). The design is unaffected.
    SRAM views                    typical-only timing and fixed power figures, so
                                  SRAM-based timing, power and IR figures are
                                  estimates
