@@ -244,7 +244,7 @@ of the sign-off configuration holds the first two.
    Slice mutant verdict          the slice's control mutants meet sign-off's bar
                                  only when its analysis decides two of them within
                                  a fixed CPU limit (15 of 20 in record R13, 13 of
-                                 20 once in R11). The design is unaffected.
+                                 20 in R15). The design is unaffected.
    SRAM views                    typical-only timing and fixed power figures, so
                                  SRAM-based timing, power and IR figures are
                                  estimates

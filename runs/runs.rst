@@ -206,3 +206,12 @@ figures that sign-off recorded, last after run R12, which later runs are held to
      - n/a
      - n/a
      - n/a
+   * - R15
+     - both
+     - whole run from a clean clone, slice mutants 13 of 20, top levels
+     - +26.9
+     - 0
+     - +10.5
+     - 0
+     - 0 beyond stock
+     - 5,310
