@@ -5,6 +5,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+source "$root/tests/lib/patched_copy.sh"
 here=$root/tests/memory_access
 work=$root/build/memory_access
 design=$root/designs/ffu_slice.json
@@ -142,14 +143,7 @@ fi
 # Patched copy, which must fail. Every run is repeated on it, because the
 # whole set takes seconds.
 name=$(basename "$patch_file" .patch)
-copy=$work/$name
-rm -rf "$copy"
-mkdir -p "$copy"
-cp -r "$root/rtl" "$root/models" "$copy"/
-patch -p1 --batch --forward --silent -d "$copy" < "$patch_file" || die "$name does not apply"
-if diff -rq "$root/rtl" "$copy/rtl" > /dev/null && diff -rq "$root/models" "$copy/models" > /dev/null; then
-    die "$name changes nothing"
-fi
+copy=$(patched_copy "$root" "$patch_file" "$work") || die "no patched copy of $name"
 
 echo "memory access check of the RTL with $name, expected to fail"
 check_tree "$copy" "$copy/run"

@@ -5,6 +5,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+source "$root/tests/lib/patched_copy.sh"
 here=$root/tests/reset_check
 work=$root/build/reset_check
 scenarios=(1 2 3)
@@ -87,14 +88,7 @@ fi
 
 # Patched copy, which must fail
 name=$(basename "$patch_file" .patch)
-copy=$work/$name
-rm -rf "$copy"
-mkdir -p "$copy"
-cp -r "$root/rtl" "$root/models" "$copy"/
-patch -p1 --batch --forward --silent -d "$copy" < "$patch_file" || die "$name does not apply"
-if diff -rq "$root/rtl" "$copy/rtl" > /dev/null && diff -rq "$root/models" "$copy/models" > /dev/null; then
-    die "$name changes nothing"
-fi
+copy=$(patched_copy "$root" "$patch_file" "$work") || die "no patched copy of $name"
 
 echo "reset check of the RTL with $name, expected to fail"
 no_run=0
