@@ -366,10 +366,13 @@ signoff/ffu_top.bumps.toml: scripts/bump_sources.py
 # Every level to GDS, the sign-off command on each, the project's own
 # checks on the routed levels, and the hand-off views.  Every step runs,
 # and the target fails unless both levels give SIGNOFF PASS and every own
-# check passes.
+# check passes.  Flat timing and the clock report run once, inside
+# handoff, which fails with them.
 SIGNOFF_OUT  := build/signoff
 ROUTED_CHECK := CHECK_SLICE_DB=$(SLICE)/final.odb CHECK_TOP_DB=$(TOP)/final.odb CHECK_PARASITICS=extract
-OWN_CHECKS   := flat-timing clock-report cell-mix scan-shift scan-shift-bad reset-check memory-access
+OWN_CHECKS   := cell-mix scan-shift scan-shift-bad reset-check memory-access
+
+.PHONY: signoff-checks
 
 signoff: signoff/ffu_top.bumps.toml
 	$(MAKE) all top-views
@@ -380,10 +383,16 @@ signoff: signoff/ffu_top.bumps.toml
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
 	  tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# Own checks and hand-off views of the routed levels
+signoff-checks:
+	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(ROUTED_CHECK) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff || { echo "flat timing, clock report or hand-off views failed"; status=1; }; \
 	exit $$status
 
 clean-flow:
