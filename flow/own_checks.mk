@@ -102,6 +102,7 @@ clock-report: check-exports scripts/report_clock_tree.tcl
 
 # Slice first, its counts feed the top
 cell-mix: scripts/report_cell_mix.tcl scripts/report_common.tcl
+	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/cell_mix_slice.txt
 	@status=0; \
 	$(call run_check,cell-mix,$(CHECKS)/cell_mix_ffu_slice.log,\
