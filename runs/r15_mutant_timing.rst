@@ -38,6 +38,7 @@ about a third of the speed:
    R15, mutants alone, -j 15       0.99         7.74         stopped at 11
    R15, mutants alone, -j 6        0.55         6.24         stopped at 11
    R15, mutants alone, -j 2        0.88         7.77         stopped at 11
+   R16, whole run                  0.44         4.52         stopped at 11
    ==============================  ===========  ===========  ==================
 
 Fewer parallel jobs did not make it faster. The speed of the host itself
@@ -45,6 +46,13 @@ changed between the runs, and the slice's control verdict follows it. The
 three runs of the mutant check alone each gave 13 of 20. The other survivors
 (96, 99, 101, 102, 110) change no output, and the first four are caught only
 by the project's own memory access check, which sign-off does not read.
+
+A third whole run, R16, on a clean clone of commit b22f66e, gave the same
+figures and 13 of 20 again. There 107 was proved in 6.7 s, while 94 and 112
+were still undecided at the limit. Its own checks stopped at the cell mix,
+whose folder the flat timing check had made until then. The target now
+makes it, and the own checks and hand-off views then passed from an empty
+folder on the same databases.
 
 Result
 ------

@@ -215,3 +215,12 @@ figures that sign-off recorded, last after run R12, which later runs are held to
      - 0
      - 0 beyond stock
      - 5,310
+   * - R16
+     - both
+     - whole run from a clean clone, slice mutants 13 of 20, top levels
+     - +26.9
+     - 0
+     - +10.5
+     - 0
+     - 0 beyond stock
+     - 5,310
