@@ -112,17 +112,18 @@ CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 CELL_GDS  := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
 
-# $(1) level, $(2) LEF files of its macros, $(3) GDS files of its blocks
+# $(1) level, $(2) LEF files of its macros, $(3) GDS files of its blocks,
+# $(4) build folder when not the level's own
 define gds_rule
-$(DIR_$(1))/final/$(1).gds: $(DIR_$(1))/final.odb $(3)
+$(or $(4),$(DIR_$(1)))/final/$(1).gds: $(or $(4),$(DIR_$(1)))/final.odb $(3)
 	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM)/KLayout/asap7.lyt \
 	  --output $$(@D)/klayout.lyt --lef-files $$(CELL_LEFS) $(2) --reference-dir $$(@D) \
-	  > $(DIR_$(1))/logs/gds.log 2>&1
+	  > $(or $(4),$(DIR_$(1)))/logs/gds.log 2>&1
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$$(@D)/$(1).def \
 	  -rd in_files="$$(CELL_GDS) $(3)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$$(@D)/klayout.lyt \
-	  -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> $(DIR_$(1))/logs/gds.log 2>&1 \
-	  || { tail -n 20 $(DIR_$(1))/logs/gds.log; exit 1; }
-	grep -E '^\[(ERROR|WARNING)\]' $(DIR_$(1))/logs/gds.log || true
+	  -rd layer_map="" -r $$(FLOW_HOME)/util/def2stream.py >> $(or $(4),$(DIR_$(1)))/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(or $(4),$(DIR_$(1)))/logs/gds.log; exit 1; }
+	grep -E '^\[(ERROR|WARNING)\]' $(or $(4),$(DIR_$(1)))/logs/gds.log || true
 endef
 
 # ==========================================================================
@@ -208,6 +209,7 @@ top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb $(TOP)/final/ffu_top.gds
 
 include flow/handoff.mk
+include flow/eco.mk
 
 # ==========================================================================
 # Floorplan checks
