@@ -107,7 +107,7 @@ EQ_LIBS := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SYNTH_LI
 
 # $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) control rule,
 # $(6) folder suffix, $(7) further reference options, $(8) hints folder
-define equivalence
+define equivalence_job
 	rm -rf $(EQ_ROOT)/$(1)$(6)
 	mkdir -p $(EQ_ROOT)/$(1)$(6)/in
 	cp $(3) $(EQ_ROOT)/$(1)$(6)/in/net.v
@@ -122,8 +122,19 @@ define equivalence
 	  sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|@CONTROL@|$(5)|" -e "s|@GOLDEN_X@|$$golden_x|" \
 	      -e "s|@WALL@|$(EQ_WALL)|" -e "s|@THREADS@|$(TOOL_THREADS)|" \
 	      tools/eqcheck/job.yaml.in > $(EQ_ROOT)/$(1)$(6)/job.yaml
-	cd $(EQ_ROOT)/$(1)$(6) && $(EQ) --config job.yaml > eq.log 2>&1; status=$$?; \
-	  grep -E 'Verdict' eq.log; exit $$status
+endef
+
+# Runs the job in folder $(1) and prints its verdict, counts and unproved
+# points. status keeps the checker's exit code, or is 1 where the report is
+# missing, disagrees with it, leaves points of a pass unproved or drops
+# cells that have pins.
+run_equivalence = (cd $(1) && $(EQ) --config job.yaml > eq.log 2>&1); status=$$?; \
+  python3 tools/eqcheck/summary.py --status $$status $(1) || { [ $$status -ne 0 ] || status=1; }
+
+# Arguments as for equivalence_job. Only exit code 0 passes.
+define equivalence
+$(call equivalence_job,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8))
+	$(call run_equivalence,$(EQ_ROOT)/$(1)$(6)); exit $$status
 endef
 
 .PHONY: eq-slice eq-top
@@ -149,6 +160,71 @@ $(SLICE_PLACED_NETLIST): build/ffu_slice/place.odb scripts/write_netlist.tcl scr
 
 eq-slice-placed: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST)
 	$(call equivalence,ffu_slice,$(SLICE_SOURCES),$(SLICE_PLACED_NETLIST),,on,_placed,--remove-port scan_out,$(dir $(SLICE_NETLIST))stages)
+
+# --------------------------------------------------------------------------
+# Equivalence, routed netlists against the RTL
+# --------------------------------------------------------------------------
+# As for the placed slice, with the netlist written from a routed database
+# into a folder of its own beside it. The databases are never
+# prerequisites, so that a check cannot start the layout flow, and a
+# missing one fails the write. Nor is synthesis, whose inputs include this
+# file. The stages of its last run only guide the search, and the checker
+# believes nothing in them.
+EQ_SLICE_DB ?= build/ffu_slice/final.odb
+EQ_TOP_DB   ?= build/ffu_top/final.odb
+
+# Folder of the written netlist, eq_final beside final.odb
+eq_netlist_dir = $(dir $(1))eq_$(basename $(notdir $(1)))
+
+# Work folder suffix, _final for build/ffu_top/final.odb and _fanout_final
+# for build/ffu_top_fanout/final.odb. $(1) top, $(2) database
+eq_suffix = $(patsubst $(1)%,%,$(notdir $(patsubst %/,%,$(dir $(2)))))_$(basename $(notdir $(2)))
+
+EQ_SLICE_FINAL  = $(call eq_netlist_dir,$(EQ_SLICE_DB))
+EQ_TOP_FINAL    = $(call eq_netlist_dir,$(EQ_TOP_DB))
+EQ_SLICE_SUFFIX = $(call eq_suffix,ffu_slice,$(EQ_SLICE_DB))
+EQ_TOP_SUFFIX   = $(call eq_suffix,ffu_top,$(EQ_TOP_DB))
+SLICE_STAGES    = $(dir $(SLICE_NETLIST))stages
+TOP_STAGES      = $(dir $(TOP_NETLIST))stages
+
+# $(1) top, $(2) database
+define write_routed_netlist
+	rm -rf $(call eq_netlist_dir,$(2))
+	mkdir -p $(call eq_netlist_dir,$(2))
+	FFU_DATABASE=$(2) FFU_NETLIST=$(call eq_netlist_dir,$(2))/written.v \
+	  $(PNR) -exit -no_init -threads $(TOOL_THREADS) scripts/write_netlist.tcl \
+	  > $(call eq_netlist_dir,$(2))/write.log 2>&1 || { tail -n 20 $(call eq_netlist_dir,$(2))/write.log; exit 1; }
+	grep -E '^(read|wrote) ' $(call eq_netlist_dir,$(2))/write.log
+	python3 scripts/strip_ports.py --port scan_out $(call eq_netlist_dir,$(2))/written.v $(call eq_netlist_dir,$(2))/$(1).v
+endef
+
+.PHONY: eq-slice-final eq-top-final eq-top-final-bad
+
+eq-slice-final: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call write_routed_netlist,ffu_slice,$(EQ_SLICE_DB))
+	$(call equivalence,ffu_slice,$(SLICE_SOURCES),$(EQ_SLICE_FINAL)/ffu_slice.v,,on,$(EQ_SLICE_SUFFIX),--remove-port scan_out,$(SLICE_STAGES))
+
+eq-top-final: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call write_routed_netlist,ffu_top,$(EQ_TOP_DB))
+	$(call equivalence,ffu_top,$(TOP_SOURCES),$(EQ_TOP_FINAL)/ffu_top.v,ffu_slice,off,$(EQ_TOP_SUFFIX),--remove-port scan_out,$(TOP_STAGES))
+
+# The bad case turns one gate of the bounds' write data from AND into OR in
+# a copy of the routed top. The check must find a difference (exit 1). A
+# pass, a refusal or no answer fails the target.
+EQ_TOP_BAD_CASE := tests/cases/ffu_top_bound_and_or.sed
+
+eq-top-final-bad: scripts/write_netlist.tcl scripts/strip_ports.py $(EQ_TOP_BAD_CASE)
+	$(call write_routed_netlist,ffu_top,$(EQ_TOP_DB))
+	sed -f $(EQ_TOP_BAD_CASE) $(EQ_TOP_FINAL)/ffu_top.v > $(EQ_TOP_FINAL)/ffu_top_bad.v
+	@changed=$$(diff $(EQ_TOP_FINAL)/ffu_top.v $(EQ_TOP_FINAL)/ffu_top_bad.v | grep -c '^>'); \
+	  [ $$changed -eq 1 ] || { echo "the bad case changed $$changed lines of the netlist, not one"; exit 1; }
+	$(call equivalence_job,ffu_top,$(TOP_SOURCES),$(EQ_TOP_FINAL)/ffu_top_bad.v,ffu_slice,off,$(EQ_TOP_SUFFIX)_bad,--remove-port scan_out,$(TOP_STAGES))
+	@$(call run_equivalence,$(EQ_ROOT)/ffu_top$(EQ_TOP_SUFFIX)_bad); \
+	  case $$status in \
+	    0) echo "the equivalence check passed a bad netlist"; exit 1 ;; \
+	    1) echo "the equivalence check failed the bad netlist, as it should" ;; \
+	    *) echo "the equivalence check gave no verdict on the bad netlist (exit $$status)"; exit 1 ;; \
+	  esac
 
 # --------------------------------------------------------------------------
 # Simulation
