@@ -495,6 +495,37 @@ macros fill to 54.6% at placement and 57.2% at the end of the flow.
 A later RTL change needs a reason from a sign-off report, a review or a
 failing test, and is recorded in the runs.
 
+7.2 Fanout limit
+----------------
+
+No net of either level drives more than 32 loads, in every mode. The
+library sets no fanout limit, so the value is derived from its load range
+and its slew limit of 320 ps. A drive-1 output is characterized up to
+46.08 fF, and a drive-2 output reaches the slew limit at about the same
+load at SS (BUFx2_ASAP7_75t_R: 331 ps at 46.08 fF, 320 ps at 44.5 fF, with
+a 40 ps input slew). A load costs its input pin, 0.77 fF on average over the
+library's input pins, and its share of the wire, 0.42 fF in the slice and
+0.76 fF in the top on average over the routed nets of release 1.0. A net of
+46 fF therefore serves 30 to 38 loads, and the limit is rounded down to 32.
+
+.. table:: Fanout limit
+
+   ===============================  ================
+   Figure                           Value
+   ===============================  ================
+   Drive-1 load range               46.08 fF
+   Drive-2 load at the slew limit   44.5 fF
+   Input pin, library mean          0.77 fF
+   Wire per load, slice / top       0.42 / 0.76 fF
+   Loads in 46 fF                   30 to 38
+   Limit                            32
+   ===============================  ================
+
+The limit is set by set_max_fanout in the fanout constraint file, which the
+sign-off configurations of release 1.1 add to every mode of both levels.
+Release 1.0 was laid out without it and is brought within it by an ECO on
+its routed databases (integration notes, section on release 1.1).
+
 8 Slice budgets
 ===============
 
