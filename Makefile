@@ -365,36 +365,84 @@ signoff/ffu_top.bumps.toml: scripts/bump_sources.py
 	python3 $< > $@
 
 
-# Every level to GDS, the sign-off command on each, the project's own
-# checks on the routed levels, and the hand-off views.  Every step runs,
-# and the target fails unless both levels give SIGNOFF PASS and every own
-# check passes.  Flat timing and the clock report run once, inside
-# handoff, which fails with them.
-SIGNOFF_OUT  := build/signoff
-ROUTED_CHECK := CHECK_SLICE_DB=$(SLICE)/final.odb CHECK_TOP_DB=$(TOP)/final.odb CHECK_PARASITICS=extract
-OWN_CHECKS   := cell-mix scan-shift scan-shift-bad reset-check memory-access
+# Every level to GDS, release 1.0 and its ECO, the sign-off command on each,
+# the project's own checks on the routed levels of release 1.1, and its
+# hand-off views. Release 1.0's configurations and 1.1's run side by side,
+# each slice before its top, whose levels check reads the slice's run.
+# Every step runs, and the target fails unless all four give SIGNOFF PASS
+# and every own check passes. Flat timing and the clock report run once,
+# inside handoff, which fails with them.
+SIGNOFF_OUT   := build/signoff
+SIGNOFF_CORES ?= 7
+SIGNOFF_1_0   := ffu_slice ffu_top
+SIGNOFF_1_1   := ffu_slice_fanout ffu_top_fanout
+ROUTED_CHECK  := CHECK_SLICE_DB=$(SLICE_ECO)/final.odb CHECK_TOP_DB=$(TOP_ECO)/final.odb CHECK_PARASITICS=extract \
+                 CHECK_SLICE_VIEWS=$(SLICE_ECO)/views EQ_SLICE_DB=$(SLICE_ECO)/final.odb EQ_TOP_DB=$(TOP_ECO)/final.odb \
+                 EQ_WALL=600
+OWN_CHECKS    := cell-mix scan-shift scan-shift-bad reset-check memory-access eq-slice-final eq-top-final \
+                 eq-top-final-bad
+
+# $(1) configurations, run one after the other
+define signoff_chain
+	for config in $(1); do \
+	  $(SIGNOFF_RUN) signoff/$$config.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$config \
+	    > $(SIGNOFF_OUT)/$$config.log 2>&1; \
+	done
+endef
 
 .PHONY: signoff-checks
 
 signoff: signoff/ffu_top.bumps.toml
-	$(MAKE) all top-views
+	$(MAKE) all top-views eco
 	@mkdir -p $(SIGNOFF_OUT)
+	@{ $(call signoff_chain,$(SIGNOFF_1_0)); } & { $(call signoff_chain,$(SIGNOFF_1_1)); } & wait
 	@status=0; \
-	for level in ffu_slice ffu_top; do \
-	  $(SIGNOFF_RUN) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$level.log; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	for config in $(SIGNOFF_1_0) $(SIGNOFF_1_1); do \
+	  tail -n 1 $(SIGNOFF_OUT)/$$config.log; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
-# Own checks and hand-off views of the routed levels
+# Own checks and hand-off views of the routed levels of release 1.1
 signoff-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(ROUTED_CHECK) $$check || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory handoff || { echo "flat timing, clock report or hand-off views failed"; status=1; }; \
+	exit $$status
+
+# Release bars on release 1.1's configurations, after make signoff, and
+# the drc check alone on two more draws of windows of each level
+RELEASE_OUT := $(SIGNOFF_OUT)/release
+DRC_SEEDS   := 2 3
+
+.PHONY: release drc-draws
+
+release:
+	@mkdir -p $(RELEASE_OUT)
+	@status=0; \
+	for config in $(SIGNOFF_1_1); do \
+	  $(SIGNOFF_RUN) signoff/$$config.toml --release --out $(RELEASE_OUT)/$$config \
+	    > $(RELEASE_OUT)/$$config.log 2>&1; \
+	  tail -n 1 $(RELEASE_OUT)/$$config.log; \
+	  tail -n 1 $(RELEASE_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory drc-draws || status=1; \
+	exit $$status
+
+drc-draws:
+	@mkdir -p $(RELEASE_OUT)
+	@status=0; \
+	for config in $(SIGNOFF_1_1); do \
+	  for seed in $(DRC_SEEDS); do \
+	    $(SIGNOFF_RUN) signoff/$$config.toml --only drc --seed $$seed -v --out $(RELEASE_OUT)/drc_$${config}_$$seed \
+	      > $(RELEASE_OUT)/drc_$${config}_$$seed.log 2>&1; \
+	    grep -E '^(PASS|FAIL|ERROR) +drc|windows' $(RELEASE_OUT)/drc_$${config}_$$seed.log; \
+	    grep -qE '^PASS +drc' $(RELEASE_OUT)/drc_$${config}_$$seed.log || status=1; \
+	  done; \
+	done; \
 	exit $$status
 
 clean-flow:
