@@ -367,37 +367,30 @@ signoff/ffu_top.bumps.toml: scripts/bump_sources.py
 
 # Every level to GDS, release 1.0 and its ECO, the sign-off command on each,
 # the project's own checks on the routed levels of release 1.1, and its
-# hand-off views. Release 1.0's configurations and 1.1's run side by side,
-# each slice before its top, whose levels check reads the slice's run.
-# Every step runs, and the target fails unless all four give SIGNOFF PASS
-# and every own check passes. Flat timing and the clock report run once,
-# inside handoff, which fails with them.
-SIGNOFF_OUT   := build/signoff
-SIGNOFF_CORES ?= 7
-SIGNOFF_1_0   := ffu_slice ffu_top
-SIGNOFF_1_1   := ffu_slice_fanout ffu_top_fanout
-ROUTED_CHECK  := CHECK_SLICE_DB=$(SLICE_ECO)/final.odb CHECK_TOP_DB=$(TOP_ECO)/final.odb CHECK_PARASITICS=extract \
-                 CHECK_SLICE_VIEWS=$(SLICE_ECO)/views EQ_SLICE_DB=$(SLICE_ECO)/final.odb EQ_TOP_DB=$(TOP_ECO)/final.odb \
-                 EQ_WALL=600
-OWN_CHECKS    := cell-mix scan-shift scan-shift-bad reset-check memory-access eq-slice-final eq-top-final \
-                 eq-top-final-bad
-
-# $(1) configurations, run one after the other
-define signoff_chain
-	for config in $(1); do \
-	  $(SIGNOFF_RUN) signoff/$$config.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$config \
-	    > $(SIGNOFF_OUT)/$$config.log 2>&1; \
-	done
-endef
+# hand-off views. The configurations run one at a time, release 1.1's
+# first, each slice before its top, whose levels check reads the slice's
+# run. Nothing else runs beside them, since the slice's mutant proofs work
+# against a fixed CPU limit (record R15). Every step runs, and the target
+# fails unless all four give SIGNOFF PASS and every own check passes. Flat
+# timing and the clock report run once, inside handoff, which fails with
+# them.
+SIGNOFF_OUT  := build/signoff
+SIGNOFF_1_0  := ffu_slice ffu_top
+SIGNOFF_1_1  := ffu_slice_fanout ffu_top_fanout
+ROUTED_CHECK := CHECK_SLICE_DB=$(SLICE_ECO)/final.odb CHECK_TOP_DB=$(TOP_ECO)/final.odb CHECK_PARASITICS=extract \
+                CHECK_SLICE_VIEWS=$(SLICE_ECO)/views EQ_SLICE_DB=$(SLICE_ECO)/final.odb EQ_TOP_DB=$(TOP_ECO)/final.odb \
+                EQ_WALL=600
+OWN_CHECKS   := cell-mix scan-shift scan-shift-bad reset-check memory-access eq-slice-final eq-top-final \
+                eq-top-final-bad
 
 .PHONY: signoff-checks
 
 signoff: signoff/ffu_top.bumps.toml
 	$(MAKE) all top-views eco
 	@mkdir -p $(SIGNOFF_OUT)
-	@{ $(call signoff_chain,$(SIGNOFF_1_0)); } & { $(call signoff_chain,$(SIGNOFF_1_1)); } & wait
 	@status=0; \
-	for config in $(SIGNOFF_1_0) $(SIGNOFF_1_1); do \
+	for config in $(SIGNOFF_1_1) $(SIGNOFF_1_0); do \
+	  $(SIGNOFF_RUN) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_OUT)/$$config.log; \
 	  tail -n 1 $(SIGNOFF_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
