@@ -208,8 +208,8 @@ top-droute:    $(TOP)/droute.odb
 top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb $(TOP)/final/ffu_top.gds
 
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 # ==========================================================================
 # Floorplan checks

@@ -282,10 +282,20 @@ constraint file read alone on its own netlist, with no unmatched object and
 the same slacks as the flow's constraints, and each timing model falling from
 SS to TT to FF.
 
-The constraint files count the port budgets from the clock arrival at one
-register of the level, the one nearest the mean arrival of its tree, which
-each input and output delay names as its reference pin. A change of that
-register's name breaks the files, and the check would show it.
+The constraint files come one for each mode and serve every corner. They
+count the port budgets from the clock arrival at one register of the
+level, the one nearest the mean arrival of its tree, which each input and
+output delay names as its reference pin. The timer looks up that
+register's arrival when it times the design, not when it reads the file,
+so a file gives the same slacks whether the parasitics are read before or
+after it. On the routed levels of releases 1.0 and 1.1, every port slack,
+setup and hold, at SS and FF, was the same in both orders to 0.001 ps. The
+check reads each file both ways every time it runs and fails if any port
+slack differs by more than 0.1 ps. The flow's own constraints pick their
+reference register while they are read, so the hand-off files are written
+with the parasitics read first. A change of that register's name breaks
+the files, and the check would show it. Each file also sets the fanout
+limit of release 1.1, 32 loads.
 
 The SRAMs have typical timing views only, which stand in at every corner,
 so every timing model is an estimate, and so is every figure of a path that

@@ -1,8 +1,9 @@
 # ==========================================================================
 # eco.mk : fanout ECO of release 1.1 on the routed levels of release 1.0
 # ==========================================================================
-# Included after the stage rules. Release 1.0 is built by the stages
-# above, unchanged, and each ECO starts from its level's final database.
+# Included after the stage rules, before the hand-off's. Release 1.0 is
+# built by the stages above, unchanged, and each ECO starts from its
+# level's final database.
 
 .PHONY: eco eco-slice eco-top eco-slice-views eco-top-views
 

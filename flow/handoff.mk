@@ -1,12 +1,26 @@
 # ==========================================================================
 # handoff.mk : top views, hand-off constraints and the hand-off folder
 # ==========================================================================
-# Included after the stage rules
+# Included after the stage rules and the ECO's
 
-.PHONY: top-views handoff handoff-sdc handoff-reports check-handoff-sdc-bad check-models-bad
+.PHONY: top-views handoff handoff-sdc handoff-reports check-handoff-sdc-bad check-handoff-order-bad
+.PHONY: check-models-bad
 
 # Views and checks work folder
 VIEWS_WORK := build/views_work
+
+# --------------------------------------------------------------------------
+# Release handed off
+# --------------------------------------------------------------------------
+
+# Release 1.1, the fanout ECO on 1.0, whose rules come before this file
+HANDOFF_SLICE_DIR   := $(SLICE_ECO)
+HANDOFF_SLICE_VIEWS := $(HANDOFF_SLICE_DIR)/views
+HANDOFF_TOP_DIR     := $(TOP_ECO)
+HANDOFF_TOP_VIEWS   := $(HANDOFF_TOP_DIR)/views
+
+HANDOFF_DIR_ffu_slice := $(HANDOFF_SLICE_DIR)
+HANDOFF_DIR_ffu_top   := $(HANDOFF_TOP_DIR)
 
 # --------------------------------------------------------------------------
 # Top abstract and timing models
@@ -46,21 +60,27 @@ top-views: $(TOP_VIEWS_DIR)/ffu_top.lef $(TOP_MODELS)
 # Each level and mode is read as the flow reads it on the routed database,
 # with extracted wires and propagated clocks, and written out with every
 # value resolved. The slacks of that session go beside it, for the check.
+# The top is timed with the slice views of the same release.
 HANDOFF_SDC := $(VIEWS_WORK)/sdc
 SDC_SCRIPTS := scripts/write_handoff_sdc.tcl scripts/handoff_common.tcl scripts/report_common.tcl
 
-SDC_INPUTS_ffu_slice := $(SLICE)/final.odb $(SLICE_SETUP)
-SDC_INPUTS_ffu_top   := $(TOP)/final.odb $(TOP_SETUP) $(VIEWS)/ffu_slice_SS.lib $(VIEWS)/ffu_slice_FF.lib
+# The release's fanout limit joins every mode
+HANDOFF_EXTRA_SDC := constraints/ffu.fanout.sdc
+
+SDC_INPUTS_ffu_slice := $(HANDOFF_SLICE_DIR)/final.odb $(SLICE_SETUP)
+SDC_INPUTS_ffu_top   := $(HANDOFF_TOP_DIR)/final.odb $(TOP_SETUP) \
+                        $(HANDOFF_SLICE_VIEWS)/ffu_slice_SS.lib $(HANDOFF_SLICE_VIEWS)/ffu_slice_FF.lib
 
 # $(1) level, $(2) mode
 define handoff_sdc_rules
-$(HANDOFF_SDC)/$(1).$(2).sum: constraints/$(1).$(2).sdc $(SDC_SCRIPTS) $(SDC_INPUTS_$(1)) FORCE
+$(HANDOFF_SDC)/$(1).$(2).sum: constraints/$(1).$(2).sdc $(HANDOFF_EXTRA_SDC) $(SDC_SCRIPTS) $(SDC_INPUTS_$(1)) FORCE
 	$$(stamp)
 
 $(HANDOFF_SDC)/$(1).$(2).sdc: $(HANDOFF_SDC)/$(1).$(2).sum
 	@mkdir -p $$(@D)
-	@FFU_BLOCK=$(1) FFU_MODE=$(2) FFU_DATABASE=$(DIR_$(1))/final.odb FFU_SPEF=$(DIR_$(1))/final/$(1).spef \
-	  FFU_SDC=$$@ FFU_FIGURES=$(HANDOFF_SDC)/$(1).$(2).figures \
+	@FFU_BLOCK=$(1) FFU_MODE=$(2) FFU_DATABASE=$(HANDOFF_DIR_$(1))/final.odb \
+	  FFU_SPEF=$(HANDOFF_DIR_$(1))/final/$(1).spef FFU_SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
+	  FFU_SDC=$$@ FFU_EXTRA_SDC='$(HANDOFF_EXTRA_SDC)' FFU_FIGURES=$(HANDOFF_SDC)/$(1).$(2).figures \
 	  $$(PNR_RUN) scripts/write_handoff_sdc.tcl > $(HANDOFF_SDC)/write_$(1)_$(2).log 2>&1 \
 	  || { grep -E '^(CHECK|FLOW) FAIL' $(HANDOFF_SDC)/write_$(1)_$(2).log || tail -n 20 $(HANDOFF_SDC)/write_$(1)_$(2).log; exit 1; }
 	@tail -n 1 $(HANDOFF_SDC)/write_$(1)_$(2).log
@@ -72,9 +92,10 @@ $(foreach level_mode,$(LEVEL_MODES),$(eval $(call handoff_sdc_rules,$(basename $
 
 handoff-sdc: $(foreach level_mode,$(LEVEL_MODES),$(HANDOFF_SDC)/$(level_mode).sdc)
 
-# Reads one hand-off constraint file alone on a level's final netlist:
-# $(1) level, $(2) mode, $(3) constraints, $(4) folder of the netlist and
-# parasitics, $(5) folder of the slice views, $(6) log
+# Reads one hand-off constraint file alone on a level's final netlist,
+# once after the parasitics and once before them: $(1) level, $(2) mode,
+# $(3) constraints, $(4) folder of the netlist and parasitics, $(5) folder
+# of the slice views, $(6) log
 define check_handoff_sdc
 	FFU_BLOCK=$(1) FFU_MODE=$(2) FFU_SDC=$(3) FFU_NETLIST=$(4)/$(1).v FFU_SPEF=$(4)/$(1).spef \
 	  FFU_FIGURES=$(HANDOFF_SDC)/$(1).$(2).figures FFU_SLICE_LEF=$(5)/ffu_slice.lef \
@@ -84,8 +105,8 @@ endef
 
 # A constraint file with a port and a register that the slice lacks must
 # fail the check on exactly those two names.
-check-handoff-sdc-bad: $(HANDOFF_SDC)/ffu_slice.func.sdc $(SLICE)/final.odb tests/cases/ffu_slice_handoff_unmatched.sdc
-	@if $(call check_handoff_sdc,ffu_slice,func,tests/cases/ffu_slice_handoff_unmatched.sdc,$(SLICE)/final,$(VIEWS),$(HANDOFF_SDC)/check_bad.log); then \
+check-handoff-sdc-bad: $(HANDOFF_SDC)/ffu_slice.func.sdc $(HANDOFF_SLICE_DIR)/final.odb tests/cases/ffu_slice_handoff_unmatched.sdc
+	@if $(call check_handoff_sdc,ffu_slice,func,tests/cases/ffu_slice_handoff_unmatched.sdc,$(HANDOFF_SLICE_DIR)/final,$(HANDOFF_SLICE_VIEWS),$(HANDOFF_SDC)/check_bad.log); then \
 	  echo "the hand-off constraint check passed a file with unmatched names"; exit 1; fi
 	@grep -E '^handoff-check .*(not found|FAIL)' $(HANDOFF_SDC)/check_bad.log
 	@grep -qE '^handoff-check .* objects not found +2 .*FAIL' $(HANDOFF_SDC)/check_bad.log \
@@ -96,6 +117,17 @@ check-handoff-sdc-bad: $(HANDOFF_SDC)/ffu_slice.func.sdc $(SLICE)/final.odb test
 	done
 	@echo "the hand-off constraint check failed the bad constraints, as it should"
 
+# Budgets that pick their register while the file is read must fail the
+# check on a port slack that moves with the read order.
+check-handoff-order-bad: $(HANDOFF_SDC)/ffu_slice.func.sdc $(HANDOFF_SLICE_DIR)/final.odb \
+    tests/cases/ffu_slice_handoff_mean_arrival.sdc
+	@if $(call check_handoff_sdc,ffu_slice,func,tests/cases/ffu_slice_handoff_mean_arrival.sdc,$(HANDOFF_SLICE_DIR)/final,$(HANDOFF_SLICE_VIEWS),$(HANDOFF_SDC)/check_order_bad.log); then \
+	  echo "the hand-off constraint check passed a file whose budgets move with the read order"; exit 1; fi
+	@grep -E '^handoff-check .*order difference' $(HANDOFF_SDC)/check_order_bad.log
+	@grep -qE '^handoff-check .*order difference, (setup|hold) .*FAIL$$' $(HANDOFF_SDC)/check_order_bad.log \
+	  || { echo "the bad constraints did not fail on a port slack difference"; exit 1; }
+	@echo "the hand-off constraint check failed the order-dependent constraints, as it should"
+
 # ==========================================================================
 # Timing models
 # ==========================================================================
@@ -104,12 +136,13 @@ MODEL_CHECK := python3 scripts/check_timing_models.py
 
 # With both corners loaded the fast model takes the slow minimum period,
 # which the model check must find.
-check-models-bad: $(SLICE)/final.odb $(VIEWS)/ffu_slice_SS.lib tests/cases/ffu_slice_model_two_corners.tcl
+check-models-bad: $(HANDOFF_SLICE_DIR)/final.odb $(HANDOFF_SLICE_VIEWS)/ffu_slice_SS.lib \
+    tests/cases/ffu_slice_model_two_corners.tcl
 	@mkdir -p $(VIEWS_WORK)/models_bad
-	@FFU_BLOCK=ffu_slice FFU_MODEL=$(VIEWS_WORK)/models_bad/ffu_slice_FF.lib \
+	@FFU_BLOCK=ffu_slice FFU_BUILD=$(HANDOFF_SLICE_DIR) FFU_MODEL=$(VIEWS_WORK)/models_bad/ffu_slice_FF.lib \
 	  $(PNR_RUN) tests/cases/ffu_slice_model_two_corners.tcl > $(VIEWS_WORK)/models_bad/write.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_WORK)/models_bad/write.log; exit 1; }
-	@if $(MODEL_CHECK) --level ffu_slice $(VIEWS)/ffu_slice_SS.lib $(VIEWS_WORK)/models_bad/ffu_slice_FF.lib \
+	@if $(MODEL_CHECK) --level ffu_slice $(HANDOFF_SLICE_VIEWS)/ffu_slice_SS.lib $(VIEWS_WORK)/models_bad/ffu_slice_FF.lib \
 	     > $(VIEWS_WORK)/models_bad/check.log 2>&1; then \
 	  echo "the model check passed a fast model written with both corners loaded"; exit 1; fi
 	@grep -E 'FAIL' $(VIEWS_WORK)/models_bad/check.log
@@ -131,10 +164,11 @@ FLAT_REPORTS := $(foreach mode,func shift,$(foreach check,slow_setup slow_hold f
                   $(foreach part,$(FLAT_PARTS_$(mode)),flat/$(mode)_$(check)_$(part).rpt)))
 CHECK_LOGS   := flat_timing_slow.log flat_timing_fast.log clock_ffu_slice.log clock_ffu_top.log clock_flat.log
 
-handoff-reports: $(SLICE)/final.odb $(TOP)/final.odb
+handoff-reports: $(HANDOFF_SLICE_DIR)/final.odb $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_SLICE_VIEWS)/ffu_slice_SS.lib
 	rm -rf $(HANDOFF_CHECKS)
-	$(MAKE) --no-print-directory CHECKS=$(HANDOFF_CHECKS) CHECK_SLICE_DB=$(SLICE)/final.odb \
-	  CHECK_TOP_DB=$(TOP)/final.odb CHECK_PARASITICS=extract flat-timing clock-report
+	$(MAKE) --no-print-directory CHECKS=$(HANDOFF_CHECKS) CHECK_SLICE_DB=$(HANDOFF_SLICE_DIR)/final.odb \
+	  CHECK_TOP_DB=$(HANDOFF_TOP_DIR)/final.odb CHECK_SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
+	  CHECK_PARASITICS=extract flat-timing clock-report
 
 # ==========================================================================
 # Hand-off views
@@ -143,12 +177,11 @@ handoff-reports: $(SLICE)/final.odb $(TOP)/final.odb
 # Collected files
 HANDOFF := build/handoff
 
-HANDOFF_SLICE := $(SLICE)/final/ffu_slice.gds $(VIEWS)/ffu_slice.lef \
-  $(VIEWS)/ffu_slice_SS.lib $(VIEWS)/ffu_slice_TT.lib $(VIEWS)/ffu_slice_FF.lib \
-  $(SLICE)/final/ffu_slice.v $(SLICE)/final/ffu_slice.pg.v $(SLICE)/final/ffu_slice.spef \
+HANDOFF_SLICE := $(addprefix $(HANDOFF_SLICE_DIR)/final/,ffu_slice.gds ffu_slice.v ffu_slice.pg.v ffu_slice.spef) \
+  $(addprefix $(HANDOFF_SLICE_VIEWS)/,ffu_slice.lef ffu_slice_SS.lib ffu_slice_TT.lib ffu_slice_FF.lib) \
   $(HANDOFF_SDC)/ffu_slice.func.sdc $(HANDOFF_SDC)/ffu_slice.shift.sdc
-HANDOFF_TOP := $(TOP)/final/ffu_top.gds $(TOP_VIEWS_DIR)/ffu_top.lef $(TOP_MODELS) \
-  $(TOP)/final/ffu_top.v $(TOP)/final/ffu_top.pg.v $(TOP)/final/ffu_top.spef \
+HANDOFF_TOP := $(addprefix $(HANDOFF_TOP_DIR)/final/,ffu_top.gds ffu_top.v ffu_top.pg.v ffu_top.spef) \
+  $(addprefix $(HANDOFF_TOP_VIEWS)/,ffu_top.lef ffu_top_SS.lib ffu_top_TT.lib ffu_top_FF.lib) \
   $(HANDOFF_SDC)/ffu_top.func.sdc $(HANDOFF_SDC)/ffu_top.shift.sdc
 HANDOFF_REPORTS := $(addprefix $(HANDOFF_CHECKS)/,$(FLAT_REPORTS) $(CHECK_LOGS))
 
@@ -157,10 +190,12 @@ define HANDOFF_README
 Polegate-FFU hand-off views
 ===========================
 
-This folder holds the views of the hard block ffu_top and of its partition
-ffu_slice, as the flow wrote them from the routed databases. MANIFEST gives
-the SHA-256 checksum of every other file, in the form that sha256sum -c
-reads.
+This folder holds release 1.1 of the hard block ffu_top and of its
+partition ffu_slice, as the flow wrote the views from the routed databases.
+Release 1.1 is release 1.0 after a fanout ECO at both levels, which copies
+the drivers of nets over 32 loads, buffers the rest and routes the changed
+nets incrementally. MANIFEST gives the SHA-256 checksum of every other
+file, in the form that sha256sum -c reads.
 
 1 Views
 -------
@@ -178,8 +213,10 @@ Each level has a folder of its own, which holds the files below.
   LEVEL.v                    final netlist, fill and decap cells left out
   LEVEL.pg.v                 final netlist with supply connections
   LEVEL.spef                 extracted parasitics, for every corner
-  LEVEL.func.sdc             constraints of functional mode, port budgets
-  LEVEL.shift.sdc            constraints of scan shift mode, port budgets
+  LEVEL.func.sdc             constraints of functional mode, port budgets,
+                             for every corner
+  LEVEL.shift.sdc            constraints of scan shift mode, port budgets,
+                             for every corner
   =========================  ================================================
 
 The kit has one set of extraction rules, so one SPEF of each level serves
@@ -190,13 +227,21 @@ the SS, TT and FF corners alike.
 
 The constraints were written by the timer from the routed database with its
 parasitics and propagated clocks, with every value resolved. Times are in
-ps and loads in fF, which a set_units line states. The port budgets count
-from the clock arrival at one register of the level, the one nearest the
-mean arrival of its clock tree at SS and FF, which each set_input_delay and
-set_output_delay names by -reference_pin. Each file was read alone on the
-final netlist of this folder, with the slice's abstract and SS and FF
-models at the top. It gave no warning or error while it was read, and the
-same slacks as the flow's own constraints on the routed database.
+ps and loads in fF, which a set_units line states. One file of each mode
+serves every corner. The port budgets count from the clock arrival at one
+register of the level, the one nearest the mean arrival of its clock tree
+at SS and FF, which each set_input_delay and set_output_delay names by
+-reference_pin. The timer takes that register's arrival when it times the
+design, not when it reads the file, so the parasitics can be read before
+or after the constraints with the same result. Every file also carries
+the release's fanout limit of 32 (set_max_fanout).
+
+Each file was read alone on the final netlist of this folder, with the
+slice's abstract and SS and FF models at the top, once after the
+parasitics and once before them. Neither read gave a warning or error, no
+port slack differed between the two by more than 0.1 ps, setup or hold, at
+SS or FF, and the slacks matched those of the flow's own constraints on
+the routed database.
 
 3 Estimates
 -----------
@@ -221,7 +266,8 @@ of its check.
 --------
 
 The folder logs holds the checks that were run on the files of this folder:
-each constraint file read alone on its netlist (check_LEVEL_MODE.log), and
+each constraint file read alone on its netlist in both orders with the
+parasitics (check_LEVEL_MODE.log), and
 the timing models of each level compared corner by corner
 (models_LEVEL.log). In every model the clock-to-output delays, clock
 insertion, minimum period and pulse width fall from SS to TT to FF, and so
@@ -231,7 +277,8 @@ export HANDOFF_README
 
 # The failing cases of the constraint and model checks run first, so that
 # neither check can pass unseen.
-handoff: slice-final slice-views top-final top-views handoff-sdc check-handoff-sdc-bad check-models-bad handoff-reports
+handoff: eco-slice eco-slice-views eco-top eco-top-views handoff-sdc check-handoff-sdc-bad check-handoff-order-bad \
+    check-models-bad handoff-reports
 	rm -rf $(HANDOFF)
 	@missing=0; \
 	for file in $(HANDOFF_SLICE) $(HANDOFF_TOP) $(HANDOFF_REPORTS); do \
@@ -249,6 +296,7 @@ handoff: slice-final slice-views top-final top-views handoff-sdc check-handoff-s
 	  level=$${level_mode%.*}; mode=$${level_mode#*.}; \
 	  $(call check_handoff_sdc,$$level,$$mode,$(HANDOFF)/$$level/$$level_mode.sdc,$(HANDOFF)/$$level,$(HANDOFF)/ffu_slice,$(HANDOFF)/logs/check_$${level}_$${mode}.log); \
 	  result=$$?; \
+	  grep -hE '^handoff-check .* order difference' $(HANDOFF)/logs/check_$${level}_$${mode}.log; \
 	  tail -n 1 $(HANDOFF)/logs/check_$${level}_$${mode}.log; \
 	  grep -hE '^(CHECK|FLOW) FAIL|^handoff-check .* FAIL$$' $(HANDOFF)/logs/check_$${level}_$${mode}.log; \
 	  [ $$result -eq 0 ] || status=1; \

@@ -18,6 +18,9 @@ CHECK_SLICE_DB   ?= build/ffu_slice/place.odb
 CHECK_TOP_DB     ?= build/ffu_top/place.odb
 CHECK_PARASITICS ?= estimate
 
+# Slice views that the top is timed with, when not those of release 1.0
+CHECK_SLICE_VIEWS ?=
+
 # Stitched chain order
 CHECK_SLICE_CHAINS ?= build/ffu_slice/reports/scan_chains.txt
 CHECK_TOP_CHAINS   ?= build/ffu_top/reports/scan_chains.txt
@@ -35,7 +38,7 @@ CHECK_SCRIPTS := scripts/report_common.tcl scripts/export_level.tcl
 define export_level
 	@mkdir -p $(CHECKS)/$(1)
 	@FFU_BLOCK=$(1) FFU_DATABASE=$(2) FFU_OUT=$(CHECKS)/$(1) FFU_PARASITICS=$(CHECK_PARASITICS) \
-	  $(CHECK_PNR) scripts/export_level.tcl > $(CHECKS)/$(1)/export.log 2>&1 \
+	  FFU_SLICE_VIEWS=$(CHECK_SLICE_VIEWS) $(CHECK_PNR) scripts/export_level.tcl > $(CHECKS)/$(1)/export.log 2>&1 \
 	  || { tail -n 20 $(CHECKS)/$(1)/export.log; echo "export of $(1) failed"; exit 1; }
 	@grep -E '^export ' $(CHECKS)/$(1)/export.log
 endef
@@ -94,7 +97,7 @@ clock-report: check-exports scripts/report_clock_tree.tcl
 	  FFU_SPEF=$(call level_spef,ffu_slice),\
 	  scripts/report_clock_tree.tcl) || status=1; \
 	$(call run_check,clock-report,$(CHECKS)/clock_ffu_top.log,FFU_SCOPE=ffu_top FFU_DATABASE=$(CHECK_TOP_DB) \
-	  FFU_SPEF=$(call level_spef,ffu_top),\
+	  FFU_SPEF=$(call level_spef,ffu_top) FFU_SLICE_VIEWS=$(CHECK_SLICE_VIEWS),\
 	  scripts/report_clock_tree.tcl) || status=1; \
 	$(call run_check,clock-report,$(CHECKS)/clock_flat.log,FFU_SCOPE=flat $(CHECK_FLAT_ENV),\
 	  scripts/report_clock_tree.tcl) || status=1; \

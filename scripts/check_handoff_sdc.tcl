@@ -12,8 +12,20 @@ set spef    [check::require_file [check::env FFU_SPEF]]
 set sdc     [check::require_file [check::env FFU_SDC]]
 set figures [check::require_file [check::env FFU_FIGURES]]
 
+# Parasitics before the constraints, as the flow reads them, and in a
+# second session after them
+set order [check::env FFU_ORDER wires_first]
+if {$order ni {wires_first constraints_first}} {
+    check::stop "unknown read order $order"
+}
+
 # Slack may differ from the writing session by the rounding of write_sdc.
 set tolerance 0.05
+
+# Both orders read the same text, so the timer's noise is all that may
+# part them. A register or a value picked on other wires moves a port by
+# whole ps.
+set order_tolerance 0.1
 
 check::begin handoff-check "$level $mode" [check::short $sdc]
 
@@ -34,33 +46,43 @@ set commands {
 }
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
              all_inputs all_outputs all_clocks all_registers list}
-set channel [open $sdc]
-set text [read $channel]
-close $channel
-set faults 0
-set number 0
-foreach line [split [regsub -all {\\\n\s*} $text { }] "\n"] {
-    incr number
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-        continue
-    }
-    set bare $line
-    while {[regsub -all {\{[^{}]*\}} $bare {} bare]} {}
-    set resolved [expr {[lindex [split $line] 0] in $commands && [string first {$} $bare] < 0}]
-    foreach {-> query} [regexp -all -inline {\[\s*([^\s\]]+)} $bare] {
-        if {$query ni $queries} {
-            set resolved 0
+if {$order eq "wires_first"} {
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    set faults 0
+    set number 0
+    foreach line [split [regsub -all {\\\n\s*} $text { }] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set bare $line
+        while {[regsub -all {\{[^{}]*\}} $bare {} bare]} {}
+        set resolved [expr {[lindex [split $line] 0] in $commands && [string first {$} $bare] < 0}]
+        foreach {-> query} [regexp -all -inline {\[\s*([^\s\]]+)} $bare] {
+            if {$query ni $queries} {
+                set resolved 0
+            }
+        }
+        if {!$resolved} {
+            if {$faults < 5} {
+                check::note "statement $number is not a resolved SDC command: [string range $line 0 100]"
+            }
+            incr faults
         }
     }
-    if {!$resolved} {
-        if {$faults < 5} {
-            check::note "statement $number is not a resolved SDC command: [string range $line 0 100]"
-        }
-        incr faults
-    }
+    check::figure "unresolved statements" $faults "" 0 [expr {$faults == 0}]
+
+    # Constraints first, in a session of its own that ends before this
+    # one loads the design
+    set other_slacks [file dirname $figures]/[file rootname [file tail $sdc]].order.slacks
+    handoff::session [info script] [list FFU_ORDER constraints_first FFU_PORT_SLACKS $other_slacks] \
+        [file rootname $other_slacks].log
+    set other [handoff::read_figures $other_slacks]
+    file delete $other_slacks
 }
-check::figure "unresolved statements" $faults "" 0 [expr {$faults == 0}]
 
 # ==========================================================================
 # Fresh session on the final netlist
@@ -83,16 +105,31 @@ ffu::read_physical $macros $block_lefs
 ffu::read_timing $macros $block_libs
 read_verilog $netlist
 link_design $level
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
 
 # Any message while the file is read fails it, a warning of an object
 # that matches nothing first of all
+if {$order eq "wires_first"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
 utl::teeStringBegin
 set failed [catch {read_sdc $sdc} message]
 set log [utl::teeStringEnd]
 set messages [regexp -all -inline -line {^\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $log]
+
+# A file that fails to read is timed as far as it was read in this
+# order, and the error counts among its messages
+if {$order ne "wires_first"} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    set slacks [handoff::port_slacks]
+    dict set slacks "read messages" [expr {[llength $messages] + $failed}]
+    handoff::write_figures $slacks [check::path [check::env FFU_PORT_SLACKS]]
+    exit
+}
+
 set unmatched [lsearch -all -inline -regexp $messages {not found}]
 foreach line [lrange $messages 0 9] {
     check::note "while reading: $line"
@@ -104,6 +141,54 @@ if {$failed} {
 }
 if {[llength $messages] > 0} {
     check::finish
+}
+
+# ==========================================================================
+# Port slacks of the two orders
+# ==========================================================================
+
+set other_messages [dict get $other "read messages"]
+dict unset other "read messages"
+check::figure "messages, constraints first" $other_messages "" 0 [expr {$other_messages == 0}]
+
+set slacks [handoff::port_slacks]
+if {[dict size $slacks] != [dict size $other]} {
+    check::stop "[dict size $slacks] port slacks with the wires first, [dict size $other] with the constraints first"
+}
+set worst {max 0.0 min 0.0}
+set moved {max {} min {}}
+set compared 0
+dict for {key slack} $slacks {
+    lassign $key corner side port
+    if {![dict exists $other $key]} {
+        check::stop "no $corner $side slack of port $port with the constraints first"
+    }
+    set then [dict get $other $key]
+    if {$slack ne "none"} {
+        incr compared
+    }
+    if {$slack eq "none" || $then eq "none"} {
+        set difference [expr {$slack eq $then ? 0.0 : "Inf"}]
+    } else {
+        set difference [expr {abs($slack - $then)}]
+    }
+    if {$difference > $order_tolerance} {
+        dict lappend moved $side "$port $corner $then/$slack"
+    }
+    if {$difference > [dict get $worst $side]} {
+        dict set worst $side $difference
+    }
+}
+check::figure "port slacks compared" $compared "" "> 0" [expr {$compared > 0}]
+foreach {side label} {max setup min hold} {
+    set ports [dict get $moved $side]
+    if {[llength $ports] > 0} {
+        check::note "$label slack moves with the read order at [llength $ports] ports and corners\
+            (constraints first/wires first, ps), first: [lrange $ports 0 2]"
+    }
+    set difference [dict get $worst $side]
+    check::figure_digits "order difference, $label" $difference 3 ps "<= $order_tolerance" \
+        [expr {$difference <= $order_tolerance}]
 }
 
 # ==========================================================================

@@ -18,14 +18,7 @@ proc handoff::figures {} {
                 [format %.2f [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]]
             foreach {label objects} [list inputs [list -from [all_inputs -no_clocks]] \
                                           outputs [list -to [all_outputs]]] {
-                set worst none
-                foreach end [find_timing_paths -path_delay $side -corner $corner {*}$objects \
-                                 -group_path_count 1] {
-                    set slack [get_property $end slack]
-                    if {$worst eq "none" || $slack < $worst} {
-                        set worst $slack
-                    }
-                }
+                set worst [handoff::worst_slack $corner $side $objects]
                 if {$worst ne "none"} {
                     set worst [format %.2f $worst]
                 }
@@ -34,6 +27,61 @@ proc handoff::figures {} {
         }
     }
     return $figures
+}
+
+# Worst slack of the paths that the options select, or "none"
+proc handoff::worst_slack {corner side objects} {
+    set worst none
+    foreach end [find_timing_paths -path_delay $side -corner $corner {*}$objects -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "none" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Slack of every port at both corners, setup and hold, keyed by corner,
+# side and port
+proc handoff::port_slacks {} {
+    set slacks {}
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            foreach port [all_inputs -no_clocks] {
+                dict set slacks "$corner $side [get_full_name $port]" \
+                    [handoff::worst_slack $corner $side [list -from $port]]
+            }
+            foreach port [all_outputs] {
+                dict set slacks "$corner $side [get_full_name $port]" \
+                    [handoff::worst_slack $corner $side [list -to $port]]
+            }
+        }
+    }
+    return $slacks
+}
+
+# The same script in a second session, with the given environment on top
+# of this one
+proc handoff::session {script settings log} {
+    set saved {}
+    dict for {name value} $settings {
+        if {[info exists ::env($name)]} {
+            dict set saved $name $::env($name)
+        }
+        set ::env($name) $value
+    }
+    set failed [catch {exec [info nameofexecutable] -exit -no_init -threads [sta::thread_count] \
+                           $script > $log 2>@1}]
+    dict for {name value} $settings {
+        if {[dict exists $saved $name]} {
+            set ::env($name) [dict get $saved $name]
+        } else {
+            unset ::env($name)
+        }
+    }
+    if {$failed} {
+        check::stop "second session of [file tail $script] failed, see [check::short $log]"
+    }
 }
 
 proc handoff::write_figures {figures file} {

@@ -56,6 +56,19 @@ proc check::short {name} {
 # the LEF files first, an .odb carries them.
 proc check::open_level {level database {corners {slow SS fast FF}}} {
     uplevel #0 [list source $check::root/flow/$level/setup.tcl]
+
+    # The top's settings name the slice views of release 1.0. A later
+    # release gives its own in FFU_SLICE_VIEWS.
+    if {$level eq "ffu_top" && [info exists ::env(FFU_SLICE_VIEWS)] && $::env(FFU_SLICE_VIEWS) ne ""} {
+        set views [check::path $::env(FFU_SLICE_VIEWS)]
+        set ::ffu::slice_views $views
+        set ::ffu::slice_lef   [check::require_file $views/ffu_slice.lef]
+        set ::ffu::slice_libs  [dict create \
+            slow [list [check::require_file $views/ffu_slice_SS.lib]] \
+            fast [list [check::require_file $views/ffu_slice_FF.lib]]]
+        check::note "slice views of [check::short $views]"
+    }
+
     set file [check::require_file $database]
     if {[file extension $file] eq ".def"} {
         if {$level eq "ffu_top"} {
@@ -317,4 +330,22 @@ proc check::finish {} {
         exit 1
     }
     puts "$check::job $check::scope PASS"
+}
+
+# A figure given to a set number of decimals, for limits finer than the
+# one decimal of check::figure
+proc check::figure_digits {name value digits unit {limit ""} {passed -}} {
+    if {[string is double -strict $value]} {
+        set value [format %.${digits}f $value]
+    }
+    if {$passed eq "-"} {
+        set verdict ""
+    } elseif {$passed} {
+        set verdict pass
+    } else {
+        set verdict FAIL
+        incr check::failed
+    }
+    puts [format "%-12s %-10s %-40s %-38s %10s %-4s %-16s %s" \
+        $check::job $check::scope $check::source $name $value $unit $limit $verdict]
 }

@@ -28,6 +28,13 @@ check::read_parasitics $spef
 check::constrain $source $level 1
 check::note "constraints of constraints/$level.$mode.sdc on [check::short $spef], clocks propagated"
 
+# Constraints that the release adds to every mode, such as its fanout limit
+set extras [expr {[info exists ::env(FFU_EXTRA_SDC)] ? $::env(FFU_EXTRA_SDC) : ""}]
+foreach extra $extras {
+    check::read_constraints [check::require_file $extra]
+    check::note "and [check::short $extra]"
+}
+
 # ==========================================================================
 # Constraints and reference slacks
 # ==========================================================================
