@@ -16,6 +16,23 @@ ffu_slice,setup_slack_ns,0.032926
 ffu_slice,synth_cells,15318
 ffu_slice,timed_endpoints,9409
 ffu_slice,wire_length_um,122866
+ffu_slice_fanout,bench_bwd_beat_cycles_per_item,4
+ffu_slice_fanout,bench_bwd_cycles_per_item,4
+ffu_slice_fanout,bench_cycles,6188
+ffu_slice_fanout,bench_fwd_beat_cycles_per_item,4
+ffu_slice_fanout,bench_fwd_cycles_per_item,4
+ffu_slice_fanout,cell_area_um2,2296.89
+ffu_slice_fanout,core_area_um2,9221.09
+ffu_slice_fanout,die_area_um2,10111.3
+ffu_slice_fanout,excepted_endpoints,0
+ffu_slice_fanout,exceptions,3
+ffu_slice_fanout,hold_slack_ns,0.010029
+ffu_slice_fanout,period_ns,1.176
+ffu_slice_fanout,power_mw,58.2412
+ffu_slice_fanout,setup_slack_ns,0.034911
+ffu_slice_fanout,synth_cells,15318
+ffu_slice_fanout,timed_endpoints,9409
+ffu_slice_fanout,wire_length_um,123550
 ffu_top,bench_bwd_beat_cycles_per_item,4
 ffu_top,bench_bwd_cycles_per_item,3.982
 ffu_top,bench_cycles,13258
@@ -34,3 +51,21 @@ ffu_top,setup_slack_ns,0.026909
 ffu_top,synth_cells,19229
 ffu_top,timed_endpoints,36219
 ffu_top,wire_length_um,363176
+ffu_top_fanout,bench_bwd_beat_cycles_per_item,4
+ffu_top_fanout,bench_bwd_cycles_per_item,3.982
+ffu_top_fanout,bench_cycles,13258
+ffu_top_fanout,bench_fwd_beat_cycles_per_item,4
+ffu_top_fanout,bench_fwd_cycles_per_item,3.982
+ffu_top_fanout,cell_area_um2,5341.34
+ffu_top_fanout,core_area_um2,61875
+ffu_top_fanout,die_area_um2,68005.8
+ffu_top_fanout,excepted_endpoints,4
+ffu_top_fanout,exceptions,7
+ffu_top_fanout,hold_slack_ns,0.010454
+ffu_top_fanout,max_delays_ns,0.4
+ffu_top_fanout,period_ns,1.176
+ffu_top_fanout,power_mw,252.39
+ffu_top_fanout,setup_slack_ns,0.024227
+ffu_top_fanout,synth_cells,19229
+ffu_top_fanout,timed_endpoints,36219
+ffu_top_fanout,wire_length_um,364917

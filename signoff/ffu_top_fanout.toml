@@ -24,8 +24,8 @@ gds   = "$layout/final/ffu_top.gds"
 # --------------------------------------------------------------------------
 [frozen]
 start  = "build/ffu_top/final/ffu_top.def"
-keep   = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 copies drivers and adds buffers on nets over the fanout limit, and the routed timing repair resizes cells after it; the clock tree gains a copy of one root buffer, no start cell moves, and fill is laid anew, so base layers and wires are not kept"
+keep   = ["logic", "ports", "pins", "pin_order", "outline"]
+reason = "release 1.1 copies drivers and adds buffers on nets over the fanout limit, and the routed timing repair resizes cells after it; the clock tree gains a copy of one root buffer, the repair's legalization moves five start cells by at most 0.16 um, and fill is laid anew, so clock tree, placement, base layers and wires are not kept"
 
 [timing]
 max_fanout = 32
