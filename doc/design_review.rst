@@ -150,3 +150,45 @@ judges against the design specification, section 4.1, outside sign-off.
      - lane 1 pair-output load enable of slice 0 stuck on
      - top bench
      - survives, inside the bar of the top (19 of 20)
+
+4 Release 1.1
+=============
+
+The reports of release 1.0 showed the following gaps, which release 1.1
+closes. Release 1.1 is release 1.0 with a fanout ECO on its routed
+databases. The RTL, constraints and layout scripts of 1.0 are unchanged.
+
+.. list-table:: Release 1.1
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - H1
+     - Neither Liberty nor the SDC limits fanout, so sign-off's electrical check judges none; 74 nets of the slice and 156 of the top drive over 32 loads.
+     - medium
+     - A limit of 32, derived in the design specification, section 7.2, in a constraint file that release 1.1 adds to every mode of both levels; an ECO on 1.0's routed databases copies the drivers of the nets over it.
+     - 1.0's slice fails the limit on 50 pins (R17); ECO trials (R18); release 1.1 passes electrical and frozen at both levels (R19, R20).
+   * - H2
+     - Sign-off's rtl check of the top rests 6 of 26,567 compare points on random cycles, and no routed top netlist is proved.
+     - medium
+     - The equivalence checker proves the routed slice and top netlists equal to the RTL, scan outputs stripped and scan enable held at 0, in ``make signoff``, with a failing case.
+     - All 1,121 compare points of the routed top proved, 1.0 (R17) and 1.1 (R20).
+   * - H3
+     - Port slacks of the hand-off constraints were said to move by up to 16.7 ps with the order in which SPEF and constraints are read.
+     - medium
+     - Measured: the hand-off files, which name a fixed reference register, read the same either way (0.000 ps); the order effect is the flow's own constraints', whose register is chosen while they are read. The read-back check reads every hand-off file both ways and fails on any port slack that moves by over 0.1 ps, with a failing case.
+     - ``make handoff`` of release 1.1 (R20).
+   * - H4
+     - The integration notes gave the power of an older run, and said that the SRAMs count with the requirements' figures, while sign-off adds those figures to the macros' Liberty power.
+     - low
+     - Every figure of the notes comes from the release run, with power split by standard cells, clock, macro Liberty power and added figures.
+     - Integration notes, sections 2 to 6 (R20).
+   * - H5
+     - Sign-off's DRC judges 36 of the slice's 112 windows of 10 um and 144 of the top's 720, and no document said so.
+     - low
+     - Stated in the README and the integration notes; the release runs the drc check alone on two more draws of windows of each level.
+     - ``make release`` (R20).

@@ -11,9 +11,10 @@ copies of the hardened slice ``ffu_slice`` and two segment-table SRAMs. The
 chip carries sixteen of them, one beside each matrix-engine cluster, and
 times every copy against the block's own timing views. Ports, registers and
 formats are in the Polegate-FFU interface specification, and the structure,
-clocking and floorplan in the Polegate-FFU design specification. Figures in
-this document name the run that made them, and those that rest on the
-macros' typical-only timing and power views are estimates.
+clocking and floorplan in the Polegate-FFU design specification. These
+notes describe release 1.1 (section 9). Every figure in them comes from its
+release run, record R20, unless it names another run, and those that rest
+on the macros' typical-only timing and power views are estimates.
 
 The block needs the following from the chip, and gives the chip the views of
 section 8.
@@ -88,23 +89,23 @@ two, and all AXI paths are single-cycle paths of the divided clock, with the
 
 The block builds its own clock trees. The insertion delays below are the
 late arrivals from the ``clk`` pin at SS with the 5% derates, on the routed
-and extracted levels (flat clock report of run R08). The chip's clock tree
-ends at the ``clk`` pin and needs no allowance beyond them.
+and extracted levels (flat clock report of the hand-off). The chip's clock
+tree ends at the ``clk`` pin and needs no allowance beyond them.
 
 .. table:: Insertion delay per clock, SS
 
    =======================  ============  ============  ============  ==========
    Clock                    Min (ps)      Mean (ps)     Max (ps)      Skew (ps)
    =======================  ============  ============  ============  ==========
-   core_clk, all registers  408.0         427.5         442.8         34.8
-   axil_clk                 436.9         440.5         442.5         5.6
+   core_clk, all registers  408.0         427.6         452.2         44.2
+   axil_clk                 436.9         440.6         442.6         5.6
    slice clock pins (top)   144.5         146.7         149.0         4.5
    =======================  ============  ============  ============  ==========
 
 The divider flop, the source register of ``axil_clk``, is clocked about
-240 ps ahead of the other registers, at 198.3 ps, so that the divided clock's
+230 ps ahead of the other registers, at 198.3 ps, so that the divided clock's
 own tree brings the AXI registers level with the core registers. It is part
-of a clock path and is left out of the skew above, which is 244.5 ps with it
+of a clock path and is left out of the skew above, which is 253.9 ps with it
 counted in (record R10). Its data paths (its own toggle, the clear from the
 reset control, and the ``phase`` and ``axil_phase`` registers) are timed
 with its real arrival in every mode and corner.
@@ -183,10 +184,31 @@ whole height of the die. M8 straps of the same width and pitch cross them.
 M7 straps join the mesh to the cells of the south strip every 10.8 um, and
 to the slices' M6 supply pins every 2.7 um.
 
-The block draws 235.5 mW in the sustained workload of the testbench, of
-which each slice draws 54.0 mW (sign-off power of run R08, at the typical
-corner). The SRAMs count with the fixed figures of the requirements, so the
-total is an estimate.
+The block draws 252.4 mW in the sustained workload of the testbench, of
+which each slice draws 58.2 mW (sign-off power at the typical corner). The
+SRAMs have no power model of their own. Sign-off takes each SRAM's Liberty
+power and adds to it the figure that the requirements give for that SRAM
+(1.5 mW for a 256x32, 2.0 mW for a 128x64 register file and 4.0 mW for a
+2048x39). The analysis therefore carries more SRAM power than the
+requirements state, 147.0 mW of Liberty power on top of their 74.0 mW, and
+every power and IR-drop figure is an estimate. The split is given below.
+
+.. table:: Power in the workload, TT (mW, estimates)
+
+   ==================================  ==========  ==========  ==============
+   Part                                One slice   Top alone   Whole block
+   ==================================  ==========  ==========  ==============
+   Standard cells, clock tree          1.15        1.84        6.44
+   Standard cells, registers           2.11        2.75        11.19
+   Standard cells, other logic         2.95        2.00        13.80
+   SRAMs, Liberty power                35.54       4.83        146.99
+   SRAMs, figures of the requirements  16.50       8.00        74.00
+   Total                               58.24       19.42       252.39
+   ==================================  ==========  ==========  ==============
+
+The slice holds three 256x32 SRAMs and six 128x64 register files, and the
+top two 2048x39 SRAMs. The whole block counts each slice at its own run's
+58.24 mW, and its parts are rounded.
 
 The static IR-drop limit of 2% a rail is shared between the levels, since
 their drops add. The slice keeps its own drop, from its M6 pins to every
@@ -194,13 +216,13 @@ cell, under 0.5%, and the top keeps the drop from the bumps to every cell
 and slice pin under 1.5%. Drop outside the block, in the package and the
 chip's bumps, is not part of either share.
 
-.. table:: Static IR drop at 235.5 mW (estimates)
+.. table:: Static IR drop at 252.4 mW (estimates)
 
    =========  ============  ==========  ==================  ====================
    Level      Share         VDD         VSS                 Run
    =========  ============  ==========  ==================  ====================
-   slice      0.5%          0.30%       0.29%               slice sign-off, R08
-   top        1.5%          1.17%       1.17%               top sign-off, R08
+   slice      0.5%          0.30%       0.35%               slice sign-off, R20
+   top        1.5%          1.26%       1.26%               top sign-off, R20
    =========  ============  ==========  ==================  ====================
 
 The top's analysis assumes the chip's bump array over the block, as given
@@ -222,7 +244,7 @@ chip's own.
    Pad                          16 um square, joined to the M9 straps of its
                                 own rail below it
    Bumps over the block         30 VDD and 30 VSS
-   Drop it gives                1.17% a rail at the top, 1.47% with the
+   Drop it gives                1.26% a rail at the top, 1.61% with the
                                 slice's own drop
    ===========================  ===============================================
 
@@ -230,7 +252,7 @@ chip's own.
 ============
 
 The items below are open, with their best figure and cause. The pending list
-of the sign-off configuration holds the first two.
+of the sign-off configurations holds the first two.
 
 .. table:: Open items
 
@@ -242,12 +264,19 @@ of the sign-off configuration holds the first two.
                                  reached on a turned SRAM with the kit's rules
                                  (records R02 and R09).
    Slice mutant verdict          the slice's control mutants meet sign-off's bar
-                                 only when its analysis decides two of them within
-                                 a fixed CPU limit (15 of 20 in record R13, 13 of
-                                 20 in R15). The design is unaffected.
-   SRAM views                    typical-only timing and fixed power figures, so
-                                 SRAM-based timing, power and IR figures are
-                                 estimates
+                                 only when its analysis decides enough of them
+                                 within a fixed CPU limit (13 or 14 of 20 by run,
+                                 records R15, R17, R19 and R20). The design is
+                                 unaffected.
+   SRAM views                    typical-only timing, and Liberty power plus the
+                                 requirements' figures, so SRAM-based timing,
+                                 power and IR figures are estimates
+   DRC coverage                  sign-off's DRC judges a draw of windows of
+                                 10 um in each run, 36 of the slice's 112 and
+                                 144 of the top's 720. The release run judged
+                                 two more draws of each level (record R20).
+                                 The router found no violation on either whole
+                                 layout.
    ============================  ===================================================
 
 8 Hand-off views
@@ -272,7 +301,8 @@ is written by the flow from the routed databases, never edited by hand.
    SPEF                          extracted parasitics, one file for every
                                  corner, since the kit has one rule set
    SDC                           functional and shift constraints with the port
-                                 budgets, every value resolved
+                                 budgets and the fanout limit, every value
+                                 resolved
    ============================  ===============================================
 
 The folder ``reports`` holds the flat timing of both levels together and the
@@ -300,3 +330,30 @@ limit of release 1.1, 32 loads.
 The SRAMs have typical timing views only, which stand in at every corner,
 so every timing model is an estimate, and so is every figure of a path that
 starts or ends at an SRAM. Each top library and each such figure says so.
+
+9 Releases
+==========
+
+Release 1.1 is release 1.0 with a fanout ECO on its routed databases. The
+RTL, constraints and layout scripts of release 1.0 are unchanged, and make
+still builds its databases, which are the ECO's start. The ECO brings every
+net of both levels within 32 loads (design specification, section 7.2) by
+copying the drivers of the nets over the limit, each copy taking a band of
+the loads, and by buffering the rest. It then legalizes the new cells,
+routes the changed nets, repairs timing on the extracted wires and lays the
+fill again. No port, pin, outline or register changes.
+
+.. table:: Release 1.1 against release 1.0
+
+   ==============================  ==============  ==============
+   Figure                          Slice           Top
+   ==============================  ==============  ==============
+   Nets over 32 loads, 1.0         74              156
+   Cells added / moved             78 / 0          206 / 5
+   Setup, 1.0 and 1.1 (ps)         +32.9 / +34.9   +26.9 / +24.2
+   Hold, 1.0 and 1.1 (ps)          +10.0 / +10.0   +10.5 / +10.5
+   ==============================  ==============  ==============
+
+Release 1.0's figures are those of record R17. The hand-off views of
+section 8 are release 1.1's, and every hand-off constraint file sets the
+fanout limit.
