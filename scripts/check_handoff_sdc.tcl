@@ -45,7 +45,7 @@ set commands {
     set_max_fanout
 }
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
-             all_inputs all_outputs all_clocks all_registers list}
+             all_inputs all_outputs all_clocks all_registers current_design list}
 if {$order eq "wires_first"} {
     set channel [open $sdc]
     set text [read $channel]
