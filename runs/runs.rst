@@ -11,7 +11,8 @@ slow corner (SS) for setup and at the fast corner (FF) for hold, with 5%
 derates and the locked uncertainties. Figures that rest on the macros'
 typical-only views are estimates. A record of each run that decided
 something is in the file of the same name. ``signoff.csv`` holds the main
-figures that sign-off recorded, last after run R12, which later runs are held to.
+figures that sign-off recorded, for release 1.0's configurations after run
+R12 and for release 1.1's after run R19, which later runs are held to.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -224,3 +225,39 @@ figures that sign-off recorded, last after run R12, which later runs are held to
      - 0
      - 0 beyond stock
      - 5,310
+   * - R17
+     - both
+     - release 1.0 rebuilt, SIGNOFF PASS at both levels; the fanout limit fails 50 and 90 pins on it
+     - +26.9
+     - 0
+     - +10.5
+     - 0
+     - 0 beyond stock
+     - 5,310
+   * - R18
+     - both
+     - fanout ECO trials on 1.0's routed databases, four on the slice, one on the top
+     - +24.7 (ECO session)
+     - 0
+     - +10.8
+     - n/a
+     - 0 (router)
+     - 5,341
+   * - R19
+     - both
+     - release 1.1, first whole sign-off runs; slice mutants 13 then 14 of 20, top frozen placement
+     - +24.2
+     - 0
+     - +10.5
+     - 0
+     - 0 beyond stock
+     - 5,341
+   * - R20
+     - both
+     - release run of 1.1 from a clean clone: SIGNOFF PASS at all four configurations and at the release bars
+     - +24.2
+     - 0
+     - +10.5
+     - 0
+     - 0 beyond stock
+     - 5,341
