@@ -59,12 +59,13 @@ TOP_NETLIST   := build/ffu_top/synth/ffu_top.v
 # change. synth.sum holds their hashes (stamp, in the root Makefile) and is
 # rewritten only when one differs. A source edited during a run changes
 # the hashes again, so the next make synthesizes anew.
-# $(1) top, $(2) sources, $(3) constraints, $(4) black boxes
+# $(1) top, $(2) sources, $(3) constraints, $(4) black boxes, $(5) macro
+# libraries when not those of release 1.x
 define synthesize
 	mkdir -p $(@D)
 	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_BLACKBOX='$(4)' \
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_OUT='$(@D)' SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_MACRO_LIBS='$(or $(5),$(MACRO_LIBS))' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	$(SYNTH) --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 \
 	  || { tail -n 20 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log || true
@@ -89,6 +90,22 @@ build/ffu_top/synth/synth.sum: $(TOP_SOURCES) constraints/ffu_top.func.sdc $(SYN
 # Slice as a black box
 $(TOP_NETLIST): build/ffu_top/synth/synth.sum
 	$(call synthesize,ffu_top,$(TOP_SOURCES),constraints/ffu_top.func.sdc,ffu_slice)
+
+# Wide derivative: the segment table in 256x64 banks, the slice as in 1.x
+WIDE_MACRO_NAMES := fakeram7_256x32 fakeregfile_128x64 fakeram_256x64
+WIDE_MACRO_LIBS  := $(foreach macro,$(WIDE_MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+TOP_WIDE_SOURCES := $(filter-out rtl/top/ffu_sram_2048x39.v,$(TOP_SOURCES)) $(call rtl_files,rtl/wide)
+TOP_WIDE_NETLIST := build/ffu_top_wide/synth/ffu_top.v
+
+.PHONY: synth-top-wide
+
+synth-top-wide: $(TOP_WIDE_NETLIST)
+
+build/ffu_top_wide/synth/synth.sum: $(TOP_WIDE_SOURCES) constraints/ffu_top_wide.func.sdc $(SYNTH_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_WIDE_NETLIST): build/ffu_top_wide/synth/synth.sum
+	$(call synthesize,ffu_top,$(TOP_WIDE_SOURCES),constraints/ffu_top_wide.func.sdc,ffu_slice,$(WIDE_MACRO_LIBS))
 
 # --------------------------------------------------------------------------
 # Equivalence, synthesized netlist against the RTL
