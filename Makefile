@@ -209,6 +209,7 @@ top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb $(TOP)/final/ffu_top.gds
 
 include flow/eco.mk
+include flow/wide.mk
 include flow/handoff.mk
 
 # ==========================================================================

@@ -1,0 +1,258 @@
+# ==========================================================================
+# floorplan.tcl : outline, slices, banks and pins of the wide top
+# ==========================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+ffu::open_netlist
+ffu::read_constraints $::ffu::sdc
+
+# ==========================================================================
+# Sizes
+# ==========================================================================
+
+set banks  [ffu::macros fakeram_256x64]
+set slices [ffu::macros ffu_slice]
+if {[llength $banks] != 16 || [llength $slices] != 4} {
+    ffu::fail "expected 16 fakeram_256x64 and 4 ffu_slice, found [llength $banks] and [llength $slices]"
+}
+set slice_w [ffu::um [[[lindex $slices 0] getMaster] getWidth]]
+set slice_h [ffu::um [[[lindex $slices 0] getMaster] getHeight]]
+set bank_w  [ffu::um [[[lindex $banks 0] getMaster] getWidth]]
+set bank_h  [ffu::um [[[lindex $banks 0] getMaster] getHeight]]
+
+set bank_area   [ffu::macro_area fakeram_256x64]
+set cell_area   [ffu::scan_cell_area]
+set region_need [expr {($bank_area + $cell_area) / $::ffu::utilization}]
+
+# A bank stands at the strip's full height, with a halo above and below.
+# The slice row and its channels are not part of the top's region, so the
+# core width follows from the region's area at the target utilization.
+set pin_halo   1.62
+set other_halo 0.54
+set slice_gap  2.16
+set margin     $::ffu::margin
+set strip_h    [ffu::round_up [expr {$bank_h + 2 * $other_halo}] $::ffu::macro_grid]
+set core_h     [expr {$slice_h + $slice_gap + $strip_h}]
+set row_w      [expr {4 * $slice_w + 3 * $::ffu::slice_channel}]
+set core_w     [ffu::round_up [expr {($region_need + $row_w * $slice_h) / $core_h}] 0.432]
+set ends_w     [expr {($core_w - $row_w) / 2.0}]
+set die_w      [expr {$core_w + 2 * $margin}]
+set die_h      [expr {$core_h + 2 * $margin}]
+set aspect     [expr {$die_w / $die_h}]
+
+puts [format "top sizes: banks %.1f um2, cells with scan %.1f um2, region %.1f um2 needed" \
+    $bank_area $cell_area $region_need]
+puts [format "top core %.3f x %.3f um, die %.3f x %.3f um (%.2f:1), strip %.3f um high, slices %.3f x %.3f um, ends %.2f um" \
+    $core_w $core_h $die_w $die_h $aspect $strip_h $slice_w $slice_h $ends_w]
+if {$aspect < $::ffu::min_aspect || $aspect > $::ffu::max_aspect} {
+    ffu::fail [format "die aspect %.2f outside %.2f to %.2f" $aspect $::ffu::min_aspect $::ffu::max_aspect]
+}
+
+# ==========================================================================
+# Outline, rows and tracks
+# ==========================================================================
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_w $die_h] \
+    -core_area [list $margin $margin [expr {$margin + $core_w}] [expr {$margin + $core_h}]] \
+    -site $::ffu::site
+source $::ffu::platform/openRoad/make_tracks.tcl
+
+set core_x1   $margin
+set core_x2   [expr {$margin + $core_w}]
+set core_y1   $margin
+set core_y2   [expr {$margin + $core_h}]
+set strip_top [expr {$core_y1 + $strip_h}]
+
+# ==========================================================================
+# Slice row
+# ==========================================================================
+
+set row_x1 [ffu::round_down [expr {$core_x1 + $ends_w}] 0.432]
+set x $row_x1
+set spans {}
+foreach slice $slices {
+    ffu::place_macro_at $slice $x [expr {$core_y2 - $slice_h}] R0
+    lappend spans [list $x [expr {$x + $slice_w}]]
+    set x [expr {$x + $slice_w + $::ffu::slice_channel}]
+}
+set row_x2 [expr {$x - $::ffu::slice_channel}]
+
+# ==========================================================================
+# Banks
+# ==========================================================================
+
+# Bank k of table a (start and length) and bank k of table b (timestamp)
+# are read at one address. Bank names carry the table and the bank index.
+set by_name [dict create]
+foreach bank $banks {
+    if {![regexp {u_seg_ram_([ab])\.bank\\?\[([0-7])\\?\]} [$bank getName] -> table index]} {
+        ffu::fail "bank [$bank getName] has no table and index in its name"
+    }
+    dict set by_name $table$index $bank
+}
+if {[dict size $by_name] != 16} {
+    ffu::fail "banks not found by table and index: [dict keys $by_name]"
+}
+
+# A bank with its pins west is R0, with its pins east MY
+proc place_bank {name x y pins} {
+    set orient [expr {$pins eq "east" ? "MY" : "R0"}]
+    ffu::place_macro_at [dict get $::by_name $name] $x $y $orient
+}
+
+# Under each slice, banks a and b of one index face a shared pin channel.
+# The outer slices have their pair on the outer side, the inner slices on
+# the west and east side of the row's middle, where the third bank under
+# each of them faces the middle of the strip, and the walker beside it.
+set pair_w [expr {2 * $bank_w + $::ffu::bank_channel}]
+set gap    [expr {2 * $other_halo}]
+lassign [lindex $spans 0] s0_x1 s0_x2
+lassign [lindex $spans 1] s1_x1 s1_x2
+lassign [lindex $spans 2] s2_x1 s2_x2
+lassign [lindex $spans 3] s3_x1 s3_x2
+
+set x [ffu::round_up $s0_x1 0.048]
+place_bank a0 $x $core_y1 east
+place_bank b0 [expr {$x + $bank_w + $::ffu::bank_channel}] $core_y1 west
+
+set x [ffu::round_up $s1_x1 0.048]
+place_bank a1 $x $core_y1 east
+place_bank b1 [expr {$x + $bank_w + $::ffu::bank_channel}] $core_y1 west
+place_bank a4 [ffu::round_up [expr {$x + $pair_w + $gap}] 0.048] $core_y1 east
+
+set x [ffu::round_down [expr {$s2_x2 - $pair_w}] 0.048]
+place_bank a2 $x $core_y1 east
+place_bank b2 [expr {$x + $bank_w + $::ffu::bank_channel}] $core_y1 west
+place_bank b4 [ffu::round_down [expr {$x - $gap - $bank_w}] 0.048] $core_y1 west
+
+set x [ffu::round_down [expr {$s3_x2 - $pair_w}] 0.048]
+place_bank a3 $x $core_y1 east
+place_bank b3 [expr {$x + $bank_w + $::ffu::bank_channel}] $core_y1 west
+
+# The rest stand three high at the die's ends, pins toward the slice row
+set step [expr {$bank_h + $::ffu::bank_gap}]
+foreach index {5 6 7} level {0 1 2} {
+    set y [expr {$core_y1 + $level * $step}]
+    place_bank a$index $core_x1 $y east
+    place_bank b$index [ffu::round_down [expr {$core_x2 - $bank_w}] 0.048] $y west
+}
+if {$core_y1 + 3 * $step - $::ffu::bank_gap > $core_y2} {
+    ffu::fail "the end columns of banks do not fit the core's height"
+}
+
+# Halos, wider on the pin side
+foreach bank $banks {
+    set halo [dict create west $other_halo south $other_halo east $other_halo north $other_halo]
+    dict set halo [ffu::pin_side $bank] $pin_halo
+    ffu::set_halo $bank {*}[dict values $halo]
+}
+
+# Rows leave the bank keep-outs and the slice row with its channels and
+# the wiring gap under it. The slice row keeps a halo too, or the rails
+# beside it would touch the slice edge.
+set slice_halo 0.54
+set cut_boxes [list [list [expr {$row_x1 - $slice_halo}] $strip_top [expr {$row_x2 + $slice_halo}] $core_y2]]
+puts "rows cut at macro keep-outs: [ffu::cut_rows_at_keepouts $cut_boxes]"
+
+# ==========================================================================
+# Port stages under their slices
+# ==========================================================================
+
+# Cells of each port stage
+set units [ffu::cell_units]
+set stages [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $units $name] && [dict get $units $name] in $::ffu::port_stages} {
+        dict lappend stages [dict get $units $name] $inst
+    }
+}
+
+# Free part of a slice's span in the strip, beside its banks
+proc free_span {x1 x2} {
+    set free [list [list $x1 $x2]]
+    foreach bank [ffu::macros fakeram_256x64] {
+        set keep [ffu::keepout $bank]
+        set k1 [ffu::um [$keep xMin]]
+        set k2 [ffu::um [$keep xMax]]
+        set kept {}
+        foreach piece $free {
+            lassign $piece p1 p2
+            if {$k2 <= $p1 || $k1 >= $p2} {
+                lappend kept $piece
+                continue
+            }
+            if {$k1 > $p1} {
+                lappend kept [list $p1 $k1]
+            }
+            if {$k2 < $p2} {
+                lappend kept [list $k2 $p2]
+            }
+        }
+        set free $kept
+    }
+    return [lindex [lsort -real -decreasing -index 0 [lmap piece $free {list [expr {[lindex $piece 1] - [lindex $piece 0]}] {*}$piece}]] 0]
+}
+
+# A band atop the strip, in the free part of each span
+foreach stage $::ffu::port_stages span $spans {
+    set area 0.0
+    foreach inst [dict get $stages $stage] {
+        set area [expr {$area + [ffu::master_area [ffu::scan_master $inst]]}]
+    }
+    lassign [free_span {*}$span] width x1 x2
+    set band [ffu::round_up [expr {max(2.16, $area / $::ffu::region_density / $width)}] $::ffu::macro_grid]
+    ffu::make_region $stage [list $x1 [expr {$strip_top - $band}] $x2 $strip_top] [dict get $stages $stage]
+}
+
+# ==========================================================================
+# Pins
+# ==========================================================================
+
+# Streams west and east on M6, which passes over the end columns of banks,
+# spread along the edge. The rest go south, in the gap between the inner
+# slices' third banks, which also takes the clock.
+set west_pins  [concat [ffu::port_bits meta_*] [ffu::port_bits emb_*]]
+set east_pins  [concat [ffu::port_bits fused_*] [ffu::port_bits grad_*]]
+set south_pins {}
+foreach bit [ffu::port_bits *] {
+    if {$bit ni $west_pins && $bit ni $east_pins} {
+        lappend south_pins $bit
+    }
+}
+
+foreach {side pins} [list west $west_pins east $east_pins] {
+    set x [expr {$side eq "west" ? 0 : $die_w}]
+    set step [expr {($core_y2 - $core_y1) / [llength $pins]}]
+    set index 0
+    foreach pin $pins {
+        set y [expr {$core_y1 + ($index + 0.5) * $step}]
+        set y [expr {0.016 + [ffu::round_down [expr {$y - 0.016}] 0.064]}]
+        place_pin -pin_name $pin -layer M6 -location [list $x $y] -force_to_die_boundary
+        incr index
+    }
+}
+
+set south_x1 [ffu::um [[ffu::keepout [dict get $by_name a4]] xMax]]
+set south_x2 [ffu::um [[ffu::keepout [dict get $by_name b4]] xMin]]
+set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x1-$south_x2
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+puts [format "south pins %.3f to %.3f um, strip %.3f um high" $south_x1 $south_x2 $strip_h]
+
+# ==========================================================================
+# Taps and power
+# ==========================================================================
+
+tapcell \
+    -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_R \
+    -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 0 \
+    -halo_width_y 0
+
+source [file dirname [info script]]/pdn.tcl
+
+ffu::require macros supply grid
+ffu::save_stage floorplan

@@ -1,0 +1,50 @@
+# ==========================================================================
+# setup.tcl : settings of the top, wide derivative
+# ==========================================================================
+
+# Settings of release 1.x, then the derivative's netlist, constraints,
+# memories and slice views
+source [file dirname [info script]]/../ffu_top/setup.tcl
+
+set ::ffu::level ffu_top_wide
+set ::ffu::build $::ffu::root/build/ffu_top_wide
+if {[info exists ::env(FFU_BUILD)] && $::env(FFU_BUILD) ne ""} {
+    set ::ffu::build [file normalize $::env(FFU_BUILD)]
+}
+
+# --------------------------------------------------------------------------
+# Inputs
+# --------------------------------------------------------------------------
+
+set ::ffu::netlist       $::ffu::root/build/ffu_top_wide/synth/ffu_top.v
+set ::ffu::sdc           $::ffu::root/constraints/ffu_top_wide.func.sdc
+set ::ffu::shift_sdc     $::ffu::root/constraints/ffu_top_wide.shift.sdc
+set ::ffu::macro_masters {fakeram_256x64}
+
+# Slice views of the wide slice's own run
+set ::ffu::slice_views $::ffu::root/build/ffu_slice_wide/views
+if {[info exists ::env(FFU_SLICE_VIEWS)] && $::env(FFU_SLICE_VIEWS) ne ""} {
+    set ::ffu::slice_views [file normalize $::env(FFU_SLICE_VIEWS)]
+}
+set ::ffu::slice_lef  $::ffu::slice_views/ffu_slice.lef
+set ::ffu::slice_libs [dict create \
+    slow [list $::ffu::slice_views/ffu_slice_SS.lib] \
+    fast [list $::ffu::slice_views/ffu_slice_FF.lib]]
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+set ::ffu::max_fanout 32
+
+# Outline about 3:1, from the region's area at the target utilization
+set ::ffu::margin     2.16
+set ::ffu::min_aspect 2.85
+set ::ffu::max_aspect 3.15
+
+# Banks: pin channel of a pair, and the gap between stacked banks, which
+# keeps both halos and the pins on M4 tracks
+set ::ffu::bank_channel 12.0
+set ::ffu::bank_gap     1.152
+
+source [file dirname [info script]]/../wide/checks.tcl
