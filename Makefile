@@ -312,6 +312,7 @@ top-image: doc/images/ffu_top_placed.png doc/images/ffu_top_routed.png
 include tools/reset_check.mk
 include tools/memory_check.mk
 include flow/own_checks.mk
+include tools/bank_check.mk
 
 SIGNOFF_RUN = signoff run
 CI_OUT      = build/signoff/ci
@@ -320,13 +321,22 @@ CI_OUT      = build/signoff/ci
 # with extra reads
 MEMORY_ACCESS := SIM_CMD='$(MEMORY_CHECK_SIM)' tests/memory_access/run.sh
 
-.PHONY: memory-access
+.PHONY: memory-access bank-table
 
 memory-access:
 	$(MEMORY_ACCESS)
 	$(MEMORY_ACCESS) --expect-fail tests/cases/memory_access_time_low_read.patch
 	$(MEMORY_ACCESS) --expect-fail tests/cases/memory_access_action_low_read.patch
 	$(MEMORY_ACCESS) --expect-fail tests/cases/memory_access_drain_read.patch
+
+# The wide derivative's segment-table wrapper alone, on the RTL and on two
+# copies with a wrong bank decode
+BANK_TABLE := SIM_CMD='$(BANK_CHECK_SIM)' tests/bank_table/run.sh
+
+bank-table:
+	$(BANK_TABLE)
+	$(BANK_TABLE) --expect-fail tests/cases/bank_table_wrong_decode.patch
+	$(BANK_TABLE) --expect-fail tests/cases/bank_table_unregistered_select.patch
 
 # The slice from synthesis through placement, the floorplan check on it,
 # and the failing cases of that check and of the stage checks
