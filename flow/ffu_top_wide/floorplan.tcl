@@ -103,9 +103,10 @@ proc place_bank {name x y pins} {
 }
 
 # Under each slice, banks a and b of one index face a shared pin channel.
-# The outer slices have their pair on the outer side, the inner slices on
-# the west and east side of the row's middle, where the third bank under
-# each of them faces the middle of the strip, and the walker beside it.
+# Each pair stands on the outer side of its slice, and the outer slices
+# take a third bank beside their pair, so that the middle of the strip,
+# between the inner slices' pairs, stays free for the walker, the index
+# generator and the register file.
 set pair_w [expr {2 * $bank_w + $::ffu::bank_channel}]
 set gap    [expr {2 * $other_halo}]
 lassign [lindex $spans 0] s0_x1 s0_x2
@@ -116,20 +117,20 @@ lassign [lindex $spans 3] s3_x1 s3_x2
 set x [ffu::round_up $s0_x1 0.048]
 place_bank a0 $x $core_y1 east
 place_bank b0 [expr {$x + $bank_w + $::ffu::bank_channel}] $core_y1 west
+place_bank a4 [ffu::round_up [expr {$x + $pair_w + $gap}] 0.048] $core_y1 east
 
 set x [ffu::round_up $s1_x1 0.048]
 place_bank a1 $x $core_y1 east
 place_bank b1 [expr {$x + $bank_w + $::ffu::bank_channel}] $core_y1 west
-place_bank a4 [ffu::round_up [expr {$x + $pair_w + $gap}] 0.048] $core_y1 east
 
 set x [ffu::round_down [expr {$s2_x2 - $pair_w}] 0.048]
 place_bank a2 $x $core_y1 east
 place_bank b2 [expr {$x + $bank_w + $::ffu::bank_channel}] $core_y1 west
-place_bank b4 [ffu::round_down [expr {$x - $gap - $bank_w}] 0.048] $core_y1 west
 
 set x [ffu::round_down [expr {$s3_x2 - $pair_w}] 0.048]
 place_bank a3 $x $core_y1 east
 place_bank b3 [expr {$x + $bank_w + $::ffu::bank_channel}] $core_y1 west
+place_bank b4 [ffu::round_down [expr {$x - $gap - $bank_w}] 0.048] $core_y1 west
 
 # The rest stand three high at the die's ends, pins toward the slice row
 set step [expr {$bank_h + $::ffu::bank_gap}]
@@ -207,13 +208,28 @@ foreach stage $::ffu::port_stages span $spans {
     ffu::make_region $stage [list $x1 [expr {$strip_top - $band}] $x2 $strip_top] [dict get $stages $stage]
 }
 
+# Reset synchronizers
+# Both stages of each synchronizer stay side by side at the middle of the
+# south edge, where the resets enter. Spread along the strip, global
+# placement buffered the wire between them.
+set reset_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $units $name] && [dict get $units $name] eq "u_reset_ctrl"} {
+        lappend reset_cells $inst
+    }
+}
+set middle [ffu::round_down [expr {($core_x1 + $core_x2) / 2.0}] 0.432]
+ffu::make_region u_reset_ctrl [list [expr {$middle - 5.4}] $core_y1 [expr {$middle + 5.4}] [expr {$core_y1 + 4.32}]] $reset_cells
+
 # ==========================================================================
 # Pins
 # ==========================================================================
 
 # Streams west and east on M6, which passes over the end columns of banks,
-# spread along the edge. The rest go south, in the gap between the inner
-# slices' third banks, which also takes the clock.
+# spread over the two lower banks, next to the strip. The rest go south,
+# in the middle of the strip between the inner slices' pairs, which also
+# takes the clock.
 set west_pins  [concat [ffu::port_bits meta_*] [ffu::port_bits emb_*]]
 set east_pins  [concat [ffu::port_bits fused_*] [ffu::port_bits grad_*]]
 set south_pins {}
@@ -223,23 +239,24 @@ foreach bit [ffu::port_bits *] {
     }
 }
 
+set side_top [expr {$core_y1 + 2 * $step}]
 foreach {side pins} [list west $west_pins east $east_pins] {
     set x [expr {$side eq "west" ? 0 : $die_w}]
-    set step [expr {($core_y2 - $core_y1) / [llength $pins]}]
+    set pitch [expr {($side_top - $core_y1) / [llength $pins]}]
     set index 0
     foreach pin $pins {
-        set y [expr {$core_y1 + ($index + 0.5) * $step}]
+        set y [expr {$core_y1 + ($index + 0.5) * $pitch}]
         set y [expr {0.016 + [ffu::round_down [expr {$y - 0.016}] 0.064]}]
         place_pin -pin_name $pin -layer M6 -location [list $x $y] -force_to_die_boundary
         incr index
     }
 }
 
-set south_x1 [ffu::um [[ffu::keepout [dict get $by_name a4]] xMax]]
-set south_x2 [ffu::um [[ffu::keepout [dict get $by_name b4]] xMin]]
+set south_x1 [ffu::um [[ffu::keepout [dict get $by_name b1]] xMax]]
+set south_x2 [ffu::um [[ffu::keepout [dict get $by_name a2]] xMin]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x1-$south_x2
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
-puts [format "south pins %.3f to %.3f um, strip %.3f um high" $south_x1 $south_x2 $strip_h]
+puts [format "south pins %.3f to %.3f um, side pins up to %.3f um, strip %.3f um high" $south_x1 $south_x2 $side_top $strip_h]
 
 # ==========================================================================
 # Taps and power
