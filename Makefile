@@ -40,7 +40,7 @@ DIR_ffu_top   := $(TOP)
 SLICE_LEFS := $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 TOP_LEFS   := $(PLATFORM)/lef/fakeram7_2048x39.lef $(VIEWS)/ffu_slice.lef
 
-.PHONY: all ci ci-flow FORCE
+.PHONY: all ci ci-flow ci-wide FORCE
 .PHONY: slice-floorplan slice-scan slice-gplace slice-stitch slice-dplace slice-place
 .PHONY: slice-cts slice-groute slice-droute slice-eco slice-final
 .PHONY: slice-views slice-check slice-image
@@ -351,6 +351,15 @@ ci-early: slice-place synth-top
 	$(SIGNOFF_RUN) signoff/ffu_slice.toml --early $(SLICE)/place.def --out $(CI_OUT)/slice_early
 	$(SIGNOFF_RUN) signoff/ffu_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/top_early
 
+# The wide derivative: its slice through placement with the floorplan
+# check, the early sign-off of both its levels, and the own bench of its
+# banked segment table
+ci-wide: slice-wide-place synth-top-wide
+	$(MAKE) slice-wide-check
+	$(SIGNOFF_RUN) signoff/ffu_slice_wide.toml --early $(SLICE_WIDE)/place.def --out $(CI_OUT)/slice_wide_early
+	$(SIGNOFF_RUN) signoff/ffu_top_wide.toml --early $(TOP_WIDE_NETLIST) --out $(CI_OUT)/top_wide_early
+	$(MAKE) bank-table
+
 # The bench on the RTL at both levels, its coverage since the RTL freeze,
 # and its mutants
 ci-bench:
@@ -362,6 +371,7 @@ ci:
 	$(MAKE) eq-slice
 	$(MAKE) eq-slice-placed
 	$(MAKE) ci-early
+	$(MAKE) ci-wide
 	$(MAKE) reset-check
 	tests/reset_check/run.sh --expect-fail tests/cases/reset_check_no_divider_clear.patch
 	$(MAKE) memory-access
@@ -374,6 +384,10 @@ ci:
 # Feed points of the top's IR-drop analysis, from the assumed bump array
 signoff/ffu_top.bumps.toml: scripts/bump_sources.py
 	python3 $< > $@
+
+# The same array over the wide derivative's die
+signoff/ffu_top_wide.bumps.toml: scripts/bump_sources.py
+	python3 $< --die 480.384 157.68 > $@
 
 
 # Every level to GDS, release 1.0 and its ECO, the sign-off command on each,

@@ -147,3 +147,16 @@ doc/images/ffu_top_wide_routed.png: $(TOP_WIDE)/final.odb scripts/image.tcl
 
 slice-wide-image: doc/images/ffu_slice_wide_placed.png doc/images/ffu_slice_wide_routed.png
 top-wide-image: doc/images/ffu_top_wide_placed.png doc/images/ffu_top_wide_routed.png
+
+# $(1) level
+define check_wide_floorplan
+	@$(call check_floorplan,$(1),place,) \
+	  || { grep -E '^(FAIL|ERROR)' $(DIR_$(1))/logs/check_place.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(DIR_$(1))/logs/check_place.log
+endef
+
+slice-wide-check: $(SLICE_WIDE)/place.odb scripts/check_floorplan.tcl
+	$(call check_wide_floorplan,ffu_slice_wide)
+
+top-wide-check: $(TOP_WIDE)/place.odb scripts/check_floorplan.tcl
+	$(call check_wide_floorplan,ffu_top_wide)

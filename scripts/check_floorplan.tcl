@@ -19,7 +19,12 @@ set targets [dict create \
         chains 12 chain_limit 800 min_halo 0.5 min_pin_channel 5.0 \
         pin_sides {meta_* west emb_* west fused_* east grad_* east * south} \
         max_channel 12.0 slices 4]]
-set target [dict get $targets $::ffu::block]
+
+# The wide derivative keeps each level's targets, and its top the outline
+dict set targets ffu_slice_wide [dict get $targets ffu_slice]
+dict set targets ffu_top_wide [dict merge [dict get $targets ffu_top] [dict create aspect {2.85 3.15}]]
+set level [expr {[info exists ::ffu::level] ? $::ffu::level : $::ffu::block}]
+set target [dict get $targets $level]
 
 # Target value
 proc target {key} {
@@ -112,6 +117,16 @@ set faults [expr {abs($utilization - [target utilization]) > [target tolerance]}
 verdict utilization $faults [format "%.1f%% of %.1f um2, target %.0f%% within %.0f points" \
     [expr {100 * $utilization}] $region_area \
     [expr {100 * [target utilization]}] [expr {100 * [target tolerance]}]]
+
+# Die aspect, where the level has a target
+if {[dict exists $target aspect]} {
+    set die [$block getDieArea]
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    lassign [target aspect] low high
+    verdict aspect [expr {$aspect < $low || $aspect > $high}] \
+        [format "die %.3f x %.3f um, %.3f:1, target %.2f to %.2f" \
+            [ffu::um [$die dx]] [ffu::um [$die dy]] $aspect $low $high]
+}
 
 # ==========================================================================
 # Macro legality, halos and orientation
