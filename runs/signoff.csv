@@ -33,6 +33,23 @@ ffu_slice_fanout,setup_slack_ns,0.034911
 ffu_slice_fanout,synth_cells,15318
 ffu_slice_fanout,timed_endpoints,9409
 ffu_slice_fanout,wire_length_um,123550
+ffu_slice_wide,bench_bwd_beat_cycles_per_item,4
+ffu_slice_wide,bench_bwd_cycles_per_item,4
+ffu_slice_wide,bench_cycles,6188
+ffu_slice_wide,bench_fwd_beat_cycles_per_item,4
+ffu_slice_wide,bench_fwd_cycles_per_item,4
+ffu_slice_wide,cell_area_um2,2270.94
+ffu_slice_wide,core_area_um2,9181.9
+ffu_slice_wide,die_area_um2,10031
+ffu_slice_wide,excepted_endpoints,0
+ffu_slice_wide,exceptions,3
+ffu_slice_wide,hold_slack_ns,0.004836
+ffu_slice_wide,period_ns,1.176
+ffu_slice_wide,power_mw,58.0912
+ffu_slice_wide,setup_slack_ns,0.031009
+ffu_slice_wide,synth_cells,15318
+ffu_slice_wide,timed_endpoints,9409
+ffu_slice_wide,wire_length_um,119175
 ffu_top,bench_bwd_beat_cycles_per_item,4
 ffu_top,bench_bwd_cycles_per_item,3.982
 ffu_top,bench_cycles,13258
