@@ -120,7 +120,8 @@ EQ_WALL ?= 3600
 empty :=
 space := $(empty) $(empty)
 comma := ,
-EQ_LIBS := $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SYNTH_LIBS) $(MACRO_LIBS))))
+EQ_MACRO_LIBS = $(MACRO_LIBS)
+EQ_LIBS = $(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(SYNTH_LIBS) $(EQ_MACRO_LIBS))))
 
 # $(1) top, $(2) sources, $(3) netlist, $(4) black boxes, $(5) control rule,
 # $(6) folder suffix, $(7) further reference options, $(8) hints folder
@@ -129,7 +130,7 @@ define equivalence_job
 	mkdir -p $(EQ_ROOT)/$(1)$(6)/in
 	cp $(3) $(EQ_ROOT)/$(1)$(6)/in/net.v
 	cp -r $(or $(8),$(dir $(3))stages) $(EQ_ROOT)/$(1)$(6)/in/stages
-	$(SYNTH) ref --top $(1) --threads $(TOOL_THREADS) $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	$(SYNTH) ref --top $(1) --threads $(TOOL_THREADS) $(foreach lib,$(SYNTH_LIBS) $(EQ_MACRO_LIBS),--lib $(lib)) \
 	  $(foreach module,$(4),--blackbox $(module)) $(7) \
 	  -o $(EQ_ROOT)/$(1)$(6)/in/ref.v --findings $(EQ_ROOT)/$(1)$(6)/in/ref.findings $(2) \
 	  > $(EQ_ROOT)/$(1)$(6)/ref.log 2>&1 || { tail -n 20 $(EQ_ROOT)/$(1)$(6)/ref.log; exit 1; }
@@ -242,6 +243,41 @@ eq-top-final-bad: scripts/write_netlist.tcl scripts/strip_ports.py $(EQ_TOP_BAD_
 	    1) echo "the equivalence check failed the bad netlist, as it should" ;; \
 	    *) echo "the equivalence check gave no verdict on the bad netlist (exit $$status)"; exit 1 ;; \
 	  esac
+
+# --------------------------------------------------------------------------
+# Equivalence of the wide derivative
+# --------------------------------------------------------------------------
+# The synthesized top, and the placed and routed netlists of both wide
+# levels, each written from its database as for release 1.1. The wide
+# slice's synthesized netlist is release 1.x's, which eq-slice proves.
+# $(1) top, $(2) sources, $(3) database, $(4) black boxes, $(5) control
+# rule, $(6) stages of synthesis
+define equivalence_layout
+	$(call write_routed_netlist,$(1),$(3))
+	$(call equivalence,$(1),$(2),$(call eq_netlist_dir,$(3))/$(1).v,$(4),$(5),$(call eq_suffix,$(1),$(3)),--remove-port scan_out,$(6))
+endef
+
+TOP_WIDE_STAGES := $(dir $(TOP_WIDE_NETLIST))stages
+WIDE_EQ_TARGETS := eq-top-wide eq-top-wide-placed eq-top-wide-final eq-slice-wide-placed eq-slice-wide-final
+
+.PHONY: $(WIDE_EQ_TARGETS)
+
+$(WIDE_EQ_TARGETS): EQ_MACRO_LIBS = $(WIDE_MACRO_LIBS)
+
+eq-top-wide: $(TOP_WIDE_NETLIST)
+	$(call equivalence,ffu_top,$(TOP_WIDE_SOURCES),$(TOP_WIDE_NETLIST),ffu_slice,off,_wide)
+
+eq-top-wide-placed: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call equivalence_layout,ffu_top,$(TOP_WIDE_SOURCES),build/ffu_top_wide/place.odb,ffu_slice,off,$(TOP_WIDE_STAGES))
+
+eq-top-wide-final: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call equivalence_layout,ffu_top,$(TOP_WIDE_SOURCES),build/ffu_top_wide/final.odb,ffu_slice,off,$(TOP_WIDE_STAGES))
+
+eq-slice-wide-placed: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call equivalence_layout,ffu_slice,$(SLICE_SOURCES),build/ffu_slice_wide/place.odb,,on,$(SLICE_STAGES))
+
+eq-slice-wide-final: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call equivalence_layout,ffu_slice,$(SLICE_SOURCES),build/ffu_slice_wide/final.odb,,on,$(SLICE_STAGES))
 
 # --------------------------------------------------------------------------
 # Simulation
