@@ -387,7 +387,7 @@ signoff/ffu_top.bumps.toml: scripts/bump_sources.py
 
 # The same array over the wide derivative's die
 signoff/ffu_top_wide.bumps.toml: scripts/bump_sources.py
-	python3 $< --die 480.384 157.68 > $@
+	python3 $< --die 476.064 164.16 > $@
 
 
 # Every level to GDS, release 1.0 and its ECO, the sign-off command on each,

@@ -7,7 +7,7 @@ include tools/own_checks.mk
 
 .PHONY: flat-timing clock-report cell-mix scan-shift scan-shift-bad check-exports
 
-CHECKS := build/own_checks
+CHECKS ?= build/own_checks
 
 # Databases of the two levels. Until routing these are the placed ones,
 # and the parasitics are estimated from placement. With routed databases
@@ -20,6 +20,12 @@ CHECK_PARASITICS ?= estimate
 
 # Slice views that the top is timed with, when not those of release 1.0
 CHECK_SLICE_VIEWS ?=
+
+# Settings folders of the levels, and the top's constraints, when not
+# those of release 1.x
+CHECK_SLICE_SETUP     ?= ffu_slice
+CHECK_TOP_SETUP       ?= ffu_top
+CHECK_TOP_CONSTRAINTS ?= constraints/ffu_top
 
 # Stitched chain order
 CHECK_SLICE_CHAINS ?= build/ffu_slice/reports/scan_chains.txt
@@ -34,20 +40,20 @@ CHECK_SCRIPTS := scripts/report_common.tcl scripts/export_level.tcl
 # Netlist and parasitics of each level
 # ==========================================================================
 
-# $(1) level, $(2) database
+# $(1) level, $(2) database, $(3) settings folder
 define export_level
 	@mkdir -p $(CHECKS)/$(1)
-	@FFU_BLOCK=$(1) FFU_DATABASE=$(2) FFU_OUT=$(CHECKS)/$(1) FFU_PARASITICS=$(CHECK_PARASITICS) \
+	@FFU_BLOCK=$(1) FFU_SETUP=$(3) FFU_DATABASE=$(2) FFU_OUT=$(CHECKS)/$(1) FFU_PARASITICS=$(CHECK_PARASITICS) \
 	  FFU_SLICE_VIEWS=$(CHECK_SLICE_VIEWS) $(CHECK_PNR) scripts/export_level.tcl > $(CHECKS)/$(1)/export.log 2>&1 \
 	  || { tail -n 20 $(CHECKS)/$(1)/export.log; echo "export of $(1) failed"; exit 1; }
 	@grep -E '^export ' $(CHECKS)/$(1)/export.log
 endef
 
 $(CHECKS)/ffu_slice/ffu_slice.v: $(CHECK_SCRIPTS) FORCE
-	$(call export_level,ffu_slice,$(CHECK_SLICE_DB))
+	$(call export_level,ffu_slice,$(CHECK_SLICE_DB),$(CHECK_SLICE_SETUP))
 
 $(CHECKS)/ffu_top/ffu_top.v: $(CHECK_SCRIPTS) FORCE
-	$(call export_level,ffu_top,$(CHECK_TOP_DB))
+	$(call export_level,ffu_top,$(CHECK_TOP_DB),$(CHECK_TOP_SETUP))
 
 check-exports: $(CHECKS)/ffu_slice/ffu_slice.v $(CHECKS)/ffu_top/ffu_top.v
 
@@ -66,7 +72,7 @@ endif
 
 CHECK_FLAT_ENV = FFU_TOP_NETLIST=$(CHECKS)/ffu_top/ffu_top.v FFU_SLICE_NETLIST=$(CHECKS)/ffu_slice/ffu_slice.v \
   FFU_TOP_SPEF='$(call spef_of,ffu_top)' FFU_SLICE_SPEF='$(call spef_of,ffu_slice)' \
-  FFU_PARASITICS='$(parasitics_text)' \
+  FFU_PARASITICS='$(parasitics_text)' FFU_TOP_CONSTRAINTS=$(CHECK_TOP_CONSTRAINTS) \
   FFU_SOURCES='$(patsubst build/%,%,$(CHECK_TOP_DB))+$(patsubst build/%,%,$(CHECK_SLICE_DB))'
 
 # $(1) job, $(2) log, $(3) environment, $(4) script
@@ -93,10 +99,10 @@ flat-timing: check-exports scripts/report_flat_timing.tcl
 # Both levels and the flat design
 clock-report: check-exports scripts/report_clock_tree.tcl
 	@status=0; \
-	$(call run_check,clock-report,$(CHECKS)/clock_ffu_slice.log,FFU_SCOPE=ffu_slice FFU_DATABASE=$(CHECK_SLICE_DB) \
+	$(call run_check,clock-report,$(CHECKS)/clock_ffu_slice.log,FFU_SCOPE=ffu_slice FFU_SETUP=$(CHECK_SLICE_SETUP) FFU_DATABASE=$(CHECK_SLICE_DB) \
 	  FFU_SPEF=$(call level_spef,ffu_slice),\
 	  scripts/report_clock_tree.tcl) || status=1; \
-	$(call run_check,clock-report,$(CHECKS)/clock_ffu_top.log,FFU_SCOPE=ffu_top FFU_DATABASE=$(CHECK_TOP_DB) \
+	$(call run_check,clock-report,$(CHECKS)/clock_ffu_top.log,FFU_SCOPE=ffu_top FFU_SETUP=$(CHECK_TOP_SETUP) FFU_DATABASE=$(CHECK_TOP_DB) \
 	  FFU_SPEF=$(call level_spef,ffu_top) FFU_SLICE_VIEWS=$(CHECK_SLICE_VIEWS),\
 	  scripts/report_clock_tree.tcl) || status=1; \
 	$(call run_check,clock-report,$(CHECKS)/clock_flat.log,FFU_SCOPE=flat $(CHECK_FLAT_ENV),\
@@ -109,10 +115,10 @@ cell-mix: scripts/report_cell_mix.tcl scripts/report_common.tcl
 	@rm -f $(CHECKS)/cell_mix_slice.txt
 	@status=0; \
 	$(call run_check,cell-mix,$(CHECKS)/cell_mix_ffu_slice.log,\
-	  FFU_BLOCK=ffu_slice FFU_DATABASE=$(CHECK_SLICE_DB) FFU_FIGURES=$(CHECKS)/cell_mix_slice.txt,\
+	  FFU_BLOCK=ffu_slice FFU_SETUP=$(CHECK_SLICE_SETUP) FFU_DATABASE=$(CHECK_SLICE_DB) FFU_FIGURES=$(CHECKS)/cell_mix_slice.txt,\
 	  scripts/report_cell_mix.tcl) || status=1; \
 	$(call run_check,cell-mix,$(CHECKS)/cell_mix_ffu_top.log,\
-	  FFU_BLOCK=ffu_top FFU_DATABASE=$(CHECK_TOP_DB) FFU_FIGURES=$(CHECKS)/cell_mix_slice.txt,\
+	  FFU_BLOCK=ffu_top FFU_SETUP=$(CHECK_TOP_SETUP) FFU_DATABASE=$(CHECK_TOP_DB) FFU_FIGURES=$(CHECKS)/cell_mix_slice.txt,\
 	  scripts/report_cell_mix.tcl) || status=1; \
 	exit $$status
 

@@ -160,3 +160,26 @@ slice-wide-check: $(SLICE_WIDE)/place.odb scripts/check_floorplan.tcl
 
 top-wide-check: $(TOP_WIDE)/place.odb scripts/check_floorplan.tcl
 	$(call check_wide_floorplan,ffu_top_wide)
+
+# ==========================================================================
+# Own checks of the routed wide levels
+# ==========================================================================
+
+WIDE_CHECK := CHECKS=build/own_checks_wide CHECK_PARASITICS=extract \
+              CHECK_SLICE_DB=$(SLICE_WIDE)/final.odb CHECK_TOP_DB=$(TOP_WIDE)/final.odb \
+              CHECK_SLICE_VIEWS=$(SLICE_WIDE)/views CHECK_SLICE_SETUP=ffu_slice_wide CHECK_TOP_SETUP=ffu_top_wide \
+              CHECK_TOP_CONSTRAINTS=constraints/ffu_top_wide \
+              CHECK_SLICE_CHAINS=$(SLICE_WIDE)/reports/scan_chains.txt CHECK_TOP_CHAINS=$(TOP_WIDE)/reports/scan_chains.txt
+WIDE_OWN_CHECKS := flat-timing clock-report cell-mix scan-shift scan-shift-bad
+
+.PHONY: wide-checks
+
+wide-checks:
+	@status=0; \
+	for check in $(WIDE_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $(WIDE_CHECK) $$check || { echo "own check $$check of release 2.0 failed"; status=1; }; \
+	done; \
+	for check in eq-top-wide eq-top-wide-final eq-slice-wide-final bank-table; do \
+	  $(MAKE) --no-print-directory EQ_WALL=600 $$check || { echo "own check $$check of release 2.0 failed"; status=1; }; \
+	done; \
+	exit $$status

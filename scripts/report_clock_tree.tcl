@@ -27,7 +27,7 @@ if {$scope eq "flat"} {
         check::read_parasitics [check::env FFU_SLICE_SPEF] $slice
     }
     set parasitics [check::env FFU_PARASITICS]
-    set sdc [check::path constraints/ffu_top.func.sdc]
+    set sdc [check::path [check::top_sdc func]]
     set level ffu_top
 } else {
     set database [check::env FFU_DATABASE]

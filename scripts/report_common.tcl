@@ -52,10 +52,29 @@ proc check::short {name} {
     return $name
 }
 
+# Settings folder of a level, flow/NAME. The wide derivative keeps the
+# level names and gives its own settings in FFU_SETUP.
+proc check::setup_of {level} {
+    if {[info exists ::env(FFU_SETUP)] && $::env(FFU_SETUP) ne ""} {
+        return $::env(FFU_SETUP)
+    }
+    return $level
+}
+
+# Top constraints of a mode, constraints/ffu_top.MODE.sdc, or those that
+# FFU_TOP_CONSTRAINTS names in place of constraints/ffu_top
+proc check::top_sdc {mode} {
+    set stem constraints/ffu_top
+    if {[info exists ::env(FFU_TOP_CONSTRAINTS)] && $::env(FFU_TOP_CONSTRAINTS) ne ""} {
+        set stem $::env(FFU_TOP_CONSTRAINTS)
+    }
+    return $stem.$mode.sdc
+}
+
 # A level's database, with the libraries of the given corners. A DEF needs
 # the LEF files first, an .odb carries them.
 proc check::open_level {level database {corners {slow SS fast FF}}} {
-    uplevel #0 [list source $check::root/flow/$level/setup.tcl]
+    uplevel #0 [list source $check::root/flow/[check::setup_of $level]/setup.tcl]
 
     # The top's settings name the slice views of release 1.0. A later
     # release gives its own in FFU_SLICE_VIEWS.
@@ -92,7 +111,7 @@ proc check::open_level {level database {corners {slow SS fast FF}}} {
 proc check::open_flat {top_netlist slice_netlist {corners {slow SS fast FF}}} {
     uplevel #0 [list source $check::root/flow/lib/common.tcl]
     uplevel #0 [list source $check::root/flow/lib/floorplan.tcl]
-    set macros {fakeram7_2048x39 fakeram7_256x32 fakeregfile_128x64}
+    set macros {fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
     ffu::read_physical $macros
     ffu::read_timing $macros {} $corners
     read_verilog [check::require_file $slice_netlist]

@@ -12,10 +12,7 @@ set parasitics    [check::env FFU_PARASITICS]
 set sources       [check::env FFU_SOURCES]
 set out           [check::path [check::env FFU_OUT]]
 
-set modes {
-    func  constraints/ffu_top.func.sdc
-    shift constraints/ffu_top.shift.sdc
-}
+set modes [list func [check::top_sdc func] shift [check::top_sdc shift]]
 
 # One corner a session. With both loaded, the divided clock would take
 # the slow latency up to its divider at the fast corner too.

@@ -25,17 +25,22 @@ set bank_area   [ffu::macro_area fakeram_256x64]
 set cell_area   [ffu::scan_cell_area]
 set region_need [expr {($bank_area + $cell_area) / $::ffu::utilization}]
 
-# A bank stands at the strip's full height, with a halo above and below.
-# The slice row and its channels are not part of the top's region, so the
-# core width follows from the region's area at the target utilization.
+# A bank stands at the foot of the strip, with a halo above and below, and
+# a band of rows above the banks carries wires west and east on M2 and M4,
+# which the banks block. The slice row and its channels are not part of
+# the top's region, so the core width follows from the region's area at
+# the target utilization, or from the least aspect that the outline keeps
+# where that is wider.
 set pin_halo   1.62
 set other_halo 0.54
 set slice_gap  2.16
 set margin     $::ffu::margin
-set strip_h    [ffu::round_up [expr {$bank_h + 2 * $other_halo}] $::ffu::macro_grid]
+set strip_h    [ffu::round_up [expr {$bank_h + 2 * $other_halo + $::ffu::routing_band}] $::ffu::macro_grid]
 set core_h     [expr {$slice_h + $slice_gap + $strip_h}]
 set row_w      [expr {4 * $slice_w + 3 * $::ffu::slice_channel}]
-set core_w     [ffu::round_up [expr {($region_need + $row_w * $slice_h) / $core_h}] 0.432]
+set area_w     [expr {($region_need + $row_w * $slice_h) / $core_h}]
+set aspect_w   [expr {$::ffu::least_aspect * ($core_h + 2 * $::ffu::margin) - 2 * $::ffu::margin}]
+set core_w     [ffu::round_up [expr {max($area_w, $aspect_w)}] 0.432]
 set ends_w     [expr {($core_w - $row_w) / 2.0}]
 set die_w      [expr {$core_w + 2 * $margin}]
 set die_h      [expr {$core_h + 2 * $margin}]
@@ -197,13 +202,27 @@ proc free_span {x1 x2} {
     return [lindex [lsort -real -decreasing -index 0 [lmap piece $free {list [expr {[lindex $piece 1] - [lindex $piece 0]}] {*}$piece}]] 0]
 }
 
-# A band atop the strip, in the free part of each span
+# A band atop the strip, in the free part of each span, kept clear of the
+# banks by a gap. Wires along the routing band over a pair come out at its
+# end, and with the band flush against the pair global routing overflowed
+# there.
+set band_gap 4.32
 foreach stage $::ffu::port_stages span $spans {
     set area 0.0
     foreach inst [dict get $stages $stage] {
         set area [expr {$area + [ffu::master_area [ffu::scan_master $inst]]}]
     }
     lassign [free_span {*}$span] width x1 x2
+    foreach bank [ffu::macros fakeram_256x64] {
+        set keep [ffu::keepout $bank]
+        if {abs([ffu::um [$keep xMax]] - $x1) < 0.01} {
+            set x1 [expr {$x1 + $band_gap}]
+        }
+        if {abs([ffu::um [$keep xMin]] - $x2) < 0.01} {
+            set x2 [expr {$x2 - $band_gap}]
+        }
+    }
+    set width [expr {$x2 - $x1}]
     set band [ffu::round_up [expr {max(2.16, $area / $::ffu::region_density / $width)}] $::ffu::macro_grid]
     ffu::make_region $stage [list $x1 [expr {$strip_top - $band}] $x2 $strip_top] [dict get $stages $stage]
 }
@@ -221,6 +240,31 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set middle [ffu::round_down [expr {($core_x1 + $core_x2) / 2.0}] 0.432]
 ffu::make_region u_reset_ctrl [list [expr {$middle - 5.4}] $core_y1 [expr {$middle + 5.4}] [expr {$core_y1 + 4.32}]] $reset_cells
+
+# Bounds, index generator and register interface
+# The 63 time-bucket bounds (2,016 flops of the register file) feed the
+# index generator's comparators every cycle, and the register interface
+# reads them. Left free, the register file spread along the whole strip,
+# and its bounds crossed the bank pairs of the inner slices. All three are
+# held to the middle island, below the port stage bands and clear of the
+# reset cells.
+if {$::ffu::middle_plan eq "fenced"} {
+    set island_x1 [ffu::um [[ffu::keepout [dict get $by_name b1]] xMax]]
+    set island_x2 [ffu::um [[ffu::keepout [dict get $by_name a2]] xMin]]
+    set island_y2 [expr {$strip_top - 4.32}]
+    set middle_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $units $name] && [dict get $units $name] in {u_regfile u_index_gen u_axil_slave}} {
+            lappend middle_cells $inst
+        }
+    }
+    ffu::make_region u_middle [list $island_x1 $core_y1 [expr {$middle - 5.4}] $island_y2] $middle_cells
+    set region [[ord::get_db_block] findRegion u_middle]
+    odb::dbBox_create $region [ffu::dbu [expr {$middle + 5.4}]] [ffu::dbu $core_y1] [ffu::dbu $island_x2] [ffu::dbu $island_y2]
+    odb::dbBox_create $region [ffu::dbu [expr {$middle - 5.4}]] [ffu::dbu [expr {$core_y1 + 4.32}]] \
+        [ffu::dbu [expr {$middle + 5.4}]] [ffu::dbu $island_y2]
+}
 
 # ==========================================================================
 # Pins

@@ -42,6 +42,21 @@ set ::ffu::margin     2.16
 set ::ffu::min_aspect 2.85
 set ::ffu::max_aspect 3.15
 
+# Routing band over the banks, and the least aspect the core is widened to.
+# Without the band, 2,392 nets had to cross the inner slices' bank pairs,
+# where only M6 runs west to east, over 2,000 tracks.
+set ::ffu::routing_band 6.48
+set ::ffu::least_aspect 2.9
+
+# Plan free leaves the register file, index generator and register
+# interface to the placer. Plan fenced holds them to the middle of the
+# strip, which crowded the island's edges far more (up to 662% against
+# 141% at global route) and lost 250 ps at placement.
+set ::ffu::middle_plan free
+if {[info exists ::env(FFU_MIDDLE_PLAN)] && $::env(FFU_MIDDLE_PLAN) ne ""} {
+    set ::ffu::middle_plan $::env(FFU_MIDDLE_PLAN)
+}
+
 # Banks: pin channel of a pair, and the gap between stacked banks, which
 # keeps both halos and the pins on M4 tracks
 set ::ffu::bank_channel 12.0
