@@ -390,18 +390,20 @@ signoff/ffu_top_wide.bumps.toml: scripts/bump_sources.py
 	python3 $< --die 476.064 164.16 > $@
 
 
-# Every level to GDS, release 1.0 and its ECO, the sign-off command on each,
-# the project's own checks on the routed levels of release 1.1, and its
-# hand-off views. The configurations run one at a time, release 1.1's
-# first, each slice before its top, whose levels check reads the slice's
-# run. Nothing else runs beside them, since the slice's mutant proofs work
-# against a fixed CPU limit (record R15). Every step runs, and the target
-# fails unless all four give SIGNOFF PASS and every own check passes. Flat
-# timing and the clock report run once, inside handoff, which fails with
-# them.
+# Every level to GDS, release 1.0 and its ECO and the wide release 2.0,
+# the sign-off command on each, the project's own checks on the routed
+# levels of releases 1.1 and 2.0, and release 1.1's hand-off views. The
+# configurations run one at a time, release 2.0's and 1.1's first, each
+# slice before its top, whose levels check reads the slice's run. Nothing
+# else runs beside them, since the slice's mutant proofs work against a
+# fixed CPU limit (record R15). Every step runs, and the target fails
+# unless all six give SIGNOFF PASS and every own check passes. Flat timing
+# and the clock report of release 1.1 run once, inside handoff, which fails
+# with them.
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_1_0  := ffu_slice ffu_top
 SIGNOFF_1_1  := ffu_slice_fanout ffu_top_fanout
+SIGNOFF_2_0  := ffu_slice_wide ffu_top_wide
 ROUTED_CHECK := CHECK_SLICE_DB=$(SLICE_ECO)/final.odb CHECK_TOP_DB=$(TOP_ECO)/final.odb CHECK_PARASITICS=extract \
                 CHECK_SLICE_VIEWS=$(SLICE_ECO)/views EQ_SLICE_DB=$(SLICE_ECO)/final.odb EQ_TOP_DB=$(TOP_ECO)/final.odb \
                 EQ_WALL=600
@@ -410,16 +412,17 @@ OWN_CHECKS   := cell-mix scan-shift scan-shift-bad reset-check memory-access eq-
 
 .PHONY: signoff-checks
 
-signoff: signoff/ffu_top.bumps.toml
-	$(MAKE) all top-views eco
+signoff: signoff/ffu_top.bumps.toml signoff/ffu_top_wide.bumps.toml
+	$(MAKE) all top-views eco wide
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	for config in $(SIGNOFF_1_1) $(SIGNOFF_1_0); do \
+	for config in $(SIGNOFF_2_0) $(SIGNOFF_1_1) $(SIGNOFF_1_0); do \
 	  $(SIGNOFF_RUN) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_OUT)/$$config.log; \
 	  tail -n 1 $(SIGNOFF_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory wide-checks || status=1; \
 	exit $$status
 
 # Own checks and hand-off views of the routed levels of release 1.1

@@ -17,8 +17,10 @@ SLICE_WIDE_SETUP := $(SLICE_SETUP) flow/ffu_slice_wide/setup.tcl $(WIDE_LIB)
 SLICE_WIDE_SDC   := constraints/ffu_slice_wide.func.sdc
 SLICE_WIDE_SHIFT := constraints/ffu_slice_wide.shift.sdc
 
-.PHONY: slice-wide-floorplan slice-wide-place slice-wide-cts slice-wide-groute slice-wide-final
+.PHONY: wide slice-wide-floorplan slice-wide-place slice-wide-cts slice-wide-groute slice-wide-final
 .PHONY: slice-wide-views slice-wide-check slice-wide-image
+
+wide: slice-wide-final slice-wide-views top-wide-final top-wide-views
 
 # Clock and scan-enable trees within the fanout limit, then as in 1.x.
 # $(1) level, $(2) constraints, $(3) setup files, $(4) shift constraints
