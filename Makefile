@@ -387,7 +387,7 @@ signoff/ffu_top.bumps.toml: scripts/bump_sources.py
 
 # The same array over the wide derivative's die
 signoff/ffu_top_wide.bumps.toml: scripts/bump_sources.py
-	python3 $< --die 476.064 164.16 > $@
+	python3 $< --die 482.544 166.32 > $@
 
 
 # Every level to GDS, release 1.0 and its ECO and the wide release 2.0,

@@ -44,8 +44,10 @@ set ::ffu::max_aspect 3.15
 
 # Routing band over the banks, and the least aspect the core is widened to.
 # Without the band, 2,392 nets had to cross the inner slices' bank pairs,
-# where only M6 runs west to east, over 2,000 tracks.
-set ::ffu::routing_band 6.48
+# where only M6 runs west to east, over 2,000 tracks. A band of 6.48 um
+# routed globally but left 2,711 violations over the inner pairs in the
+# detailed route.
+set ::ffu::routing_band 8.64
 set ::ffu::least_aspect 2.9
 
 # Plan free leaves the register file, index generator and register
