@@ -91,10 +91,12 @@ build/ffu_top/synth/synth.sum: $(TOP_SOURCES) constraints/ffu_top.func.sdc $(SYN
 $(TOP_NETLIST): build/ffu_top/synth/synth.sum
 	$(call synthesize,ffu_top,$(TOP_SOURCES),constraints/ffu_top.func.sdc,ffu_slice)
 
-# Wide derivative: the segment table in 256x64 banks, the slice as in 1.x
+# Wide derivative: the segment table in 256x64 banks, the slice as in 1.x.
+# A file in rtl/wide takes the place of the file of the same name in rtl/top.
 WIDE_MACRO_NAMES := fakeram7_256x32 fakeregfile_128x64 fakeram_256x64
 WIDE_MACRO_LIBS  := $(foreach macro,$(WIDE_MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
-TOP_WIDE_SOURCES := $(filter-out rtl/top/ffu_sram_2048x39.v,$(TOP_SOURCES)) $(call rtl_files,rtl/wide)
+TOP_WIDE_SOURCES := $(filter-out $(patsubst rtl/wide/%,rtl/top/%,$(call rtl_files,rtl/wide)),$(TOP_SOURCES)) \
+                    $(call rtl_files,rtl/wide)
 TOP_WIDE_NETLIST := build/ffu_top_wide/synth/ffu_top.v
 
 .PHONY: synth-top-wide
