@@ -160,14 +160,14 @@ foreach bank $banks {
 # beside it would touch the slice edge.
 set slice_halo 0.54
 set cut_boxes [list [list [expr {$row_x1 - $slice_halo}] $strip_top [expr {$row_x2 + $slice_halo}] $core_y2]]
-puts "rows cut at macro keep-outs: [ffu::cut_rows_at_keepouts $cut_boxes]"
 
 # The band over the inner slices' pairs carries the wires between the
-# strip's halves and the middle, so no cell is placed there.
+# strip's halves and the middle, so it has no rows there.
 foreach name {a1 b1 a2 b2} {
     set keep [ffu::keepout [dict get $by_name $name]]
-    set blockage [odb::dbBlockage_create [ord::get_db_block] [$keep xMin] [$keep yMax] [$keep xMax] [ffu::dbu $strip_top]]
+    lappend cut_boxes [list [ffu::um [$keep xMin]] [ffu::um [$keep yMax]] [ffu::um [$keep xMax]] $strip_top]
 }
+puts "rows cut at macro keep-outs: [ffu::cut_rows_at_keepouts $cut_boxes]"
 
 # ==========================================================================
 # Port stages under their slices
