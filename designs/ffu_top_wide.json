@@ -23,7 +23,7 @@
     "rtl/top/ffu_input_stage.v",
     "rtl/top/ffu_issue_ctrl.v",
     "rtl/top/ffu_output_buffer.v",
-    "rtl/wide/ffu_reg_fifo.v",
+    "rtl/top/ffu_reg_fifo.v",
     "rtl/top/ffu_regfile.v",
     "rtl/top/ffu_reset_ctrl.v",
     "rtl/top/ffu_seg_walker.v",
