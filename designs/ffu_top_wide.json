@@ -17,7 +17,7 @@
     "rtl/slice/ffu_sram_256x32.v",
     "rtl/slice/ffu_table_access.v",
     "rtl/top/ffu_axil_slave.v",
-    "rtl/top/ffu_beat_queue.v",
+    "rtl/wide/ffu_beat_queue.v",
     "rtl/top/ffu_grad_input.v",
     "rtl/top/ffu_index_gen.v",
     "rtl/top/ffu_input_stage.v",
