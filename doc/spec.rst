@@ -540,3 +540,234 @@ from the top, and the top closes its own side. Budgets count from the mean
 clock arrival at the slice's registers, so the same set holds in all four
 placements. In shift mode the slice ports take 6.5 ns of the 10 ns scan
 period outside, the same share.
+
+9 Wide derivative (release 2.0)
+===============================
+
+Release 2.0 is a derivative of release 1.1 that reaches the outline of about
+3:1. Its slice is the netlist of release 1.x in a lower and wider outline.
+Its top keeps the RTL of release 1.x except for the segment table, which is
+built from 256x64 banks that are short enough to lie in a strip under the
+slices. Release 1.1 is unchanged and is built beside it.
+
+9.1 Memories
+------------
+
+Each ``fakeram7_2048x39`` of section 4 is replaced by eight
+``fakeram_256x64`` banks. A bank is 16.72 um by 42.0 um, with its pins on M4
+along one 42 um side. It has no write mask, and its Liberty area is
+688.0 um2. The top holds 16 banks, which are listed below with the slice's
+memories.
+
+.. table:: Memories of release 2.0
+
+   =====  =============================  ======================  =====  ====================================
+   Level  Use                            Macro                   Count  Wrapper
+   =====  =============================  ======================  =====  ====================================
+   Top    segment table a: start,        fakeram_256x64          8      ffu_sram_2048x39 (``u_seg_ram_a``)
+          length
+   Top    segment table b: query time    fakeram_256x64          8      ffu_sram_2048x39 (``u_seg_ram_b``)
+   Slice  position, time, action tables  fakeram7_256x32         3x4    ffu_sram_256x32
+   Slice  FP32 accumulators              fakeregfile_128x64      6x4    ffu_regfile_128x64
+   =====  =============================  ======================  =====  ====================================
+
+Release 2.0 therefore departs from the memory set of the requirements. It
+holds 52 SRAMs and no 2048x39, and is not compliant with that set. Release
+1.1 keeps the memory set, and release 2.0 is offered beside it for the
+architects' choice.
+
+The wrapper keeps the module name ``ffu_sram_2048x39`` and its ports, so the
+segment walker and the table port engine are unchanged. Address bits 10:8
+select the bank and bits 7:0 the row. Bank k is enabled when ``ce_in`` is
+asserted and ``addr_in[10:8]`` equals k. Each bank is written with
+``{25'b0, wd_in}``, so bits 63:39 are written as zero and are not read. A
+3-bit bank select register loads ``addr_in[10:8]`` in a read cycle
+(``ce_in`` = 1, ``we_in`` = 0) and holds its value otherwise. An eight-way
+multiplexer, steered by the bank select, takes bits 38:0 of the bank
+outputs to the read data register of release 1.x. That register loads in
+the cycle after a read through the same clock gate as before. The read
+latency therefore stays at two cycles, and nothing changes at the wrapper's
+ports. A read in cycle t passes through the wrapper as follows.
+
+.. table:: Read timing of the banked wrapper
+
+   =====  ==========================================  ==========================================
+   Cycle  Ports                                       Banks and registers
+   =====  ==========================================  ==========================================
+   t      ``ce_in`` = 1, ``we_in`` = 0, ``addr_in``   bank ``addr_in[10:8]`` enabled, bank
+                                                      select loaded at the end of the cycle
+   t+1    free for the next access                    word at the bank output, bank select
+                                                      steering the multiplexer, read data
+                                                      register loaded at the end of the cycle
+   t+2    word at ``rd_out``                          read data register held until the cycle
+                                                      after the next read
+   =====  ==========================================  ==========================================
+
+The hold of the bank select cannot be seen at the ports. After a cycle
+without a read, every bank output is unknown and the read data register
+does not load, so the select matters only in the cycle after a read. The
+hold keeps the multiplexer still while the address moves without reads,
+and no bench can tell it from a select that loads in each cycle.
+
+The kit's behavioural model of ``fakeram_256x64`` ORs each write into the
+old word, and cannot stand for the bank. The project keeps its own model,
+written from the pins of the LEF and Liberty views (``clk``, ``ce_in``,
+``we_in``, ``addr_in``, ``wd_in``, ``rd_out``). A write replaces the word,
+a read presents the word at ``rd_out`` from the edge that ends the read
+cycle, and the output is unknown after any cycle without a read.
+
+Entries are read in order from entry 0, and a batch of up to 256 sequences
+reads only bank 0 of each table. One bank can therefore take every access of
+a batch, and each bank counts in the IR analysis with the 4.0 mW that the
+requirements give for a whole 2048x39 table. The banks count with 64 mW in
+all, against 8.0 mW for the two 2048x39 SRAMs of release 1.x, and the
+sign-off limits of the derivative hold this figure.
+
+The constraints derate the arcs of the banks for their typical-only timing
+view, as those of release 1.x derate the 2048x39. The derate names
+``fakeram_256x64`` in place of ``fakeram7_2048x39``.
+
+9.2 Floorplan
+-------------
+
+Both levels are sized from 53% utilization, as in section 7. Their cell area
+is counted with every flop as its scan twin, because the scan flops replace
+the flops after the floorplan. The top's macro area is that of the bank
+outlines, not their Liberty area. The figures of the floorplan runs and of
+placement are given below.
+
+.. table:: Sizes and outline of release 2.0
+
+   ==============================  ======================  ======================
+   Figure                          Slice                   Top
+   ==============================  ======================  ======================
+   Macro area (um2)                2,738.7                 11,235.8
+   Cell area with scan (um2)       2,125.8                 4,457.8
+   Area needed (um2)               9,178.3 (core)          29,610.6 (region)
+   Core (um)                       88.560 x 103.680        471.744 x 159.840
+   Die (um)                        92.880 x 108.000        476.064 x 164.160
+   Die area (um2)                  10,031.0                78,150.7
+   Die aspect                                              2.90:1
+   Core or region (um2)            9,181.9                 32,013.5
+   Placed utilization              54.4%                   53.4%
+   ==============================  ======================  ======================
+
+The slice's register files stand three high against each side edge, with
+their pins inward. A column is 3 x 33.6 + 2 x 0.576 = 101.95 um high, since
+stacked macros are kept 0.576 um apart to leave their pins on M4 tracks.
+Rounded up to the 2.16 um macro grid, this sets the core height. The core
+width follows from the area needed, and the margin is 2.16 um on every side.
+The die is 80 um2 smaller than that of release 1.x.
+
+The position and action RAMs stand back to back against the north edge in
+the middle, the position RAM with its pins west and the action RAM with its
+pins east. The time RAM stands under the position RAM, with its pins west.
+A third RAM in the same row would face the back of another, with no channel
+for its pins. The pin channels between the middle RAMs and the register-file
+columns are 27.02 um each, and the floorplan requires at least 12 um. The
+slice pins lie on the south edge between the register-file columns, in one
+order for all four instances.
+
+The top's strip holds the banks at its foot. A bank with a 0.54 um halo
+above and below is 43.08 um high. Over the banks the strip keeps a band of
+6.48 um of rows, because a bank blocks M1 to M4 and every wire between the
+west half, the middle and the east half of the strip must cross the bank
+pairs. Without the band only M6 ran west to east over a pair, and global
+routing failed with 2,392 nets to cross against 2,000 tracks (record R22).
+With the band the strip is 49.68 um high on the macro grid. The core height
+is the slice height, a 2.16 um wiring gap and the strip,
+108.00 + 2.16 + 49.68 = 159.84 um. The slice row is 4 x 92.88 + 3 x 10.08 =
+401.76 um wide, with channels of 10.08 um between slices, where the
+floorplan allows at most 12 um. The region is the core outside the slice
+row. Its area at 53% would give a core 456.7 um wide and an aspect of
+2.81:1, below the 2.85 that the sign-off limits allow, so the core is
+widened to an aspect of 2.90:1, 471.74 um. This leaves 34.99 um at each end,
+beside the slice row, and places 53.4% of the region at placement, after
+the buffers that placement and repair add.
+
+Bank k of table a and bank k of table b are read at one address. Each such
+pair faces a shared pin channel of 12 um, which makes the pair 45.44 um
+wide. The pairs k = 0 to 3 stand under slices 0 to 3, each on the outer side
+of its slice, and the outer slices take a third bank beside their pair.
+Banks 5 to 7 of each table stand three high at the die's ends, with their
+pins toward the slice row, and are stacked 1.152 um apart to keep both halos
+and leave their pins on M4 tracks. The banks are placed as follows, from
+west to east and, at the ends, from the south.
+
+.. table:: Bank placement of the wide top
+
+   ==================================  ================  ================================
+   Place                               Banks             Pins
+   ==================================  ================  ================================
+   under ``u_slice0``, west part       a0, b0, a4        a0 and a4 east, b0 west
+   under ``u_slice1``, west part       a1, b1            a1 east, b1 west
+   under ``u_slice2``, east part       a2, b2            a2 east, b2 west
+   under ``u_slice3``, east part       b4, a3, b3        b4 and b3 west, a3 east
+   west end, three high                a5, a6, a7        east
+   east end, three high                b5, b6, b7        west
+   ==================================  ================  ================================
+
+The middle of the strip, about 102 um between the pairs of the inner slices,
+holds the segment walker, the index generator, the issue control and the
+register file. The south pins (table port, AXI4-Lite, clock, resets and
+scan) lie in that span, from 186.09 to 289.96 um. The west and east stream
+pins are on M6 over the two lower end banks, from 2.16 to 88.46 um up the
+edge. Each port stage is held in a band atop the strip, in the free part of
+its slice's span and 4.32 um clear of the banks, where the wires of the
+routing band come out. The reset synchronizers are fenced at the middle of
+the south edge, where the resets enter, because global placement buffered
+the wire between their two stages when they were spread along the strip.
+The farthest banks, in the end columns, stand about 230 um from the middle
+of the strip, and the outer port stages about 150 um. Fences for the
+register file in the middle and for the stream inputs in the end channels
+were tried and dropped (record R22).
+
+The power grid is that of release 1.x. Each bank also gets M5 straps at a
+1.8 um pitch, a third of the core's M5 pitch, because a bank draws up to
+4 mW through its M4 supply bars and the core pitch leaves only three M5
+pairs over its width. The bump array that the IR analysis assumes
+(integration notes, section 6) is redrawn over the wider die, which places
+38 VDD and 37 VSS bumps over the block against 30 and 30 for release 1.x.
+The static drop at the top is FIGURE-TBD on VDD and FIGURE-TBD on VSS, of
+its 1.5% share.
+
+9.3 Clock and fanout
+--------------------
+
+The fanout limit of section 7.2 is part of every mode's constraints from the
+first run of both levels, where release 1.1 reaches it by an ECO. The clock
+tree builder is bounded by the same limit through the size of its sink
+clusters. The scan enable is a constant in both modes, so the timer skips
+its nets and repair leaves them alone. It therefore gets a tree within the
+limit before the clock tree is built. A stage of the flow fails if any net
+of its database drives more loads than the limit.
+
+The stream inputs of the derivative take a register beside the pins. The
+beat queue (``ffu_beat_queue``, a file of the derivative) writes a beat
+accepted at ``emb_*`` or ``grad_*`` into its FIFO one cycle later, from that
+register, and its ready and beat count take the beat in flight into
+account. The gradient FIFO sits about 280 um from its pins, and its clock
+gates take the clock about 190 ps ahead of the registers' mean arrival, from
+which the port budgets count, so its write enables missed setup by 134.4 ps
+from ``grad_valid`` in the first routed top (record R23). The added cycle
+lies in the loop from ready to the consumer's pop, and a queue of release
+1.x depth then took 5 cycles an item, so the FIFO holds one beat more
+(7 in place of 6). The locked bench passes every run on it, at 3.982 cycles
+an item in both passes. A clock gate for each 32-bit lane of the FIFO
+entries was tried first and missed by more (record R23).
+
+No register stage was added to the broadcast to the slices or to the
+reassembly of their results. The output credit loop of section 2.2 and the
+round trip of the interface specification, section 6, are therefore
+unchanged. The figures of the derivative's sign-off are given below.
+
+.. table:: Sign-off figures of release 2.0
+
+   ====================================  ==============  ==============
+   Figure                                Slice           Top
+   ====================================  ==============  ==============
+   Routed setup at SS (ps)               FIGURE-TBD      FIGURE-TBD
+   Routed hold at FF (ps)                FIGURE-TBD      FIGURE-TBD
+   Flat setup at SS (ps)                                 FIGURE-TBD
+   Cycles per item, forward / backward                   FIGURE-TBD
+   ====================================  ==============  ==============
