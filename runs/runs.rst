@@ -12,7 +12,8 @@ derates and the locked uncertainties. Figures that rest on the macros'
 typical-only views are estimates. A record of each run that decided
 something is in the file of the same name. ``signoff.csv`` holds the main
 figures that sign-off recorded, for release 1.0's configurations after run
-R12 and for release 1.1's after run R19, which later runs are held to.
+R12, for release 1.1's after run R19 and for the wide slice after run R21,
+which later runs are held to.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -261,3 +262,30 @@ R12 and for release 1.1's after run R19, which later runs are held to.
      - 0
      - 0 beyond stock
      - 5,341
+   * - R21
+     - wide slice
+     - release 2.0 slice, routed and signed off: SIGNOFF PASS
+     - +31.0
+     - 0
+     - +4.8
+     - 0
+     - 0 beyond stock
+     - 2,271
+   * - R22
+     - wide top
+     - floorplan trials a to i, placement and global route; a, c, d, g and h failed
+     - +1.0 (trial f, placed)
+     - 0
+     - +10.8 (placed)
+     - 14 gcell edges short (e), none (f, i)
+     - 2,711 (h, router)
+     - 5,853 (placed)
+   * - R23
+     - wide top
+     - routed tops, steps 1 to 7; sign-off of step 4 fails slack and IR drop, every other check passes
+     - -106.6 (step 4, sign-off)
+     - -2,169
+     - +3.6
+     - 0
+     - 0 beyond stock
+     - 6,619
