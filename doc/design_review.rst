@@ -192,3 +192,81 @@ databases. The RTL, constraints and layout scripts of 1.0 are unchanged.
      - low
      - Stated in the README and the integration notes; the release runs the drc check alone on two more draws of windows of each level.
      - ``make release`` (R20).
+
+5 Wide derivative
+=================
+
+The plan of the wide derivative, release 2.0, was reviewed in the same way,
+which gave W1 to W8. W9 to W12 were found while its top was laid out. Each fix is
+described in the design specification, section 9, unless the row names
+another place.
+
+.. list-table:: Wide derivative
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - The banks under the slices leave no room for the port stages. A 256x64 bank with its halos is 43.1 um high and cannot be turned, for the reason of R8, and eight pairs with their outer halos take 372 um of the 402 um slice row.
+     - high
+     - A pair under each slice, with that slice's port stage beside it within its span, the other banks at the die's ends, and the walker and index generator in the middle of the strip.
+     - Top floorplan with every port stage under its slice (floorplan check, ``port_stages``); placed timing of the slice boundary paths (R22).
+   * - W2
+     - Nine slice macros in a row do not fit, since 9 x 8.36 um plus halos is 94.7 um before any pin channel.
+     - high
+     - Register files three high at each side. The plan's three RAMs back to back in one row would leave the middle RAM's pins facing another RAM, so two stand back to back and the third under one of them.
+     - Wide slice floorplan check (legal macros, halos, orientation and channels); detailed route of the slice with no router violation (R21).
+   * - W3
+     - A register stage on the broadcast or the reassembly lengthens the output credit loop, which the 20 beats of the output buffer and registers just cover (design specification, section 2.2), and throughput falls to 20/(20 + k) for k stages.
+     - medium
+     - None added. The issue control and the index generator sit in the middle of the strip.
+     - Sign-off bench run ``test=workload`` on the derivative RTL: 3.982 cycles an item in both passes (R23).
+   * - W4
+     - The derivative departs from the requirements' memory set, with 52 SRAMs and no 2048x39.
+     - medium
+     - Stated in the design specification, section 9.1, the README and its targets table. Release 2.0 is offered beside release 1.1.
+     - README.
+   * - W5
+     - SRAM power split over the banks understates the bank that is accessed, since a batch of up to 256 sequences reads only bank 0.
+     - medium
+     - Each bank counts with the whole table's 4.0 mW.
+     - The derivative's IR analysis against the top's 1.5% share, with the bump array redrawn: 1.72% on VDD, open (R23, W12).
+   * - W6
+     - The kit's model of the 256x64 bank ORs each write into the old word.
+     - medium
+     - The project's own model of the bank, whose write replaces the word.
+     - Sign-off bench run ``test=segtable`` over two batches on the derivative RTL; the wrapper's own bench, ``make bank-table`` (9,207 reads, entries 255, 256, 0 and 2047, back-to-back reads across banks), which fails on a wrong bank decode (4,590 reads wrong) and on an unregistered bank select (6,463 wrong).
+   * - W7
+     - The typical-view derate of the constraints named the 2048x39, which the derivative does not hold.
+     - low
+     - The derivative's constraints name ``fakeram_256x64``.
+     - Sign-off's constraint checks (``sdc``, ``constrained``, ``exceptions``) pass on both derivative levels (R21, R23).
+   * - W8
+     - The plan misnamed release 1.1's worst flat path, which is ``rows_left[0]`` to ``word_sent`` at +24.7 ps.
+     - low
+     - The derivative's placement was judged on its own paths.
+     - Flat timing of release 2.0: setup -95.9 ps at SS from the gradient pins, hold -3.2 ps at FF into the embedding pin registers, both open (R23).
+   * - W9
+     - The first top floorplan, with a third bank under each inner slice and the stream pins spread over the whole edge height, left the middle of the strip 66 um wide. The index generator spread over 250 um, the gradient FIFO sat 300 um from its pins, and placed setup was -112.3 ps.
+     - medium
+     - Third banks moved under the outer slices, which widens the middle to 102 um, stream pins over the two lower end banks, and the reset synchronizers fenced. Placed setup is +27.6 ps.
+     - R22.
+   * - W10
+     - A bank blocks M1 to M4 over the strip's full height, so every wire between the strip's halves and its middle crosses the inner slices' bank pairs on M6 alone. Global routing failed with 2,392 nets across 2,000 tracks, and a band of 6.48 um over the banks left 2,711 detailed-route violations there.
+     - high
+     - A band of 8.64 um of wiring over the banks, without rows over the inner pairs, and the core widened from 2.81:1 to 2.90:1 to keep the outline.
+     - Global and detailed routing of the top with no violation (R22, R23).
+   * - W11
+     - The gradient FIFO feeds all four port stages and is placed about 280 um from the gradient pins, and its clock gates take the clock 190 ps ahead of the registers' mean arrival, from which the input budget counts. Its write enables miss setup from ``grad_valid``.
+     - high
+     - A register between each stream port and its FIFO, and one beat more of FIFO depth for the cycle it adds (design specification, section 9.3). Copied clock gates, a gate per 32-bit lane and fences of the stream logic were tried and missed by more or did not route.
+     - Open: the top misses setup by 106.6 ps at sign-off, from the gradient pins to the pin registers, which placement puts beside the FIFO (R23).
+   * - W12
+     - The slices' supply pins drop more than the top's 1.5% share, since the top draws 343 mW, 64 mW of it the banks' figures, over a mesh whose M8 and M9 straps are at the kit's widest and closest.
+     - medium
+     - None yet.
+     - Open: sign-off IR analysis of the top, 1.72% on VDD at ``u_slice0`` (R23).

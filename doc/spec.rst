@@ -728,8 +728,8 @@ The power grid is that of release 1.x. Each bank also gets M5 straps at a
 pairs over its width. The bump array that the IR analysis assumes
 (integration notes, section 6) is redrawn over the wider die, which places
 38 VDD and 37 VSS bumps over the block against 30 and 30 for release 1.x.
-The static drop at the top is FIGURE-TBD on VDD and FIGURE-TBD on VSS, of
-its 1.5% share.
+The static drop at the top is 1.72% on VDD and 1.42% on VSS at 342.8 mW,
+against its 1.5% share, at the slices' supply pins (record R23).
 
 9.3 Clock and fanout
 --------------------
@@ -759,15 +759,17 @@ entries was tried first and missed by more (record R23).
 No register stage was added to the broadcast to the slices or to the
 reassembly of their results. The output credit loop of section 2.2 and the
 round trip of the interface specification, section 6, are therefore
-unchanged. The figures of the derivative's sign-off are given below.
+unchanged. The figures of the derivative's sign-off (records R21 and R23)
+are given below. They rest on the memories' typical-only views and are
+estimates.
 
 .. table:: Sign-off figures of release 2.0
 
    ====================================  ==============  ==============
    Figure                                Slice           Top
    ====================================  ==============  ==============
-   Routed setup at SS (ps)               FIGURE-TBD      FIGURE-TBD
-   Routed hold at FF (ps)                FIGURE-TBD      FIGURE-TBD
-   Flat setup at SS (ps)                                 FIGURE-TBD
-   Cycles per item, forward / backward                   FIGURE-TBD
+   Routed setup at SS (ps)               +31.0           -106.6
+   Routed hold at FF (ps)                +4.8            +3.6
+   Flat setup at SS (ps)                                 -95.9
+   Cycles per item, forward / backward                   3.982 / 3.982
    ====================================  ==============  ==============
