@@ -248,6 +248,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 set middle [ffu::round_down [expr {($core_x1 + $core_x2) / 2.0}] 0.432]
 ffu::make_region u_reset_ctrl [list [expr {$middle - 5.4}] $core_y1 [expr {$middle + 5.4}] [expr {$core_y1 + 4.32}]] $reset_cells
 
+# Pin registers of the stream inputs
+# Each beat queue takes a beat into a register near its pins. That
+# register, the beat count and the ready are held in the outer slice's
+# free span, below its port stage band and clear of the bank beside it,
+# one bank block from the pins. Left free they went with the FIFO, 280 um
+# from the gradient pins, and missed setup by 112.7 ps after routing; in
+# the end channels, which the outer slices' banks close off, and flush
+# against the bank, global routing overflowed.
+foreach {queue slice bank} {u_input_stage.u_emb_queue 0 a4 u_grad_input.u_grad_queue 3 b4} {
+    lassign [lindex $spans $slice] span_x1 span_x2
+    set keep [ffu::keepout [dict get $by_name $bank]]
+    if {$slice == 0} {
+        set box [list [expr {[ffu::um [$keep xMax]] + $band_gap}] $core_y1 $span_x2 [expr {$strip_top - 10.8}]]
+    } else {
+        set box [list $span_x1 $core_y1 [expr {[ffu::um [$keep xMin]] - $band_gap}] [expr {$strip_top - 10.8}]]
+    }
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^[string map {. \\.} $queue]\\.(pending|ready_q|left)" [$inst getName]]} {
+            lappend members $inst
+        }
+    }
+    if {[llength $members] != 156} {
+        ffu::fail "expected 156 pin registers of $queue, found [llength $members]"
+    }
+    ffu::make_region [lindex [split $queue .] 0]_pins $box $members
+}
+
 # Bounds, index generator and register interface
 # The 63 time-bucket bounds (2,016 flops of the register file) feed the
 # index generator's comparators every cycle, and the register interface
