@@ -30,6 +30,9 @@ mode, unless marked as sign-off's.
    7     step 4, pin registers held in the outer slices'   -2.6 ps     not routed  detailed route's
          free spans, routed hold margin 10 ps                                      global pass
                                                                                    overflowed
+   8     step 7 with the pin registers kept 4.32 um clear  -44.7 ps    -13.9 ps    0 violations
+         of the bank beside them, hold margin 3 ps
+         (cb2b4b5)
    ====  ================================================  ==========  ==========  ==============
 
 Sign-off of step 1 passed every check but slack and IR drop:
@@ -82,7 +85,12 @@ ended after 15 minutes, so the run was stopped. Step 7 held the pin
 registers in the outer slices' free spans, one bank block from the pins;
 global routing passed, but the detailed route's own global pass overflowed
 at the edge of the east span (up to 152%), and setup at global route was
--340.3 ps. Step 4 is the layout kept.
+-340.3 ps. Step 8 keeps the pin registers 4.32 um clear of the bank, where
+the wires from the pins come out of the routing band, as the port stage
+bands are (R22, trial f), and goes back to the routed hold margin of 3 ps.
+It routed with no violation, and the gradient path met: the flow's routed
+setup is -13.9 ps, on one scan port path. Step 8 is the layout kept, and the
+sign-off of step 4 below stands as the record of that step.
 
 IR drop: the worst points are the slices' M6 supply pins (1.4% to 1.7% on
 VDD), where release 1.1 read 1.26%. The top draws 343.4 mW in the derivative
@@ -133,3 +141,31 @@ A bank test of the wrapper alone (``make bank-table``) passed and failed its
 two bad cases. The flat hold miss lies on the input paths into the
 embedding pin registers, which the top alone times at +3.6 ps; a routed hold
 margin of 10 ps was part of step 7, which did not route.
+
+Sign-off of step 8
+------------------
+
+``signoff run signoff/ffu_top_wide.toml --record`` on step 8 (the first
+try of it stopped on a missing synthesized netlist in the copied build
+folder, and was run again):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ffu_top_wide (not signed off): 26 passed; open: ir, slack, electrical
+   OPEN  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between: axil_araddr[2], axil_awaddr[2]
+   OPEN  slack        fail setup/func/SS: -0.013361 ns (at least 0), scan_in[13] to u_slice0/scan_in[1];
+                      1 of 19509 endpoints miss, by 0.01336 ns in all
+   OPEN  ir           fail drop/VDD: 1.7246 % (at most 1.5), 12.1 mV at u_slice0 (86.616, 110.517)
+   figures: setup_slack_ns=-0.013361 hold_slack_ns=0.002072 power_mw=342.68 cell_area_um2=6713.9
+
+Bench, coverage, mutants (30 of 30, 19 of 20), DRC, LVS, levels and the
+goals (3.982 cycles an item, aspect 2.90) pass.
+
+The own checks on step 8 (``make wide-checks``): flat setup -10.3 ps at SS
+(``u_axil_slave.r_data[26]`` to ``scan_out[3]``, a scan port held in
+functional mode) and flat hold -3.9 ps at FF in shift mode
+(``axil_aresetn`` to the AXI reset synchronizer), both failing; flat hold in
+functional mode +3.1 ps; skew 67.6 ps on core_clk and 8.0 ps on axil_clk,
+insertion 476.5 ps and 590.3 ps; hold buffers 3.3% of the assembled cell
+area, no SLVT; 44 scan chains shift and the broken chain fails; the routed
+top proves 2,221 compare points and the routed slice 1,232.

@@ -282,10 +282,10 @@ which later runs are held to.
      - 5,853 (placed)
    * - R23
      - wide top
-     - routed tops, steps 1 to 7; sign-off of step 4 fails slack and IR drop, every other check passes
-     - -106.6 (step 4, sign-off)
-     - -2,169
-     - +3.6
+     - routed tops, steps 1 to 8; sign-off of step 8 open on slack, IR drop and two port buffers
+     - -13.4 (step 8, sign-off)
+     - -13
+     - +2.1
      - 0
      - 0 beyond stock
-     - 6,619
+     - 6,714
