@@ -249,7 +249,7 @@ another place.
      - The plan misnamed release 1.1's worst flat path, which is ``rows_left[0]`` to ``word_sent`` at +24.7 ps.
      - low
      - The derivative's placement was judged on its own paths.
-     - Flat timing of release 2.0: setup -95.9 ps at SS from the gradient pins, hold -3.2 ps at FF into the embedding pin registers, both open (R23).
+     - Flat timing of release 2.0: setup -10.3 ps at SS on a scan port path, hold -3.9 ps at FF in shift mode at an AXI input, both open (R23).
    * - W9
      - The first top floorplan, with a third bank under each inner slice and the stream pins spread over the whole edge height, left the middle of the strip 66 um wide. The index generator spread over 250 um, the gradient FIFO sat 300 um from its pins, and placed setup was -112.3 ps.
      - medium
@@ -263,8 +263,8 @@ another place.
    * - W11
      - The gradient FIFO feeds all four port stages and is placed about 280 um from the gradient pins, and its clock gates take the clock 190 ps ahead of the registers' mean arrival, from which the input budget counts. Its write enables miss setup from ``grad_valid``.
      - high
-     - A register between each stream port and its FIFO, and one beat more of FIFO depth for the cycle it adds (design specification, section 9.3). Copied clock gates, a gate per 32-bit lane and fences of the stream logic were tried and missed by more or did not route.
-     - Open: the top misses setup by 106.6 ps at sign-off, from the gradient pins to the pin registers, which placement puts beside the FIFO (R23).
+     - A register between each stream port and its FIFO, and one beat more of FIFO depth for the cycle it adds (design specification, section 9.3), with the pin registers held in the outer slices' free spans, one bank block from the pins. Copied clock gates, a gate per 32-bit lane and other fences were tried and missed by more or did not route.
+     - Gradient path met after routing; the top misses setup by 13.4 ps on one scan port path, open (R23).
    * - W12
      - The slices' supply pins drop more than the top's 1.5% share, since the top draws 343 mW, 64 mW of it the banks' figures, over a mesh whose M8 and M9 straps are at the kit's widest and closest.
      - medium

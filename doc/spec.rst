@@ -720,7 +720,10 @@ the wire between their two stages when they were spread along the strip.
 The farthest banks, in the end columns, stand about 230 um from the middle
 of the strip, and the outer port stages about 150 um. Fences for the
 register file in the middle and for the stream inputs in the end channels
-were tried and dropped (record R22).
+were tried and dropped (record R22). The stream inputs' pin registers
+(section 9.3) are held in the outer slices' free spans, below their port
+stage bands and 4.32 um clear of the bank beside them, one bank block from
+the stream pins (record R23).
 
 The power grid is that of release 1.x. Each bank also gets M5 straps at a
 1.8 um pitch, a third of the core's M5 pitch, because a bank draws up to
@@ -768,8 +771,8 @@ estimates.
    ====================================  ==============  ==============
    Figure                                Slice           Top
    ====================================  ==============  ==============
-   Routed setup at SS (ps)               +31.0           -106.6
-   Routed hold at FF (ps)                +4.8            +3.6
-   Flat setup at SS (ps)                                 -95.9
+   Routed setup at SS (ps)               +31.0           -13.4
+   Routed hold at FF (ps)                +4.8            +2.1
+   Flat setup at SS (ps)                                 -10.3
    Cycles per item, forward / backward                   3.982 / 3.982
    ====================================  ==============  ==============
