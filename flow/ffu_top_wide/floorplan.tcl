@@ -333,6 +333,35 @@ foreach {side pins} [list west $west_pins east $east_pins] {
 
 set south_x1 [ffu::um [[ffu::keepout [dict get $by_name b1]] xMax]]
 set south_x2 [ffu::um [[ffu::keepout [dict get $by_name a2]] xMin]]
+
+# The scan ports of the outer slices enter below the free span of their
+# slice, between its banks and the inner slice's pair, where the south
+# edge is not under a bank. From the middle, the port budget left no time
+# for the 180 um to slice 0 (record R23, step 8: -13.4 ps at sign-off).
+# Each inner slice's scan ports take the half of the middle on its side.
+set scan_spans [dict create \
+    0 [list [ffu::um [[ffu::keepout [dict get $by_name a4]] xMax]] [ffu::um [[ffu::keepout [dict get $by_name a1]] xMin]]] \
+    1 [list $south_x1 [expr {($south_x1 + $south_x2) / 2.0}]] \
+    2 [list [expr {($south_x1 + $south_x2) / 2.0}] $south_x2] \
+    3 [list [ffu::um [[ffu::keepout [dict get $by_name b2]] xMax]] [ffu::um [[ffu::keepout [dict get $by_name b4]] xMin]]]]
+foreach slice {0 1 2 3} {
+    set first [expr {12 + 8 * $slice}]
+    set pins {}
+    foreach direction {in out} {
+        for {set bit $first} {$bit < $first + 8} {incr bit} {
+            lappend pins scan_${direction}\[$bit\]
+        }
+    }
+    foreach pin $pins {
+        if {$pin ni $south_pins} {
+            ffu::fail "scan port $pin of slice $slice is not a south port"
+        }
+    }
+    set south_pins [lmap bit $south_pins {if {$bit in $pins} continue; set bit}]
+    lassign [dict get $scan_spans $slice] x1 x2
+    set_io_pin_constraint -pin_names $pins -region bottom:[expr {$x1 + 1.0}]-[expr {$x2 - 1.0}]
+    puts [format "scan ports of slice %d: %.3f to %.3f um" $slice $x1 $x2]
+}
 set_io_pin_constraint -pin_names $south_pins -region bottom:$south_x1-$south_x2
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
 puts [format "south pins %.3f to %.3f um, side pins up to %.3f um, strip %.3f um high" $south_x1 $south_x2 $side_top $strip_h]

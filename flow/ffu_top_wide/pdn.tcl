@@ -41,10 +41,22 @@ add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offs
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
-# Each slice draws 54 mW through its M6 supply pins, so it gets M7 straps
+# Each slice draws 58 mW through its M6 supply pins, so it gets M7 straps
 # of its own at four times the density of the core's.
+# The IR analysis of sign-off draws a slice's current at the middle of each
+# of its M6 straps, which run the slice's width, so that current ran up to
+# 1.6 um along a 0.288 um strap to the nearest M7 strap: half the drop
+# under M9 in record R23. The straps are placed so that a VSS and a VDD
+# strap flank the middle of the slice, each 0.336 um from it. Offsets
+# count to a VSS strap's center, which the VDD strap follows by its width
+# and spacing.
+set slice_m7_width   0.544
+set slice_m7_spacing 0.128
+set slice_m7_pitch   1.35
+set slice_m7_offset  [expr {fmod($slice_w / 2.0 - ($slice_m7_width + $slice_m7_spacing) / 2.0, $slice_m7_pitch) + $slice_m7_pitch}]
 define_pdn_grid -name slices -macro -cells ffu_slice -voltage_domains CORE
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid slices -layer M7 -width $slice_m7_width -spacing $slice_m7_spacing \
+    -pitch $slice_m7_pitch -offset $slice_m7_offset
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.08
 add_pdn_connect -grid slices -layers {M7 M8}
 

@@ -65,3 +65,16 @@ set ::ffu::bank_channel 12.0
 set ::ffu::bank_gap     1.152
 
 source [file dirname [info script]]/../wide/checks.tcl
+
+# Port buffers kept in the clock stage (flow/wide/cts.tcl): the cell of an
+# added one, and the inputs left out, which case analysis holds constant in
+# every mode and which carry trees of their own
+set ::ffu::guard_port_buffers 1
+set ::ffu::port_buffer_cell   BUFx4_ASAP7_75t_R
+set ::ffu::constant_inputs    {scan_en test_mode}
+
+# Routed hold margin in shift mode. With the 3 ps of release 1.x, hold in
+# shift at the fast corner met 2.1 ps at sign-off, which times the top on
+# the slice's views, and missed by 3.9 ps in flat timing across both
+# levels, on AXI inputs into their registers (record R23, step 8).
+set ::ffu::eco_shift_hold_margin 12

@@ -26,8 +26,15 @@ switch -- $::env(FFU_STAGE) {
 }
 ffu::prepare_timing 1
 
+# A level may ask more hold margin of the shift repair than of the
+# functional one (the wide top: setup.tcl there).
+set hold_margin $::ffu::eco_hold_margin
+if {$mode eq "shift" && [info exists ::ffu::eco_shift_hold_margin]} {
+    set hold_margin $::ffu::eco_shift_hold_margin
+}
+
 ffu::hook routed_repair
-ffu::routed_repair 5 $::ffu::eco_hold_margin
+ffu::routed_repair 5 $hold_margin
 
 # The stage is saved before the extraction of the report, which drops the
 # router's patches.
