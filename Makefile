@@ -211,6 +211,7 @@ top-final:     $(TOP)/final.odb $(TOP)/final/ffu_top.gds
 include flow/eco.mk
 include flow/wide.mk
 include flow/handoff.mk
+include flow/handoff_wide.mk
 
 # ==========================================================================
 # Floorplan checks
@@ -392,7 +393,7 @@ signoff/ffu_top_wide.bumps.toml: scripts/bump_sources.py
 
 # Every level to GDS, release 1.0 and its ECO and the wide release 2.0,
 # the sign-off command on each, the project's own checks on the routed
-# levels of releases 1.1 and 2.0, and release 1.1's hand-off views. The
+# levels of releases 1.1 and 2.0, and the hand-off views of both. The
 # configurations run one at a time, release 2.0's and 1.1's first, each
 # slice before its top, whose levels check reads the slice's run. Nothing
 # else runs beside them, since the slice's mutant proofs work against a
@@ -423,6 +424,7 @@ signoff: signoff/ffu_top.bumps.toml signoff/ffu_top_wide.bumps.toml
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory wide-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-wide || { echo "hand-off views of release 2.0 failed"; status=1; }; \
 	exit $$status
 
 # Own checks and hand-off views of the routed levels of release 1.1
@@ -434,17 +436,20 @@ signoff-checks:
 	$(MAKE) --no-print-directory handoff || { echo "flat timing, clock report or hand-off views failed"; status=1; }; \
 	exit $$status
 
-# Release bars on release 1.1's configurations, after make signoff, and
-# the drc check alone on two more draws of windows of each level
-RELEASE_OUT := $(SIGNOFF_OUT)/release
-DRC_SEEDS   := 2 3
+# Release bars, after make signoff, and the drc check alone on two more
+# draws of windows of each level. Release 2.0's configurations by default;
+# release 1.1's ran so in record R20 (RELEASE_CONFIGS="ffu_slice_fanout
+# ffu_top_fanout").
+RELEASE_OUT     := $(SIGNOFF_OUT)/release
+RELEASE_CONFIGS ?= $(SIGNOFF_2_0)
+DRC_SEEDS       := 2 3
 
 .PHONY: release drc-draws
 
 release:
 	@mkdir -p $(RELEASE_OUT)
 	@status=0; \
-	for config in $(SIGNOFF_1_1); do \
+	for config in $(RELEASE_CONFIGS); do \
 	  $(SIGNOFF_RUN) signoff/$$config.toml --release --out $(RELEASE_OUT)/$$config \
 	    > $(RELEASE_OUT)/$$config.log 2>&1; \
 	  tail -n 1 $(RELEASE_OUT)/$$config.log; \
@@ -456,7 +461,7 @@ release:
 drc-draws:
 	@mkdir -p $(RELEASE_OUT)
 	@status=0; \
-	for config in $(SIGNOFF_1_1); do \
+	for config in $(RELEASE_CONFIGS); do \
 	  for seed in $(DRC_SEEDS); do \
 	    $(SIGNOFF_RUN) signoff/$$config.toml --only drc --seed $$seed -v --out $(RELEASE_OUT)/drc_$${config}_$$seed \
 	      > $(RELEASE_OUT)/drc_$${config}_$$seed.log 2>&1; \

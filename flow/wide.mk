@@ -174,6 +174,13 @@ WIDE_CHECK := CHECKS=build/own_checks_wide CHECK_PARASITICS=extract \
               CHECK_SLICE_CHAINS=$(SLICE_WIDE)/reports/scan_chains.txt CHECK_TOP_CHAINS=$(TOP_WIDE)/reports/scan_chains.txt
 WIDE_OWN_CHECKS := flat-timing clock-report cell-mix scan-shift scan-shift-bad
 
+# Four-state reset check of the derivative's top RTL, and its failing case
+.PHONY: reset-check-wide
+
+reset-check-wide:
+	tests/reset_check/run.sh --wide
+	tests/reset_check/run.sh --wide --expect-fail tests/cases/reset_check_no_divider_clear.patch
+
 .PHONY: wide-checks
 
 wide-checks:
@@ -181,7 +188,7 @@ wide-checks:
 	for check in $(WIDE_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $(WIDE_CHECK) $$check || { echo "own check $$check of release 2.0 failed"; status=1; }; \
 	done; \
-	for check in eq-top-wide eq-top-wide-final eq-slice-wide-final bank-table; do \
+	for check in eq-top-wide eq-top-wide-final eq-slice-wide-final bank-table reset-check-wide; do \
 	  $(MAKE) --no-print-directory EQ_WALL=600 $$check || { echo "own check $$check of release 2.0 failed"; status=1; }; \
 	done; \
 	exit $$status

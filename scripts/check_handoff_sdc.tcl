@@ -91,7 +91,7 @@ if {$order eq "wires_first"} {
 # The kit's cells and memories, and at the top the slice's abstract and
 # its timing view of each corner, as chip integration has them. The
 # level's settings give only the names of its memories.
-uplevel #0 [list source $check::root/flow/$level/setup.tcl]
+uplevel #0 [list source $check::root/flow/[check::setup_of $level]/setup.tcl]
 set macros $::ffu::macro_masters
 set block_lefs {}
 set block_libs {}

@@ -61,6 +61,16 @@ proc check::setup_of {level} {
     return $level
 }
 
+# Constraints of a level and mode, constraints/LEVEL.MODE.sdc, or those
+# that FFU_CONSTRAINTS names in place of constraints/LEVEL
+proc check::level_sdc {level mode} {
+    set stem constraints/$level
+    if {[info exists ::env(FFU_CONSTRAINTS)] && $::env(FFU_CONSTRAINTS) ne ""} {
+        set stem $::env(FFU_CONSTRAINTS)
+    }
+    return $stem.$mode.sdc
+}
+
 # Top constraints of a mode, constraints/ffu_top.MODE.sdc, or those that
 # FFU_TOP_CONSTRAINTS names in place of constraints/ffu_top
 proc check::top_sdc {mode} {

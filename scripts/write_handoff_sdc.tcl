@@ -13,7 +13,7 @@ set sdc      [check::path [check::env FFU_SDC]]
 set figures  [check::path [check::env FFU_FIGURES]]
 
 check::begin handoff-sdc "$level $mode" [check::short $database]
-set source [check::require_file constraints/$level.$mode.sdc]
+set source [check::require_file [check::level_sdc $level $mode]]
 
 # ==========================================================================
 # Timing session after the clock tree
@@ -26,7 +26,7 @@ set source [check::require_file constraints/$level.$mode.sdc]
 check::open_level $level $database
 check::read_parasitics $spef
 check::constrain $source $level 1
-check::note "constraints of constraints/$level.$mode.sdc on [check::short $spef], clocks propagated"
+check::note "constraints of [check::short $source] on [check::short $spef], clocks propagated"
 
 # Constraints that the release adds to every mode, such as its fanout limit
 set extras [expr {[info exists ::env(FFU_EXTRA_SDC)] ? $::env(FFU_EXTRA_SDC) : ""}]

@@ -15,13 +15,20 @@ die() {
     exit 1
 }
 
-# Arguments
+# Arguments. With --wide the RTL is release 2.0's: each file of rtl/wide
+# stands in for its namesake in rtl/top.
 patch_file=
+wide=0
+if [[ ${1:-} == --wide ]]; then
+    wide=1
+    work=$root/build/reset_check_wide
+    shift
+fi
 case $# in
     0) ;;
     2) [[ $1 == --expect-fail ]] || die "unknown option $1"
        patch_file=$(realpath -e "$2") || die "no patch $2" ;;
-    *) die "usage: run.sh [--expect-fail PATCH]" ;;
+    *) die "usage: run.sh [--wide] [--expect-fail PATCH]" ;;
 esac
 
 # Simulator command
@@ -48,7 +55,19 @@ check_tree() {
     local tree=$1 run=$2 failed=0 scenario log status
     mkdir -p "$run"
     {
-        ls "$tree"/rtl/common/*.v "$tree"/rtl/slice/*.v "$tree"/rtl/top/*.v "$tree"/models/*.v
+        ls "$tree"/rtl/common/*.v "$tree"/rtl/slice/*.v "$tree"/models/*.v
+        for file in "$tree"/rtl/top/*.v; do
+            if [[ $wide -eq 1 && -f $tree/rtl/wide/$(basename "$file") ]]; then
+                echo "$tree/rtl/wide/$(basename "$file")"
+            else
+                echo "$file"
+            fi
+        done
+        if [[ $wide -eq 1 ]]; then
+            for file in "$tree"/rtl/wide/*.v; do
+                [[ -f $tree/rtl/top/$(basename "$file") ]] || echo "$file"
+            done
+        fi
         echo "$here/ffu_reset_check_tb.sv"
         printf -- '-v %s\n' "${cell_models[@]}"
     } > "$run/sources.f"
@@ -75,7 +94,7 @@ check_tree() {
 
 # Check the RTL as it stands
 if [[ -z $patch_file ]]; then
-    echo "reset check of $root/rtl"
+    echo "reset check of $root/rtl$([[ $wide -eq 1 ]] && echo ', release 2.0')"
     check_tree "$root" "$work/rtl"
     failed=$?
     if [[ $failed -ne 0 ]]; then
