@@ -91,17 +91,17 @@ ffu_top_wide,bench_bwd_cycles_per_item,3.982
 ffu_top_wide,bench_cycles,13258
 ffu_top_wide,bench_fwd_beat_cycles_per_item,4
 ffu_top_wide,bench_fwd_cycles_per_item,3.982
-ffu_top_wide,cell_area_um2,6713.93
+ffu_top_wide,cell_area_um2,6811.06
 ffu_top_wide,core_area_um2,77472.3
 ffu_top_wide,die_area_um2,80256.7
 ffu_top_wide,die_aspect,2.9013
 ffu_top_wide,excepted_endpoints,4
 ffu_top_wide,exceptions,7
-ffu_top_wide,hold_slack_ns,0.002072
+ffu_top_wide,hold_slack_ns,0.007727
 ffu_top_wide,max_delays_ns,0.4
 ffu_top_wide,period_ns,1.176
-ffu_top_wide,power_mw,342.681
-ffu_top_wide,setup_slack_ns,-0.013361
+ffu_top_wide,power_mw,342.344
+ffu_top_wide,setup_slack_ns,0.012233
 ffu_top_wide,synth_cells,21144
 ffu_top_wide,timed_endpoints,39581
-ffu_top_wide,wire_length_um,617713
+ffu_top_wide,wire_length_um,608907
