@@ -197,7 +197,7 @@ databases. The RTL, constraints and layout scripts of 1.0 are unchanged.
 =================
 
 The plan of the wide derivative, release 2.0, was reviewed in the same way,
-which gave W1 to W8. W9 to W12 were found while its top was laid out. Each fix is
+which gave W1 to W8. W9 to W14 were found while its top was laid out. Each fix is
 described in the design specification, section 9, unless the row names
 another place.
 
@@ -234,7 +234,7 @@ another place.
      - SRAM power split over the banks understates the bank that is accessed, since a batch of up to 256 sequences reads only bank 0.
      - medium
      - Each bank counts with the whole table's 4.0 mW.
-     - The derivative's IR analysis against the top's 1.5% share, with the bump array redrawn: 1.72% on VDD, open (R23, W12).
+     - The derivative's IR analysis against the top's 1.5% share, with the bump array redrawn: 1.38% on VDD, 1.16% on VSS (R24, W12).
    * - W6
      - The kit's model of the 256x64 bank ORs each write into the old word.
      - medium
@@ -249,7 +249,7 @@ another place.
      - The plan misnamed release 1.1's worst flat path, which is ``rows_left[0]`` to ``word_sent`` at +24.7 ps.
      - low
      - The derivative's placement was judged on its own paths.
-     - Flat timing of release 2.0: setup -10.3 ps at SS on a scan port path, hold -3.9 ps at FF in shift mode at an AXI input, both open (R23).
+     - Flat timing of release 2.0: setup +7.8 ps at SS, hold +11.0 ps at FF in functional mode and +9.7 ps in shift mode (R24); on step 8, -10.3 ps and -3.9 ps (R23, W14).
    * - W9
      - The first top floorplan, with a third bank under each inner slice and the stream pins spread over the whole edge height, left the middle of the strip 66 um wide. The index generator spread over 250 um, the gradient FIFO sat 300 um from its pins, and placed setup was -112.3 ps.
      - medium
@@ -264,9 +264,19 @@ another place.
      - The gradient FIFO feeds all four port stages and is placed about 280 um from the gradient pins, and its clock gates take the clock 190 ps ahead of the registers' mean arrival, from which the input budget counts. Its write enables miss setup from ``grad_valid``.
      - high
      - A register between each stream port and its FIFO, and one beat more of FIFO depth for the cycle it adds (design specification, section 9.3), with the pin registers held in the outer slices' free spans, one bank block from the pins. Copied clock gates, a gate per 32-bit lane and other fences were tried and missed by more or did not route.
-     - Gradient path met after routing; the top misses setup by 13.4 ps on one scan port path, open (R23).
+     - Gradient path met after routing (R23); top setup +12.2 ps at sign-off once the scan ports moved (R24, W13).
    * - W12
      - The slices' supply pins drop more than the top's 1.5% share, since the top draws 343 mW, 64 mW of it the banks' figures, over a mesh whose M8 and M9 straps are at the kit's widest and closest.
      - medium
-     - None yet.
-     - Open: sign-off IR analysis of the top, 1.72% on VDD at ``u_slice0`` (R23).
+     - Sign-off's analysis draws each slice's current at the middle of each M6 supply strap, and the nearest M7 straps of the top stood 1.1 and 1.6 um away. The slices' M7 straps are placed to flank each slice's middle at 0.336 um, at half the pitch (1.35 um), where no top wire runs.
+     - Sign-off IR analysis of the top: 1.38% on VDD, 1.16% on VSS, from 1.72% and 1.42% (R24).
+   * - W13
+     - The scan ports of all four slices entered in the middle of the south edge, 180 um from slice 0's scan pins, and the path missed its input budget of 765 ps by 13.4 ps. Setup repair at placement took the port buffers off two AXI address inputs.
+     - medium
+     - The outer slices' scan ports enter below their free spans; the clock stage gives any input that drives anything but one buffer a port buffer and keeps every port buffer from later repair.
+     - Top sign-off: setup +12.2 ps, ``port_buffers`` passes (R24); floorplan check ``pin_sides``.
+   * - W14
+     - Flat timing across both levels reads the input budgets' reference clock a few ps apart from sign-off, which times the top on the slice's views, and shift hold at AXI inputs missed by 3.9 ps flat while sign-off read +2.1 ps.
+     - low
+     - Routed hold margin of 12 ps in shift mode at the wide top, 3 ps in functional mode as before. The top's hold buffers rose from 3.3% to 7.0% of its cell area, 4.0% assembled.
+     - Flat shift hold +9.7 ps at FF (R24); cell mix check.

@@ -642,14 +642,15 @@ placement are given below.
    Figure                          Slice                   Top
    ==============================  ======================  ======================
    Macro area (um2)                2,738.7                 11,235.8
-   Cell area with scan (um2)       2,125.8                 4,457.8
-   Area needed (um2)               9,178.3 (core)          29,610.6 (region)
-   Core (um)                       88.560 x 103.680        471.744 x 159.840
-   Die (um)                        92.880 x 108.000        476.064 x 164.160
-   Die area (um2)                  10,031.0                78,150.7
+   Cell area with scan (um2)       2,125.8                 4,679.5
+   Area needed (um2)               9,178.3 (core)          30,028.9 (region)
+   Core (um)                       88.560 x 103.680        478.224 x 162.000
+   Die (um)                        92.880 x 108.000        482.544 x 166.320
+   Die area (um2)                  10,031.0                80,256.7
    Die aspect                                              2.90:1
-   Core or region (um2)            9,181.9                 32,013.5
-   Placed utilization              54.4%                   53.4%
+   Core or region (um2)            9,181.9                 34,082.2
+   Placed utilization              54.4%                   51.2%
+   Utilization after global route                          53.4%
    ==============================  ======================  ======================
 
 The slice's register files stand three high against each side edge, with
@@ -670,20 +671,26 @@ order for all four instances.
 
 The top's strip holds the banks at its foot. A bank with a 0.54 um halo
 above and below is 43.08 um high. Over the banks the strip keeps a band of
-6.48 um of rows, because a bank blocks M1 to M4 and every wire between the
-west half, the middle and the east half of the strip must cross the bank
-pairs. Without the band only M6 ran west to east over a pair, and global
-routing failed with 2,392 nets to cross against 2,000 tracks (record R22).
-With the band the strip is 49.68 um high on the macro grid. The core height
-is the slice height, a 2.16 um wiring gap and the strip,
-108.00 + 2.16 + 49.68 = 159.84 um. The slice row is 4 x 92.88 + 3 x 10.08 =
+8.64 um, because a bank blocks M1 to M4 and every wire between the west
+half, the middle and the east half of the strip must cross the bank pairs.
+Without the band only M6 ran west to east over a pair, and global routing
+failed with 2,392 nets to cross against 2,000 tracks; a band of 6.48 um
+routed globally but left 2,711 violations over the inner pairs (record
+R22). The band has no rows over the inner slices' pairs, where it carries
+wires only. With the band the strip is 51.84 um high on the macro grid.
+The core height is the slice height, a 2.16 um wiring gap and the strip,
+108.00 + 2.16 + 51.84 = 162.00 um. The slice row is 4 x 92.88 + 3 x 10.08 =
 401.76 um wide, with channels of 10.08 um between slices, where the
 floorplan allows at most 12 um. The region is the core outside the slice
-row. Its area at 53% would give a core 456.7 um wide and an aspect of
-2.81:1, below the 2.85 that the sign-off limits allow, so the core is
-widened to an aspect of 2.90:1, 471.74 um. This leaves 34.99 um at each end,
-beside the slice row, and places 53.4% of the region at placement, after
-the buffers that placement and repair add.
+row. Its area at 53% would give a core 453.2 um wide and an aspect of
+2.75:1, below the 2.85 that the sign-off limits allow, so the core is
+widened to an aspect of 2.90:1, 478.22 um. This leaves 38.23 um at each end,
+beside the slice row, and places 51.2% of the region at placement and
+53.4% after the hold buffers and repairs of global routing (record R24).
+
+The outline is frozen at 482.544 x 166.320 um, 80,256.7 um2, and the top's
+configuration holds it as a goal (``die_area_um2`` at most 80,257), as the
+slice's holds 10,032 um2.
 
 Bank k of table a and bank k of table b are read at one address. Each such
 pair faces a shared pin channel of 12 um, which makes the pair 45.44 um
@@ -707,10 +714,16 @@ west to east and, at the ends, from the south.
    east end, three high                b5, b6, b7        west
    ==================================  ================  ================================
 
-The middle of the strip, about 102 um between the pairs of the inner slices,
+The middle of the strip, about 104 um between the pairs of the inner slices,
 holds the segment walker, the index generator, the issue control and the
-register file. The south pins (table port, AXI4-Lite, clock, resets and
-scan) lie in that span, from 186.09 to 289.96 um. The west and east stream
+register file. The south pins (table port, AXI4-Lite, clock, resets and the
+top's own scan chains) lie in that span, from 189.12 to 292.98 um. The
+scan ports of each slice enter near it: those of slice 0 below its free
+span (105.08 to 142.60 um) and those of slice 3 below its own (339.50 to
+377.05 um), where the south edge is not under a bank, and those of slices
+1 and 2 in the west and east halves of the middle. From the middle, the
+path to slice 0 ran 180 um and missed its input budget by 13.4 ps (records
+R23 and R24). The west and east stream
 pins are on M6 over the two lower end banks, from 2.16 to 88.46 um up the
 edge. Each port stage is held in a band atop the strip, in the free part of
 its slice's span and 4.32 um clear of the banks, where the wires of the
@@ -725,14 +738,21 @@ were tried and dropped (record R22). The stream inputs' pin registers
 stage bands and 4.32 um clear of the bank beside them, one bank block from
 the stream pins (record R23).
 
-The power grid is that of release 1.x. Each bank also gets M5 straps at a
-1.8 um pitch, a third of the core's M5 pitch, because a bank draws up to
-4 mW through its M4 supply bars and the core pitch leaves only three M5
-pairs over its width. The bump array that the IR analysis assumes
-(integration notes, section 6) is redrawn over the wider die, which places
-38 VDD and 37 VSS bumps over the block against 30 and 30 for release 1.x.
-The static drop at the top is 1.72% on VDD and 1.42% on VSS at 342.8 mW,
-against its 1.5% share, at the slices' supply pins (record R23).
+The power grid is that of release 1.x, with two additions. Each bank gets
+M5 straps at a 1.8 um pitch, a third of the core's M5 pitch, because a bank
+draws up to 4 mW through its M4 supply bars and the core pitch leaves only
+three M5 pairs over its width. Each slice gets M7 straps at 1.35 um, half
+the pitch of release 1.x, placed so that a VSS and a VDD strap lie 0.336 um
+either side of the slice's middle. The IR analysis of sign-off draws a
+slice's current at the middle of each of its M6 supply straps, which run
+the slice's width, and with the straps of release 1.x that current ran up
+to 1.6 um along a 0.288 um strap to the nearest M7 strap, about a third of
+the drop. No top wire runs on M7 over a slice. The bump array that the IR
+analysis assumes (integration notes, section 6) is redrawn over the wider
+die, which places 38 VDD and 37 VSS bumps over the block against 30 and 30
+for release 1.x. The static drop at the top is 1.38% on VDD and 1.16% on
+VSS at 342.3 mW, against its 1.5% share; with the M7 straps of release 1.x
+it was 1.72% and 1.42% (records R23 and R24).
 
 9.3 Clock and fanout
 --------------------
@@ -762,7 +782,7 @@ entries was tried first and missed by more (record R23).
 No register stage was added to the broadcast to the slices or to the
 reassembly of their results. The output credit loop of section 2.2 and the
 round trip of the interface specification, section 6, are therefore
-unchanged. The figures of the derivative's sign-off (records R21 and R23)
+unchanged. The figures of the derivative's sign-off (records R21 and R24)
 are given below. They rest on the memories' typical-only views and are
 estimates.
 
@@ -771,8 +791,10 @@ estimates.
    ====================================  ==============  ==============
    Figure                                Slice           Top
    ====================================  ==============  ==============
-   Routed setup at SS (ps)               +31.0           -13.4
-   Routed hold at FF (ps)                +4.8            +2.1
-   Flat setup at SS (ps)                                 -10.3
+   Routed setup at SS (ps)               +31.0           +12.2
+   Routed hold at FF (ps)                +4.8            +7.7
+   Flat setup at SS (ps)                                 +7.8
+   Flat hold at FF, func / shift (ps)                    +11.0 / +9.7
+   Static IR drop, VDD / VSS             0.41% / 0.39%   1.38% / 1.16%
    Cycles per item, forward / backward                   3.982 / 3.982
    ====================================  ==============  ==============

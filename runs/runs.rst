@@ -12,8 +12,8 @@ derates and the locked uncertainties. Figures that rest on the macros'
 typical-only views are estimates. A record of each run that decided
 something is in the file of the same name. ``signoff.csv`` holds the main
 figures that sign-off recorded, for release 1.0's configurations after run
-R12, for release 1.1's after run R19 and for the wide slice after run R21,
-which later runs are held to.
+R12, for release 1.1's after run R19, for the wide slice after run R21 and
+for the wide top after run R24, which later runs are held to.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -289,3 +289,12 @@ which later runs are held to.
      - 0
      - 0 beyond stock
      - 6,714
+   * - R24
+     - wide top
+     - step 9: scan ports by their slices, port buffers kept, shift hold margin 12 ps, M7 straps over the slices; sign-off passes, IR 1.38%
+     - +12.2
+     - 0
+     - +7.7
+     - 0
+     - 0 beyond stock
+     - 6,811
