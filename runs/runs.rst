@@ -298,3 +298,12 @@ for the wide top after run R24, which later runs are held to.
      - 0
      - 0 beyond stock
      - 6,811
+   * - R25
+     - all
+     - release run of 21e9cd3: releases 1.0 and 1.1 SIGNOFF PASS; wide slice FAIL on mutants (13 of 20) in four runs, wide top FAIL on levels only
+     - +12.2 (wide top)
+     - 0
+     - +7.7
+     - 0
+     - 0 beyond stock
+     - 6,811
