@@ -399,8 +399,8 @@ signoff/ffu_top_wide.bumps.toml: scripts/bump_sources.py
 # else runs beside them, since the slice's mutant proofs work against a
 # fixed CPU limit (record R15). Every step runs, and the target fails
 # unless all six give SIGNOFF PASS and every own check passes. Flat timing
-# and the clock report of release 1.1 run once, inside handoff, which fails
-# with them.
+# and the clock report run once a release: 1.1's inside handoff and 2.0's
+# inside handoff-wide, each of which fails with them.
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_1_0  := ffu_slice ffu_top
 SIGNOFF_1_1  := ffu_slice_fanout ffu_top_fanout
@@ -423,7 +423,7 @@ signoff: signoff/ffu_top.bumps.toml signoff/ffu_top_wide.bumps.toml
 	  tail -n 1 $(SIGNOFF_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
-	$(MAKE) --no-print-directory wide-checks || status=1; \
+	$(MAKE) --no-print-directory wide-checks WIDE_OWN_CHECKS='$(WIDE_ROUTED_CHECKS)' || status=1; \
 	$(MAKE) --no-print-directory handoff-wide || { echo "hand-off views of release 2.0 failed"; status=1; }; \
 	exit $$status
 

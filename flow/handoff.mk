@@ -185,18 +185,10 @@ HANDOFF_TOP := $(addprefix $(HANDOFF_TOP_DIR)/final/,ffu_top.gds ffu_top.v ffu_t
   $(HANDOFF_SDC)/ffu_top.func.sdc $(HANDOFF_SDC)/ffu_top.shift.sdc
 HANDOFF_REPORTS := $(addprefix $(HANDOFF_CHECKS)/,$(FLAT_REPORTS) $(CHECK_LOGS))
 
-# README of the hand-off folder
-define HANDOFF_README
-Polegate-FFU hand-off views
-===========================
-
-This folder holds release 1.1 of the hard block ffu_top and of its
-partition ffu_slice, as the flow wrote the views from the routed databases.
-Release 1.1 is release 1.0 after a fanout ECO at both levels, which copies
-the drivers of nets over 32 loads, buffers the rest and routes the changed
-nets incrementally. MANIFEST gives the SHA-256 checksum of every other
-file, in the form that sha256sum -c reads.
-
+# README of the hand-off folder. Sections 1, 2, 4 and 5 are the same in
+# every release, and handoff_wide.mk uses them too; the title, the
+# opening and section 3 (the memories) are the release's own.
+define HANDOFF_README_VIEWS
 1 Views
 -------
 
@@ -242,17 +234,9 @@ parasitics and once before them. Neither read gave a warning or error, no
 port slack differed between the two by more than 0.1 ps, setup or hold, at
 SS or FF, and the slacks matched those of the flow's own constraints on
 the routed database.
+endef
 
-3 Estimates
------------
-
-The memories (fakeram7_256x32, fakeregfile_128x64 and fakeram7_2048x39) have
-a typical timing view and an abstract layout only, and the typical view
-stands in at every corner. Every timing model of both levels is therefore
-an estimate, which the comment of each top library repeats. In the flat
-timing reports a figure whose path starts or ends at a memory carries the
-word estimate, and each path report names its paths at memories.
-
+define HANDOFF_README_REPORTS
 4 Reports
 ---------
 
@@ -267,11 +251,37 @@ of its check.
 
 The folder logs holds the checks that were run on the files of this folder:
 each constraint file read alone on its netlist in both orders with the
-parasitics (check_LEVEL_MODE.log), and
-the timing models of each level compared corner by corner
-(models_LEVEL.log). In every model the clock-to-output delays, clock
-insertion, minimum period and pulse width fall from SS to TT to FF, and so
-do setup plus the latest clock insertion and that insertion less hold.
+parasitics (check_LEVEL_MODE.log), and the timing models of each level
+compared corner by corner (models_LEVEL.log). In every model the
+clock-to-output delays, clock insertion, minimum period and pulse width
+fall from SS to TT to FF, and so do setup plus the latest clock insertion
+and that insertion less hold.
+endef
+
+define HANDOFF_README
+Polegate-FFU hand-off views
+===========================
+
+This folder holds release 1.1 of the hard block ffu_top and of its
+partition ffu_slice, as the flow wrote the views from the routed databases.
+Release 1.1 is release 1.0 after a fanout ECO at both levels, which copies
+the drivers of nets over 32 loads, buffers the rest and routes the changed
+nets incrementally. MANIFEST gives the SHA-256 checksum of every other
+file, in the form that sha256sum -c reads.
+
+$(HANDOFF_README_VIEWS)
+
+3 Estimates
+-----------
+
+The memories (fakeram7_256x32, fakeregfile_128x64 and fakeram7_2048x39) have
+a typical timing view and an abstract layout only, and the typical view
+stands in at every corner. Every timing model of both levels is therefore
+an estimate, which the comment of each top library repeats. In the flat
+timing reports a figure whose path starts or ends at a memory carries the
+word estimate, and each path report names its paths at memories.
+
+$(HANDOFF_README_REPORTS)
 endef
 export HANDOFF_README
 

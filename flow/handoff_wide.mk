@@ -66,7 +66,8 @@ WIDE_FILES_ffu_top := $(addprefix $(TOP_WIDE)/final/,ffu_top.gds ffu_top.v ffu_t
   $(WIDE_HANDOFF_SDC)/ffu_top.func.sdc $(WIDE_HANDOFF_SDC)/ffu_top.shift.sdc
 WIDE_REPORTS := $(addprefix $(WIDE_CHECKS)/,$(FLAT_REPORTS) $(CHECK_LOGS))
 
-# README of the hand-off folder
+# README of the hand-off folder, with the sections that handoff.mk's
+# README shares
 define HANDOFF_WIDE_README
 Polegate-FFU hand-off views, release 2.0
 ========================================
@@ -79,49 +80,7 @@ the slice is release 1.x's RTL in an outline of its own. MANIFEST gives
 the SHA-256 checksum of every other file, in the form that sha256sum -c
 reads.
 
-1 Views
--------
-
-Each level has a folder of its own, which holds the files below.
-
-  =========================  ================================================
-  File                       Content
-  =========================  ================================================
-  LEVEL.gds                  layout, the top's with its four slices
-  LEVEL.lef                  abstract
-  LEVEL_SS.lib               timing model at SS, TT and FF, one corner a
-  LEVEL_TT.lib               session, from constraints without the driving
-  LEVEL_FF.lib               cell, on the extracted wires
-  LEVEL.v                    final netlist, fill and decap cells left out
-  LEVEL.pg.v                 final netlist with supply connections
-  LEVEL.spef                 extracted parasitics, for every corner
-  LEVEL.func.sdc             constraints of functional mode, port budgets,
-                             for every corner
-  LEVEL.shift.sdc            constraints of scan shift mode, port budgets,
-                             for every corner
-  =========================  ================================================
-
-The kit has one set of extraction rules, so one SPEF of each level serves
-the SS, TT and FF corners alike.
-
-2 Constraints
--------------
-
-The constraints were written by the timer from the routed database with its
-parasitics and propagated clocks, with every value resolved. Times are in
-ps and loads in fF, which a set_units line states. One file of each mode
-serves every corner. The port budgets count from the clock arrival at one
-register of the level, the one nearest the mean arrival of its clock tree
-at SS and FF, which each set_input_delay and set_output_delay names by
--reference_pin. Every file carries the fanout limit of 32
-(set_max_fanout), which the derivative's constraints hold in every mode.
-
-Each file was read alone on the final netlist of this folder, with the
-slice's abstract and SS and FF models at the top, once after the
-parasitics and once before them. Neither read gave a warning or error, no
-port slack differed between the two by more than 0.1 ps, setup or hold, at
-SS or FF, and the slacks matched those of the flow's own constraints on
-the routed database.
+$(HANDOFF_README_VIEWS)
 
 3 Estimates
 -----------
@@ -129,29 +88,12 @@ the routed database.
 The memories (fakeram7_256x32 and fakeregfile_128x64 in the slice,
 fakeram_256x64 in the top) have a typical timing view and an abstract
 layout only, and the typical view stands in at every corner. Every timing
-model of both levels is therefore an estimate. In the flat timing reports a
-figure whose path starts or ends at a memory carries the word estimate,
-and each path report names its paths at memories.
+model of both levels is therefore an estimate, which the comment of each
+top library repeats. In the flat timing reports a figure whose path starts
+or ends at a memory carries the word estimate, and each path report names
+its paths at memories.
 
-4 Reports
----------
-
-The folder reports holds the flat timing of the top and its slices together
-(flat_timing_slow.log, flat_timing_fast.log and the path reports in flat)
-and the arrival, skew and insertion of each clock at each level and in the
-flat design (clock_*.log). Each figure is a line that starts with the name
-of its check.
-
-5 Checks
---------
-
-The folder logs holds the checks that were run on the files of this folder:
-each constraint file read alone on its netlist in both orders with the
-parasitics (check_LEVEL_MODE.log), and the timing models of each level
-compared corner by corner (models_LEVEL.log). In every model the
-clock-to-output delays, clock insertion, minimum period and pulse width
-fall from SS to TT to FF, and so do setup plus the latest clock insertion
-and that insertion less hold.
+$(HANDOFF_README_REPORTS)
 endef
 export HANDOFF_WIDE_README
 

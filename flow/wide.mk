@@ -172,7 +172,10 @@ WIDE_CHECK := CHECKS=build/own_checks_wide CHECK_PARASITICS=extract \
               CHECK_SLICE_VIEWS=$(SLICE_WIDE)/views CHECK_SLICE_SETUP=ffu_slice_wide CHECK_TOP_SETUP=ffu_top_wide \
               CHECK_TOP_CONSTRAINTS=constraints/ffu_top_wide \
               CHECK_SLICE_CHAINS=$(SLICE_WIDE)/reports/scan_chains.txt CHECK_TOP_CHAINS=$(TOP_WIDE)/reports/scan_chains.txt
-WIDE_OWN_CHECKS := flat-timing clock-report cell-mix scan-shift scan-shift-bad
+# make signoff runs the routed checks alone, since handoff-wide runs flat
+# timing and the clock report afresh and fails with them.
+WIDE_ROUTED_CHECKS := cell-mix scan-shift scan-shift-bad
+WIDE_OWN_CHECKS    := flat-timing clock-report $(WIDE_ROUTED_CHECKS)
 
 # Four-state reset check of the derivative's top RTL, and its failing case
 .PHONY: reset-check-wide
