@@ -133,11 +133,11 @@ judges against the design specification, section 4.1, outside sign-off.
    * - slice 94, 101
      - lane 1 embedding and operand load enables stuck on
      - slice bench runs ``test=lanes``, ``test=order`` and ``test=reset``, and a two-copy random comparison (R11)
-     - no output changes; sign-off's analysis decides them only within its CPU limit (94 set aside in R13, neither in R11 or R15)
+     - no output changes; sign-off's analysis decides them only within its CPU limit (94 set aside in R13 and in release 1.0's slice in R25, neither in R11 or R15, nor in release 2.0's slice in R25 or R26, nor in any slice of R26's release run)
    * - slice 112
      - lane 1 sum load enable stuck on in reset
      - slice bench run ``test=reset`` (R11)
-     - proved equivalent by sign-off in four of five runs of R11 and in R13, else a survivor or not drawn (R15), so the slice's control verdict moves
+     - proved equivalent by sign-off in four of five runs of R11 and in R13, else a survivor or not drawn (R15), so the slice's control verdict moves; set aside by rule in release 2.0's slice in R21, and a survivor there in R25 and R26, where its configuration run under release 1.x's name set it aside again (R26)
    * - slice 96, 110, 102
      - accumulator read enables of the time and action tables on in extra cycles
      - slice bench run ``test=scatter`` (high-half updates on a word in flight, gaps 1 to 7) and the comparison (R11); the memory access check of design specification section 4.1, with bad cases of the same change (R14)

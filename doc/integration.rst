@@ -266,8 +266,13 @@ of the sign-off configurations holds the first two.
    Slice mutant verdict          the slice's control mutants meet sign-off's bar
                                  only when its analysis decides enough of them
                                  within a fixed CPU limit (13 or 14 of 20 by run,
-                                 records R15, R17, R19 and R20). The design is
-                                 unaffected.
+                                 records R15, R17, R19 and R20). On the same
+                                 RTL and bench, release 2.0's slice met 13 of
+                                 20 in every run of records R25 and R26, and
+                                 the slices of release 1.x 14 in R25 and 13
+                                 in R26; with the configurations' names
+                                 swapped the verdicts swapped (record R26).
+                                 The design is unaffected.
    SRAM views                    typical-only timing, and Liberty power plus the
                                  requirements' figures, so SRAM-based timing,
                                  power and IR figures are estimates
@@ -364,8 +369,11 @@ fanout limit.
 Release 2.0 is the wide derivative of the design specification, section 9.
 It keeps the function, ports, clocks, modes and slice RTL of release 1.1,
 and holds the segment table in sixteen 256x64 banks, so it departs from the
-requirements' memory set with 52 SRAMs and no 2048x39. Both levels pass
-sign-off (records R21 and R24). Its hand-off views are collected by
+requirements' memory set with 52 SRAMs and no 2048x39. Both levels passed
+sign-off (records R21 and R24), but since the layout was final the wide
+slice's control mutants have met 13 of 20 against 14 in every run, and both
+levels stand open on that item alone (section 7; records R25 and R26), so
+release 2.0 is not signed off. Its hand-off views are collected by
 ``make handoff-wide`` in the form of section 8, with a README of their own:
 GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies,
 SPEF, the resolved constraints of each mode read back in both orders, the
