@@ -307,3 +307,12 @@ for the wide top after run R24, which later runs are held to.
      - 0
      - 0 beyond stock
      - 6,811
+   * - R26
+     - all
+     - wide slice's mutant verdict tried again (13 of 20) and with names swapped (verdicts swapped); release run of 10e11d0: 2.0 SIGNOFF OPEN on that item alone, 1.0 and 1.1 FAIL on slice mutants 13 of 20, all own checks pass
+     - +12.2 (wide top)
+     - 0
+     - +7.7
+     - 0
+     - 0 beyond stock
+     - 6,811
