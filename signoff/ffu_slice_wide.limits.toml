@@ -30,3 +30,8 @@ top_supply_layer = "M6"
 # SRAM power estimates for the IR analysis
 [power]
 macro_mw = { fakeram7_256x32 = 1.5, fakeregfile_128x64 = 2.0 }
+
+# Die area fixed at the derivative's outline freeze (92.88 x 108.00 um, 10,031.0 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 10032

@@ -105,3 +105,8 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 2.85
 max = 3.15
+
+# Die area fixed at the derivative's outline freeze (482.544 x 166.32 um, 80,256.7 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 80257

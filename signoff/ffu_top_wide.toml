@@ -85,11 +85,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# --------------------------------------------------------------------------
-# Outline
-# --------------------------------------------------------------------------
-# Die area fixed at the derivative's outline freeze, 482.544 x 166.32 um
-[[goal]]
-figure = "die_area_um2"
-max    = 80257
