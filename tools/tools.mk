@@ -109,6 +109,33 @@ build/ffu_top_wide/synth/synth.sum: $(TOP_WIDE_SOURCES) constraints/ffu_top_wide
 $(TOP_WIDE_NETLIST): build/ffu_top_wide/synth/synth.sum
 	$(call synthesize,ffu_top,$(TOP_WIDE_SOURCES),constraints/ffu_top_wide.func.sdc,ffu_slice,$(WIDE_MACRO_LIBS))
 
+# 900 MHz grade: release 1.1's RTL, resynthesized against the grade's
+# constraints. A file in rtl/fast takes the place of the file of the same
+# name in rtl/common, rtl/slice or rtl/top.
+FAST_RTL           := $(call rtl_files,rtl/fast)
+fast_sources        = $(filter-out $(foreach file,$(FAST_RTL),%/$(notdir $(file))),$(1)) $(FAST_RTL)
+SLICE_FAST_SOURCES := $(call fast_sources,$(SLICE_SOURCES))
+TOP_FAST_SOURCES   := $(call fast_sources,$(TOP_SOURCES))
+SLICE_FAST_NETLIST := build/ffu_slice_fast/synth/ffu_slice.v
+TOP_FAST_NETLIST   := build/ffu_top_fast/synth/ffu_top.v
+
+.PHONY: synth-slice-fast synth-top-fast
+
+synth-slice-fast: $(SLICE_FAST_NETLIST)
+synth-top-fast: $(TOP_FAST_NETLIST)
+
+build/ffu_slice_fast/synth/synth.sum: $(SLICE_FAST_SOURCES) constraints/ffu_slice_fast.func.sdc $(SYNTH_INPUTS) FORCE
+	$(stamp)
+
+$(SLICE_FAST_NETLIST): build/ffu_slice_fast/synth/synth.sum
+	$(call synthesize,ffu_slice,$(SLICE_FAST_SOURCES),constraints/ffu_slice_fast.func.sdc,)
+
+build/ffu_top_fast/synth/synth.sum: $(TOP_FAST_SOURCES) constraints/ffu_top_fast.func.sdc $(SYNTH_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_FAST_NETLIST): build/ffu_top_fast/synth/synth.sum
+	$(call synthesize,ffu_top,$(TOP_FAST_SOURCES),constraints/ffu_top_fast.func.sdc,ffu_slice)
+
 # --------------------------------------------------------------------------
 # Equivalence, synthesized netlist against the RTL
 # --------------------------------------------------------------------------
@@ -280,6 +307,35 @@ eq-slice-wide-placed: scripts/write_netlist.tcl scripts/strip_ports.py
 
 eq-slice-wide-final: scripts/write_netlist.tcl scripts/strip_ports.py
 	$(call equivalence_layout,ffu_slice,$(SLICE_SOURCES),build/ffu_slice_wide/final.odb,,on,$(SLICE_STAGES))
+
+# --------------------------------------------------------------------------
+# Equivalence of the 900 MHz grade
+# --------------------------------------------------------------------------
+# Both synthesized netlists, and the placed and routed netlists of both
+# fast levels, each written from its database.
+SLICE_FAST_STAGES := $(dir $(SLICE_FAST_NETLIST))stages
+TOP_FAST_STAGES   := $(dir $(TOP_FAST_NETLIST))stages
+FAST_EQ_TARGETS   := eq-slice-fast eq-top-fast eq-slice-fast-placed eq-top-fast-placed eq-slice-fast-final eq-top-fast-final
+
+.PHONY: $(FAST_EQ_TARGETS)
+
+eq-slice-fast: $(SLICE_FAST_NETLIST)
+	$(call equivalence,ffu_slice,$(SLICE_FAST_SOURCES),$(SLICE_FAST_NETLIST),,on,_fast)
+
+eq-top-fast: $(TOP_FAST_NETLIST)
+	$(call equivalence,ffu_top,$(TOP_FAST_SOURCES),$(TOP_FAST_NETLIST),ffu_slice,off,_fast)
+
+eq-slice-fast-placed: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call equivalence_layout,ffu_slice,$(SLICE_FAST_SOURCES),build/ffu_slice_fast/place.odb,,on,$(SLICE_FAST_STAGES))
+
+eq-top-fast-placed: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call equivalence_layout,ffu_top,$(TOP_FAST_SOURCES),build/ffu_top_fast/place.odb,ffu_slice,off,$(TOP_FAST_STAGES))
+
+eq-slice-fast-final: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call equivalence_layout,ffu_slice,$(SLICE_FAST_SOURCES),build/ffu_slice_fast/final.odb,,on,$(SLICE_FAST_STAGES))
+
+eq-top-fast-final: scripts/write_netlist.tcl scripts/strip_ports.py
+	$(call equivalence_layout,ffu_top,$(TOP_FAST_SOURCES),build/ffu_top_fast/final.odb,ffu_slice,off,$(TOP_FAST_STAGES))
 
 # --------------------------------------------------------------------------
 # Simulation
