@@ -40,7 +40,7 @@ DIR_ffu_top   := $(TOP)
 SLICE_LEFS := $(PLATFORM)/lef/fakeram7_256x32.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 TOP_LEFS   := $(PLATFORM)/lef/fakeram7_2048x39.lef $(VIEWS)/ffu_slice.lef
 
-.PHONY: all ci ci-flow ci-wide FORCE
+.PHONY: all ci ci-flow ci-wide ci-fast FORCE
 .PHONY: slice-floorplan slice-scan slice-gplace slice-stitch slice-dplace slice-place
 .PHONY: slice-cts slice-groute slice-droute slice-eco slice-final
 .PHONY: slice-views slice-check slice-image
@@ -210,8 +210,9 @@ top-final:     $(TOP)/final.odb $(TOP)/final/ffu_top.gds
 
 include flow/eco.mk
 include flow/wide.mk
+include flow/fast.mk
 include flow/handoff.mk
-include flow/handoff_wide.mk
+include flow/handoff_release.mk
 
 # ==========================================================================
 # Floorplan checks
@@ -361,6 +362,13 @@ ci-wide: slice-wide-place synth-top-wide
 	$(SIGNOFF_RUN) signoff/ffu_top_wide.toml --early $(TOP_WIDE_NETLIST) --out $(CI_OUT)/top_wide_early
 	$(MAKE) bank-table
 
+# The 900 MHz grade: its slice through placement with the floorplan check,
+# and the early sign-off of both its levels
+ci-fast: slice-fast-place synth-top-fast
+	$(MAKE) slice-fast-check
+	$(SIGNOFF_RUN) signoff/ffu_slice_fast.toml --early $(SLICE_FAST)/place.def --out $(CI_OUT)/slice_fast_early
+	$(SIGNOFF_RUN) signoff/ffu_top_fast.toml --early $(TOP_FAST_NETLIST) --out $(CI_OUT)/top_fast_early
+
 # The bench on the RTL at both levels, its coverage since the RTL freeze,
 # and its mutants
 ci-bench:
@@ -373,6 +381,7 @@ ci:
 	$(MAKE) eq-slice-placed
 	$(MAKE) ci-early
 	$(MAKE) ci-wide
+	$(MAKE) ci-fast
 	$(MAKE) reset-check
 	tests/reset_check/run.sh --expect-fail tests/cases/reset_check_no_divider_clear.patch
 	$(MAKE) memory-access
@@ -391,20 +400,21 @@ signoff/ffu_top_wide.bumps.toml: scripts/bump_sources.py
 	python3 $< --die 482.544 166.32 > $@
 
 
-# Every level to GDS, release 1.0 and its ECO and the wide release 2.0,
-# the sign-off command on each, the project's own checks on the routed
-# levels of releases 1.1 and 2.0, and the hand-off views of both. The
-# configurations run one at a time, release 2.0's and 1.1's first, each
-# slice before its top, whose levels check reads the slice's run. Nothing
-# else runs beside them, since the slice's mutant proofs work against a
-# fixed CPU limit (record R15). Every step runs, and the target fails
-# unless all six give SIGNOFF PASS and every own check passes. Flat timing
-# and the clock report run once a release: 1.1's inside handoff and 2.0's
-# inside handoff-wide, each of which fails with them.
+# Every level to GDS, release 1.0 and its ECO, the wide release 2.0 and
+# the 900 MHz release 1.2, the sign-off command on each, the project's own
+# checks on the routed levels of releases 1.1, 2.0 and 1.2, and the
+# hand-off views of all three. The configurations run one at a time,
+# releases 2.0, 1.2 and 1.1 first, each slice before its top, whose levels
+# check reads the slice's run. Nothing else runs beside them, since the
+# slice's mutant proofs work against a fixed CPU limit (record R15). Every
+# step runs, and the target fails unless all eight give SIGNOFF PASS and
+# every own check passes. Flat timing and the clock report run once a
+# release, inside the release's hand-off target, which fails with them.
 SIGNOFF_OUT  := build/signoff
 SIGNOFF_1_0  := ffu_slice ffu_top
 SIGNOFF_1_1  := ffu_slice_fanout ffu_top_fanout
 SIGNOFF_2_0  := ffu_slice_wide ffu_top_wide
+SIGNOFF_1_2  := ffu_slice_fast ffu_top_fast
 ROUTED_CHECK := CHECK_SLICE_DB=$(SLICE_ECO)/final.odb CHECK_TOP_DB=$(TOP_ECO)/final.odb CHECK_PARASITICS=extract \
                 CHECK_SLICE_VIEWS=$(SLICE_ECO)/views EQ_SLICE_DB=$(SLICE_ECO)/final.odb EQ_TOP_DB=$(TOP_ECO)/final.odb \
                 EQ_WALL=600
@@ -414,10 +424,10 @@ OWN_CHECKS   := cell-mix scan-shift scan-shift-bad reset-check memory-access eq-
 .PHONY: signoff-checks
 
 signoff: signoff/ffu_top.bumps.toml signoff/ffu_top_wide.bumps.toml
-	$(MAKE) all top-views eco wide
+	$(MAKE) all top-views eco wide fast
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	for config in $(SIGNOFF_2_0) $(SIGNOFF_1_1) $(SIGNOFF_1_0); do \
+	for config in $(SIGNOFF_2_0) $(SIGNOFF_1_2) $(SIGNOFF_1_1) $(SIGNOFF_1_0); do \
 	  $(SIGNOFF_RUN) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_OUT)/$$config.log; \
 	  tail -n 1 $(SIGNOFF_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
@@ -425,6 +435,8 @@ signoff: signoff/ffu_top.bumps.toml signoff/ffu_top_wide.bumps.toml
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory wide-checks WIDE_OWN_CHECKS='$(WIDE_ROUTED_CHECKS)' || status=1; \
 	$(MAKE) --no-print-directory handoff-wide || { echo "hand-off views of release 2.0 failed"; status=1; }; \
+	$(MAKE) --no-print-directory fast-checks FAST_OWN_CHECKS='$(FAST_ROUTED_CHECKS)' || status=1; \
+	$(MAKE) --no-print-directory handoff-fast || { echo "hand-off views of release 1.2 failed"; status=1; }; \
 	exit $$status
 
 # Own checks and hand-off views of the routed levels of release 1.1
@@ -437,11 +449,11 @@ signoff-checks:
 	exit $$status
 
 # Release bars, after make signoff, and the drc check alone on two more
-# draws of windows of each level. Release 2.0's configurations by default;
+# draws of windows of each level. Release 1.2's configurations by default;
 # release 1.1's ran so in record R20 (RELEASE_CONFIGS="ffu_slice_fanout
-# ffu_top_fanout").
+# ffu_top_fanout") and release 2.0's in record R26.
 RELEASE_OUT     := $(SIGNOFF_OUT)/release
-RELEASE_CONFIGS ?= $(SIGNOFF_2_0)
+RELEASE_CONFIGS ?= $(SIGNOFF_1_2)
 DRC_SEEDS       := 2 3
 
 .PHONY: release drc-draws

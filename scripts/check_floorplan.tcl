@@ -23,6 +23,10 @@ set targets [dict create \
 # The wide derivative keeps each level's targets, and its top the outline
 dict set targets ffu_slice_wide [dict get $targets ffu_slice]
 dict set targets ffu_top_wide [dict merge [dict get $targets ffu_top] [dict create aspect {2.85 3.15}]]
+
+# The 900 MHz grade keeps release 1.x's targets
+dict set targets ffu_slice_fast [dict get $targets ffu_slice]
+dict set targets ffu_top_fast [dict get $targets ffu_top]
 set level [expr {[info exists ::ffu::level] ? $::ffu::level : $::ffu::block}]
 set target [dict get $targets $level]
 
