@@ -34,7 +34,7 @@ $(TOP)/floorplan.def: $(TOP)/floorplan.odb ;
 # $(1) level, $(2) constraints, $(3) setup files, $(4) shift constraints
 define fast_backend_rules
 $(call stage_rules,$(1),vt_place,flow/fast/vt.tcl,$(DIR_$(1))/place.odb $(2),$(3))
-$(call stage_rules,$(1),cts,flow/wide/cts.tcl,$(DIR_$(1))/vt_place.odb $(2),$(3))
+$(call stage_rules,$(1),cts,flow/lib/cts.tcl,$(DIR_$(1))/vt_place.odb $(2),$(3))
 $(call stage_rules,$(1),shift,flow/lib/route.tcl,$(DIR_$(1))/cts.odb $(2) $(4),$(3))
 $(call stage_rules,$(1),groute,flow/lib/route.tcl,$(DIR_$(1))/shift.odb $(2),$(3))
 $(call stage_rules,$(1),droute,flow/lib/route.tcl,$(DIR_$(1))/groute.odb $(2),$(3))

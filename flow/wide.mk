@@ -25,7 +25,7 @@ wide: slice-wide-final slice-wide-views top-wide-final top-wide-views
 # Clock and scan-enable trees within the fanout limit, then as in 1.x.
 # $(1) level, $(2) constraints, $(3) setup files, $(4) shift constraints
 define wide_backend_rules
-$(call stage_rules,$(1),cts,flow/wide/cts.tcl,$(DIR_$(1))/place.odb $(2),$(3))
+$(call stage_rules,$(1),cts,flow/lib/cts.tcl,$(DIR_$(1))/place.odb $(2),$(3))
 $(call stage_rules,$(1),shift,flow/lib/route.tcl,$(DIR_$(1))/cts.odb $(2) $(4),$(3))
 $(call stage_rules,$(1),groute,flow/lib/route.tcl,$(DIR_$(1))/shift.odb $(2),$(3))
 $(call stage_rules,$(1),droute,flow/lib/route.tcl,$(DIR_$(1))/groute.odb $(2),$(3))

@@ -66,7 +66,7 @@ set ::ffu::bank_gap     1.152
 
 source [file dirname [info script]]/../wide/checks.tcl
 
-# Port buffers kept in the clock stage (flow/wide/cts.tcl): the cell of an
+# Port buffers kept in the clock stage (flow/lib/cts.tcl): the cell of an
 # added one, and the inputs left out, which case analysis holds constant in
 # every mode and which carry trees of their own
 set ::ffu::guard_port_buffers 1

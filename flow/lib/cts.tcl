@@ -9,6 +9,90 @@ ffu::prepare_timing
 estimate_parasitics -placement
 
 # ==========================================================================
+# Port buffers
+# ==========================================================================
+
+# Setup repair in placement may take out an input's port buffer, or the
+# buffer that global placement put there in its stead: in the wide top of
+# record R23 two AXI address inputs then drove an AND-OR gate directly.
+# Each input that drives anything but one buffer gets a port buffer at its
+# pin, and every port buffer is then kept from later repair. Clock inputs
+# get their trees next, and the scan enable and the test mode, constants
+# in every mode, keep their trees.
+
+# A buffer of the kit, hold buffers included
+proc is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match HB* $master]}]
+}
+
+# Where a level sets guard_port_buffers
+if {[info exists ::ffu::guard_port_buffers] && $::ffu::guard_port_buffers} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set port_buffers {}
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$bterm getName] in $::ffu::constant_inputs || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+            lappend port_buffers [[lindex $loads 0] getInst]
+            continue
+        }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+        set buffer [insert_buffer -buffer_cell $::ffu::port_buffer_cell -net [$net getName] \
+            -location [list $x $y] -buffer_name port_buffer -net_name port_net]
+        lappend port_buffers [$block findInst [get_full_name $buffer]]
+        puts "port buffer added at [$bterm getName], which drove [llength $loads] pins"
+        incr added
+    }
+    foreach inst $port_buffers {
+        $inst setDoNotTouch 1
+    }
+    puts "port buffers: $added added, [llength $port_buffers] kept from repair"
+    if {$added} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
+# ==========================================================================
+# Scan enable tree
+# ==========================================================================
+
+# The scan enable is a constant in both modes, so the timer skips its nets
+# and repair left them alone. Where a level bounds the fanout (releases
+# 2.0 and 1.2), its constant is lifted while repair builds a tree within
+# the limit.
+set bounded [info exists ::ffu::max_fanout]
+if {$bounded} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    estimate_parasitics -placement
+    ffu::require_fanout SIGNAL 0
+}
+
+# ==========================================================================
 # Tree
 # ==========================================================================
 
@@ -17,11 +101,17 @@ estimate_parasitics -placement
 # insertion its timing view gives, which is none for the kit's memories and
 # the slice's own tree for a slice at the top. The skew bound keeps the tree
 # builder from spending skew on data paths, which the port budgets would
-# not allow.
+# not allow. With a fanout bound, clusters of at most the limit leave no
+# clock net to mend later.
+set tree_options {}
+if {$bounded} {
+    lappend tree_options -sink_clustering_size $::ffu::max_fanout
+}
 clock_tree_synthesis \
     -root_buf $::ffu::clock_root \
     -buf_list $::ffu::clock_buffers \
-    -max_skew $::ffu::clock_max_skew
+    -max_skew $::ffu::clock_max_skew \
+    {*}$tree_options
 
 # The constraints are read again so that the port delays count from the
 # tree's mean arrival.
@@ -120,6 +210,9 @@ foreach {divided master pattern} $::ffu::divided_clocks {
 estimate_parasitics -placement
 ffu::report_clock_tree cts
 ffu::report_timing_summary tree
+if {$bounded} {
+    ffu::require_fanout CLOCK
+}
 
 # ==========================================================================
 # Repair at the slow and fast corners
@@ -137,5 +230,8 @@ ffu::report_utilization
 ffu::report_clock_tree cts
 ffu::report_timing_summary cts
 ffu::report_paths cts
+if {$bounded} {
+    ffu::require_fanout {SIGNAL CLOCK}
+}
 ffu::require supply constrained
 ffu::save_stage cts
