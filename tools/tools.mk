@@ -319,6 +319,16 @@ FAST_EQ_TARGETS   := eq-slice-fast eq-top-fast eq-slice-fast-placed eq-top-fast-
 
 .PHONY: $(FAST_EQ_TARGETS)
 
+# The grade's threshold stages place SLVT cells, whose slow libraries the
+# checker reads beside the synthesis libraries
+FAST_SLVT_LIBS := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+$(FAST_EQ_TARGETS): EQ_MACRO_LIBS = $(FAST_SLVT_LIBS) $(MACRO_LIBS)
+
 eq-slice-fast: $(SLICE_FAST_NETLIST)
 	$(call equivalence,ffu_slice,$(SLICE_FAST_SOURCES),$(SLICE_FAST_NETLIST),,on,_fast)
 
