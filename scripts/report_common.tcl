@@ -121,6 +121,9 @@ proc check::open_level {level database {corners {slow SS fast FF}}} {
 proc check::open_flat {top_netlist slice_netlist {corners {slow SS fast FF}}} {
     uplevel #0 [list source $check::root/flow/lib/common.tcl]
     uplevel #0 [list source $check::root/flow/lib/floorplan.tcl]
+
+    # Every flavour of every release, SLVT of release 1.2 included
+    set ::ffu::vts {R L SL}
     set macros {fakeram7_2048x39 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
     ffu::read_physical $macros
     ffu::read_timing $macros {} $corners

@@ -53,3 +53,9 @@ set ::ffu::lvt_port_registers 1
 set ::ffu::vt_setup_margin    10
 set ::ffu::slvt_share         0.25
 set ::ffu::slvt_keep_ports    1
+
+# Routed hold margin in shift mode. With the 3 ps of release 1.x, shift
+# hold at FF missed by 1.7 ps in the grade's first top sign-off, from
+# scan_in[3] into u_axil_slave.r_data[11] (record R27), as it did in the
+# wide top.
+set ::ffu::eco_shift_hold_margin 12
