@@ -56,6 +56,8 @@ set ::ffu::slvt_keep_ports    1
 
 # Routed hold margin in shift mode. With the 3 ps of release 1.x, shift
 # hold at FF missed by 1.7 ps in the grade's first top sign-off, from
-# scan_in[3] into u_axil_slave.r_data[11] (record R27), as it did in the
-# wide top.
-set ::ffu::eco_shift_hold_margin 12
+# scan_in[3] into u_axil_slave.r_data[11], and by 5.0 ps in flat timing
+# (record R27). Every other shift endpoint met by 9.6 ps or more. The 12 ps
+# of the wide top padded the axil_phase output as well, which then missed
+# setup by 12.8 ps, so the margin is 8 ps.
+set ::ffu::eco_shift_hold_margin 8
