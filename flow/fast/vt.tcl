@@ -139,7 +139,15 @@ proc swap_failing {from to margin budget keep} {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-                if {$inst eq "NULL" || [flavour_of $inst] ne $from || [dict exists $keep [$inst getName]]} {
+                if {$inst eq "NULL" || [flavour_of $inst] ne $from || [dict exists $keep [$inst getName]] ||
+                    [$inst isDoNotTouch]} {
+                    continue
+                }
+
+                # A hold buffer on a setup path keeps its flavour, since
+                # its delay is its purpose: a swapped one left a scan input
+                # 5.3 ps short of hold in flat timing (record R27).
+                if {[string match HB* [[$inst getMaster] getName]]} {
                     continue
                 }
                 if {$changed >= $budget} {
