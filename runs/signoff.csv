@@ -33,6 +33,23 @@ ffu_slice_fanout,setup_slack_ns,0.034911
 ffu_slice_fanout,synth_cells,15318
 ffu_slice_fanout,timed_endpoints,9409
 ffu_slice_fanout,wire_length_um,123550
+ffu_slice_fast,bench_bwd_beat_cycles_per_item,4
+ffu_slice_fast,bench_bwd_cycles_per_item,4
+ffu_slice_fast,bench_cycles,6188
+ffu_slice_fast,bench_fwd_beat_cycles_per_item,4
+ffu_slice_fast,bench_fwd_cycles_per_item,4
+ffu_slice_fast,cell_area_um2,2298.11
+ffu_slice_fast,core_area_um2,9221.09
+ffu_slice_fast,die_area_um2,10111.3
+ffu_slice_fast,excepted_endpoints,0
+ffu_slice_fast,exceptions,3
+ffu_slice_fast,hold_slack_ns,0.010105
+ffu_slice_fast,period_ns,1.111
+ffu_slice_fast,power_mw,61.5176
+ffu_slice_fast,setup_slack_ns,0.049098
+ffu_slice_fast,synth_cells,15559
+ffu_slice_fast,timed_endpoints,9409
+ffu_slice_fast,wire_length_um,123167
 ffu_slice_wide,bench_bwd_beat_cycles_per_item,4
 ffu_slice_wide,bench_bwd_cycles_per_item,4
 ffu_slice_wide,bench_cycles,6188
@@ -86,6 +103,24 @@ ffu_top_fanout,setup_slack_ns,0.024227
 ffu_top_fanout,synth_cells,19229
 ffu_top_fanout,timed_endpoints,36219
 ffu_top_fanout,wire_length_um,364917
+ffu_top_fast,bench_bwd_beat_cycles_per_item,4
+ffu_top_fast,bench_bwd_cycles_per_item,3.982
+ffu_top_fast,bench_cycles,13258
+ffu_top_fast,bench_fwd_beat_cycles_per_item,4
+ffu_top_fast,bench_fwd_cycles_per_item,3.982
+ffu_top_fast,cell_area_um2,5431.09
+ffu_top_fast,core_area_um2,61875
+ffu_top_fast,die_area_um2,68005.8
+ffu_top_fast,excepted_endpoints,4
+ffu_top_fast,exceptions,7
+ffu_top_fast,hold_slack_ns,-0.00156
+ffu_top_fast,max_delays_ns,0.346
+ffu_top_fast,period_ns,1.111
+ffu_top_fast,power_mw,266.689
+ffu_top_fast,setup_slack_ns,0.004592
+ffu_top_fast,synth_cells,19365
+ffu_top_fast,timed_endpoints,36219
+ffu_top_fast,wire_length_um,387940
 ffu_top_wide,bench_bwd_beat_cycles_per_item,4
 ffu_top_wide,bench_bwd_cycles_per_item,3.982
 ffu_top_wide,bench_cycles,13258
