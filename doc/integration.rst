@@ -252,7 +252,7 @@ chip's own.
 ============
 
 The items below are open, with their best figure and cause. The pending list
-of the sign-off configurations holds the first two.
+of the sign-off configurations holds the first four.
 
 .. table:: Open items
 
@@ -273,6 +273,13 @@ of the sign-off configurations holds the first two.
                                  in R26; with the configurations' names
                                  swapped the verdicts swapped (record R26).
                                  The design is unaffected.
+   Release 1.2, top hold         shift-mode hold at FF misses by 1.6 ps from
+                                 ``scan_in[3]`` at sign-off, where the flow's
+                                 repair met it; the two take different
+                                 reference registers (record R27)
+   Release 1.2, flat timing      ``axil_phase`` setup -8.2 ps and the same
+                                 scan input's shift hold -5.0 ps across both
+                                 levels (record R27)
    SRAM views                    typical-only timing, and Liberty power plus the
                                  requirements' figures, so SRAM-based timing,
                                  power and IR figures are estimates
@@ -369,11 +376,16 @@ fanout limit.
 Release 2.0 is the wide derivative of the design specification, section 9.
 It keeps the function, ports, clocks, modes and slice RTL of release 1.1,
 and holds the segment table in sixteen 256x64 banks, so it departs from the
-requirements' memory set with 52 SRAMs and no 2048x39. Both levels passed
-sign-off (records R21 and R24), but since the layout was final the wide
-slice's control mutants have met 13 of 20 against 14 in every run, and both
-levels stand open on that item alone (section 7; records R25 and R26), so
-release 2.0 is not signed off. Its hand-off views are collected by
+requirements' memory set with 52 SRAMs and no 2048x39. Release 2.0 is
+released from commit 10e11d0 (record R26) as it stands, and it is not
+signed off. One 'tool:' item stays open: the wide slice's control mutants
+met 13 of 20 against a bar of 14 in every run since the layout was final,
+a verdict that follows a fixed CPU limit of sign-off's analysis, and both
+levels stand open on that item alone (section 7; records R25 and R26). The
+own checks that stand in for it are the slice bench runs of record R11,
+in which none of the survivors changed an output in a two-copy comparison
+of 4.5 million cycles, and the memory access check of record R14, which
+catches four of them. Its hand-off views are collected by
 ``make handoff-wide`` in the form of section 8, with a README of their own:
 GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies,
 SPEF, the resolved constraints of each mode read back in both orders, the
@@ -413,3 +425,63 @@ top of its Liberty power. At 342.3 mW the static drop is 1.38% on VDD and
 R24; estimates, since the memories' power is only what their views and the
 limits state). Each slice gets M7 straps of the top at 1.35 um, so the top
 offers no M7 routing over a slice.
+
+11 Release 1.2
+==============
+
+Release 1.2 is the 900 MHz grade of release 1.1 (design specification,
+section 10). It has release 1.1's function, RTL, ports, memories, die, pins
+and slice placements, so it drops into release 1.1's slot unchanged, and
+is closed at a core clock of 1.111 ns. Its hand-off views are collected by
+``make handoff-fast`` in ``build/handoff_fast``, in the form of section 8,
+with a README of their own.
+
+The chip must change the following for release 1.2.
+
+.. table:: What changes for the chip
+
+   ==============================  ==================================================
+   Item                            Release 1.2
+   ==============================  ==================================================
+   Core clock                      1.111 ns (900 MHz), at ``clk``
+   AXI4-Lite clock                 2.222 ns (450 MHz), divided by 2 in the block as
+                                   before; ``axil_phase`` marks its rising edge
+   Outside delays                  unchanged in ps: 530 (metadata, embedding,
+                                   table), 590 (gradient), 765 (fused and every
+                                   other functional port), 940 (AXI4-Lite and
+                                   ``axil_phase``), 5,000 in shift
+   Slot, pins, layers, bumps       as release 1.1 (sections 1 and 6), checked pin
+                                   by pin against release 1.1's routed DEFs
+   Reset input bound               346 ps from ``rst_n`` and ``axil_aresetn`` to
+                                   their synchronizers, in place of 400 ps
+   Cell flavours                   RVT, LVT and SLVT; the GDS merges all three
+   ==============================  ==================================================
+
+The power and IR figures below come from sign-off's runs of record R27,
+with the SRAM figures scaled with the clock (1.59, 2.12 and 4.24 mW), on
+the bump array of section 6. They are estimates, since the memories' power
+is only what their views and the limits state.
+
+.. table:: Power, IR drop and cell flavours of release 1.2
+
+   ==============================  ==================  ==================
+   Figure                          Slice               Top
+   ==============================  ==================  ==================
+   Power (mW)                      61.5                266.7, the four
+                                                       slices included
+   Static IR drop (limit)          0.30% (0.5%)        1.33% (1.5%)
+   SLVT cells                      none                88, 0.3%
+   SLVT share, assembled           0.1% of cells       (limit 28%)
+   Hold buffers, share of area     2.0%                8.8%; 4.5% assembled
+   ==============================  ==================  ==================
+
+Every register at a top port is LVT. SLVT is used only on paths that LVT
+did not close, and never on a register at a port or at a slice pin.
+
+Release 1.2 is not signed off (section 7, and the pending list). The fast
+slice stands open on the control mutant item that releases 1.x and 2.0
+carry. The fast top misses shift-mode hold at FF by 1.6 ps on
+``scan_in[3]``, which the flow's own repair met, since the flow and
+sign-off take different reference registers for that input delay. The
+project's flat timing across both levels misses ``axil_phase`` setup by
+8.2 ps and the same input's shift hold by 5.0 ps (record R27).

@@ -798,3 +798,208 @@ estimates.
    Static IR drop, VDD / VSS             0.41% / 0.39%   1.38% / 1.16%
    Cycles per item, forward / backward                   3.982 / 3.982
    ====================================  ==============  ==============
+
+10 Fast grade (release 1.2)
+===========================
+
+Release 1.2 is the fast grade of release 1.1, laid out again to close at
+900 MHz in place of 850 MHz. It drops into the slot of release 1.1.
+Its sign-off configurations are ``signoff/ffu_slice_fast.toml`` and
+``signoff/ffu_top_fast.toml``.
+
+10.1 Content
+------------
+
+The RTL is that of release 1.1, byte for byte. An RTL change would be a file
+in ``rtl/fast`` that takes the place of the file of the same name, and it
+must keep the cycle behaviour of every port. The grade keeps and redoes the
+following parts of release 1.1.
+
+.. table:: Release 1.2 against release 1.1
+
+   ====================================  ==============================================
+   Part                                  Release 1.2
+   ====================================  ==============================================
+   Function, RTL and ports               as release 1.1
+   Memories                              as release 1.1, 38 SRAMs, two of them 2048x39
+   Die of the top (um)                   393.552 x 172.800, as release 1.1
+   Die of the slice (um)                 74.304 x 136.080, as release 1.1
+   Pins and slice placements             as release 1.1
+   Core clock                            900 MHz, from 850 MHz
+   Placement, clock trees and routing    laid out again
+   Power grid above the slices           laid out again
+   ====================================  ==============================================
+
+10.2 Clocks
+-----------
+
+The clocks of the grade are given below.
+
+.. table:: Clocks of release 1.2
+
+   ============  ===============================================  ==========  ======
+   Clock         Source                                           Period      Mode
+   ============  ===============================================  ==========  ======
+   core_clk      port ``clk``                                     1.111 ns    func
+   axil_clk      divide-by-2 of core_clk, on the divider output   2.222 ns    func
+   scan_clk      port ``clk``                                     10.0 ns     shift
+   ============  ===============================================  ==========  ======
+
+core_clk runs at 900 MHz. axil_clk is still divided by 2 in the top and runs
+at 450 MHz, which is faster than the 425 MHz that the requirements give, so
+the AXI4-Lite paths are timed no looser than required. Every clock takes
+an uncertainty of 35 ps for setup and 8 ps for hold, and the on-chip
+variation derates are 5%, as in release 1.1.
+
+10.3 Port budgets
+-----------------
+
+The outside delays stay the required figures in ps, because the wires to
+the neighbours do not shorten with the clock. Only the time left inside the
+block shrinks. The budgets are given below, counted from the mean clock
+arrival at the registers, with the time left inside before uncertainty.
+
+.. table:: Port budgets of release 1.2
+
+   ========================  =====================  ==========  =================  ================
+   Interface                 Ports                  Clock       Outside (ps)       Left inside at
+                                                                                   1,111 ps (ps)
+   ========================  =====================  ==========  =================  ================
+   Metadata                  ``meta_*``             core_clk    530                581
+   Embedding                 ``emb_*``              core_clk    530                581
+   Table port                ``tbl_*``              core_clk    530                581
+   Gradient                  ``grad_*``             core_clk    590                521
+   Fused output and ready    ``fused_*``            core_clk    765                346
+   Other functional ports    all others             core_clk    765                346
+   AXI4-Lite                 ``axil_*`` channels    axil_clk    940 of 2,222       1,282 of 2,222
+   AXI phase                 ``axil_phase``         core_clk    940                171
+   Shift mode                every port             scan_clk    5,000 of 10,000
+   ========================  =====================  ==========  =================  ================
+
+The fused interface keeps 346 ps inside, which is 31% of the cycle. The
+registers at the fused pins and the ``axil_phase`` register are placed next
+to their pins and are LVT cells. The wire from each reset input to its
+synchronizer is bounded to 346 ps, which is what a 765 ps budget leaves, as
+release 1.1 bounds it to 400 ps.
+
+10.4 Slice budgets
+------------------
+
+Release 1.1 gives every slice port 65% of the period outside, counted from
+the mean clock arrival (section 8). The grade keeps that share of 1,111 ps
+for every slice port in all four placements, as given below for functional
+mode.
+
+.. table:: Slice budgets of release 1.2
+
+   ==============================  ==============  ==============
+   Figure                          Release 1.1     Release 1.2
+   ==============================  ==============  ==============
+   core_clk period (ps)            1,176           1,111
+   Outside the slice (ps)          764             722
+   Left inside the slice (ps)      412             389
+   ==============================  ==============  ==============
+
+The shift budget of 6.5 ns is unchanged. The top's side of each boundary
+path is checked in the top's sign-off and in flat timing across both
+levels. The set is confirmed against the fast top in record R27.
+
+10.5 Power and IR drop
+----------------------
+
+The SRAM power estimates of the IR analysis scale with the clock, by 1.059
+(900 over 850 MHz), and the grade's locked limits hold the figures below.
+
+.. table:: SRAM power estimates of release 1.2
+
+   ======================  =====  ==============  ==============
+   Macro                   Level  Release 1.1     Release 1.2
+   ======================  =====  ==============  ==============
+   fakeram7_256x32         Slice  1.5 mW          1.59 mW
+   fakeregfile_128x64      Slice  2.0 mW          2.12 mW
+   fakeram7_2048x39        Top    4.0 mW          4.24 mW
+   ======================  =====  ==============  ==============
+
+The IR limits stay 0.5% in the slice and 1.5% in the top. Scaled with the
+clock from the static drops of release 1.1, the grade comes to the figures
+below, before the leakage of faster cells. The measured drops are in
+record R27.
+
+.. table:: Static IR drop of release 1.2, estimate
+
+   =====  ======  ==============  ==============================
+   Level  Limit   Release 1.1     Release 1.2, scaled
+   =====  ======  ==============  ==============================
+   Slice  0.5%    0.35%           about 0.37%
+   Top    1.5%    1.26%           about 1.34%
+   =====  ======  ==============  ==============================
+
+10.6 Threshold voltage
+----------------------
+
+The grade speeds its failing paths with faster cell flavours. The kit's LVT
+and SLVT cells compare as below for a BUFx2, against the RVT cell.
+
+.. table:: Cell flavours for a BUFx2
+
+   ======  ======================  =====================  ============================
+   Cell    Leakage at TT           Speed-up at SS         Share of cells
+   ======  ======================  =====================  ============================
+   LVT     1.34 nW                 about 22%              no limit
+   SLVT    13.6 nW                 about 34%              at most 28%
+   ======  ======================  =====================  ============================
+
+Every cell of a failing path is first changed to LVT, since LVT has no limit
+and leaks about a tenth of SLVT. SLVT is used only where LVT is not enough.
+The SLVT share is counted at each level and over the assembled design, and
+the flow stops at 25%. The slice port registers take no SLVT, and at the
+top neither do the registers at the ports or at the slice pins.
+
+The changes are made by two scripted stages of the layout flow, one after
+placement repair and one after detailed routing. Each reports the cells it
+changed and the share of each flavour. Repair and the clock tree builder
+never choose SLVT cells.
+
+10.7 Hold
+---------
+
+Faster cells lower the hold margin at FF. Every path from or to a changed
+cell is therefore checked in both modes at FF. This includes the scan hop
+that a changed flop launches, and the path from a slice output register
+into the top, which only the top and flat runs see. Hold is repaired with
+the shift constraints as well as the functional ones, and the hold buffers
+stay under 10% of the cell area.
+
+10.8 Clock trees
+----------------
+
+The clock trees are built within the limits below, across both levels.
+
+.. table:: Clock tree limits of release 1.2
+
+   ===============================  ================
+   Figure                           Limit
+   ===============================  ================
+   Skew across both levels          100 ps
+   Insertion delay, core_clk        595 ps
+   Insertion delay, axil_clk        714 ps
+   ===============================  ================
+
+Useful skew is applied only where a report shows that it pays. The launch
+registers of the issue control may take an early branch. The port stages
+are clocked no earlier than the mean arrival at the slices, because their
+paths into the slices are the hold-critical broadcast.
+
+The clock tree builder bounds its own fanout at the limit of 32
+(section 7.2). The limit is in force in every mode from the first run, and
+the scan enable tree is built within it, as in section 9.3.
+
+10.9 Floorplan
+--------------
+
+The grade reads the floorplan of release 1.1, with its die, rows, tracks,
+pins, memories and slice row. The taps, the power grid and the regions of
+the top's port stages are laid out again. A project check compares the
+routed die, pins (names, layers and positions), macro placements and slice
+placements of both fast levels, and the outline and pin order of the slice
+abstract, with those of release 1.1. It fails on a single moved pin.

@@ -13,7 +13,8 @@ typical-only views are estimates. A record of each run that decided
 something is in the file of the same name. ``signoff.csv`` holds the main
 figures that sign-off recorded, for release 1.0's configurations after run
 R12, for release 1.1's after run R19, for the wide slice after run R21 and
-for the wide top after run R24, which later runs are held to.
+for the wide top after run R24 and for release 1.2's levels after run R27,
+which later runs are held to.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -316,3 +317,21 @@ for the wide top after run R24, which later runs are held to.
      - 0
      - 0 beyond stock
      - 6,811
+   * - R27
+     - fast slice
+     - 900 MHz grade, release 1.1's RTL resynthesized, no threshold swap needed; SIGNOFF OPEN on control mutants (13 of 20) alone
+     - +49.1
+     - 0
+     - +10.1
+     - 0
+     - 0 beyond stock
+     - 2,298
+   * - R27
+     - fast top
+     - 900 MHz grade on release 1.1's floorplan, port registers LVT, threshold stages, shift hold margin 8 ps; SIGNOFF FAIL on shift hold at one scan input (-1.6 ps), own flat timing misses axil_phase (-8.2 ps) and that input's hold (-5.0 ps)
+     - +4.6
+     - 0
+     - -1.6 (shift); +12.1 func
+     - 0
+     - 0 beyond stock
+     - 5,431
