@@ -275,8 +275,8 @@ of the sign-off configurations holds the first four.
                                  The design is unaffected.
    Release 1.2, top hold         shift-mode hold at FF misses by 1.6 ps from
                                  ``scan_in[3]`` at sign-off, where the flow's
-                                 repair met it; the two take different
-                                 reference registers (record R27)
+                                 repair, timing the wires it extracted in its
+                                 own session, saw it met (record R27)
    Release 1.2, flat timing      ``axil_phase`` setup -8.2 ps and the same
                                  scan input's shift hold -5.0 ps across both
                                  levels (record R27)
@@ -481,7 +481,8 @@ did not close, and never on a register at a port or at a slice pin.
 Release 1.2 is not signed off (section 7, and the pending list). The fast
 slice stands open on the control mutant item that releases 1.x and 2.0
 carry. The fast top misses shift-mode hold at FF by 1.6 ps on
-``scan_in[3]``, which the flow's own repair met, since the flow and
-sign-off take different reference registers for that input delay. The
+``scan_in[3]``, which the flow's routed repair saw met, since it times
+the wires that it extracts in its own session, and those read more slack
+than the same wires read back from the written parasitics. The
 project's flat timing across both levels misses ``axil_phase`` setup by
 8.2 ps and the same input's shift hold by 5.0 ps (record R27).

@@ -135,11 +135,13 @@ of slack: shift-mode hold at FF, -1.6 ps from ``scan_in[3]`` into
    Throughput (cycles an item)     4.000               3.982 metadata port
    ==============================  ==================  ==================
 
-The top's hold miss is a difference between the flow and sign-off, not a
-fault that the flow saw: the routed repair met the same path by 12.1 ps.
-The flow's constraints pick the reference register of each input delay,
-the one nearest the mean clock arrival, while they are read, before the
-extracted wires, and sign-off picks another, 13.7 ps apart on this path.
+The flow did not see the top's hold miss: its routed repair met the same
+path by 12.1 ps. The repair times the wires that it extracts in its own
+session, as the routed threshold stage did before it was mended (section
+2). Read back from the written parasitics in a session of its own, the
+same database gives -1.9 ps on this path, close to sign-off's -1.6 ps, so
+the fault lies with the repair's view of the wires, not with the
+constraints.
 Routed shift hold margins of 3 and 8 ps left it at -1.7 and -1.6 ps; a
 margin of 12 ps mended it but padded the ``axil_phase`` output, which then
 missed setup by 12.8 ps at the top. It stands in the pending list as
