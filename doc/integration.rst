@@ -475,8 +475,9 @@ is only what their views and the limits state.
    Hold buffers, share of area     2.0%                8.8%; 4.5% assembled
    ==============================  ==================  ==================
 
-Every register at a top port is LVT. SLVT is used only on paths that LVT
-did not close, and never on a register at a port or at a slice pin.
+Every register at a top port is LVT. SLVT is used on paths that LVT did not
+close, never on a register at a port or at a slice pin, and by the hold
+repair, which took 62 SLVT hold buffers at the top.
 
 Release 1.2 is not signed off (section 7, and the pending list). The fast
 slice stands open on the control mutant item that releases 1.x and 2.0

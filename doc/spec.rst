@@ -957,8 +957,10 @@ top neither do the registers at the ports or at the slice pins.
 
 The changes are made by two scripted stages of the layout flow, one after
 placement repair and one after detailed routing. Each reports the cells it
-changed and the share of each flavour. Repair and the clock tree builder
-never choose SLVT cells.
+changed and the share of each flavour. Setup repair and the clock tree
+builder never choose SLVT cells. Hold repair may take the kit's SLVT hold
+buffers, since it is allowed every hold buffer: 62 of the top's 88 SLVT
+cells in record R27 are such buffers.
 
 10.7 Hold
 ---------

@@ -6,10 +6,10 @@
 # Threshold flavours
 # --------------------------------------------------------------------------
 
-# The fast levels read the SLVT cells too. Repair and the tree builder
-# never pick them: only the threshold stages (flow/fast/vt.tcl) place SLVT,
-# on paths that LVT does not close, within the share the specification
-# allows.
+# The fast levels read the SLVT cells too. Setup repair and the tree
+# builder never pick them: the threshold stages (flow/fast/vt.tcl) place
+# SLVT on paths that LVT does not close, within the share the specification
+# allows. Hold repair lifts the bar on every hold buffer, SLVT ones too.
 set ::ffu::vts {R L SL}
 
 # An SLVT cell needs fill of its own flavour beside it, so every fill cell
