@@ -434,7 +434,11 @@ section 10). It has release 1.1's function, RTL, ports, memories, die, pins
 and slice placements, so it drops into release 1.1's slot unchanged, and
 is closed at a core clock of 1.111 ns. Its hand-off views are collected by
 ``make handoff-fast`` in ``build/handoff_fast``, in the form of section 8,
-with a README of their own.
+with a README of their own. Release 1.2 is not signed off, and it is handed
+off from its routed databases all the same: the target collects the 56
+files and their checks (every constraint file read back in both orders,
+the models falling from SS to FF, all passing on the databases of record
+R28), and then fails, since flat timing misses two port paths.
 
 The chip must change the following for release 1.2.
 

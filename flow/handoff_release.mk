@@ -51,9 +51,13 @@ $(foreach level_mode,$(LEVEL_MODES),$(eval $(call release_sdc_rules,$(1),$(basen
 
 handoff-$(1)-sdc: $(foreach level_mode,$(LEVEL_MODES),$($(1)_HANDOFF_SDC)/$(level_mode).sdc)
 
+# A release that is not signed off is still handed off from its routed
+# databases: a failing flat timing or clock report leaves a mark, and the
+# hand-off target collects the views and fails at its end.
 handoff-$(1)-reports: $($(1)_DIR_ffu_slice)/final.odb $($(1)_DIR_ffu_top)/final.odb $($(1)_DIR_ffu_slice)/views/ffu_slice_SS.lib
 	rm -rf $($(1)_CHECKS)
-	$$(MAKE) --no-print-directory $$($(1)_CHECK) CHECKS=$($(1)_CHECKS) flat-timing clock-report
+	$$(MAKE) --no-print-directory --keep-going $$($(1)_CHECK) CHECKS=$($(1)_CHECKS) flat-timing clock-report \
+	  || { mkdir -p $($(1)_CHECKS); echo "flat timing or clock report of release $(2) failed" > $($(1)_CHECKS)/FAILED; }
 
 handoff-$(1): $(3) handoff-$(1)-sdc check-handoff-sdc-bad check-handoff-order-bad check-models-bad handoff-$(1)-reports
 	rm -rf $($(1)_HANDOFF)
@@ -87,6 +91,7 @@ handoff-$(1): $(3) handoff-$(1)-sdc check-handoff-sdc-bad check-handoff-order-ba
 	[ $$$$status -eq 0 ] || { echo "hand-off checks of release $(2) failed, no MANIFEST written"; exit 1; }
 	cd $($(1)_HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@echo "hand-off views of release $(2) in $($(1)_HANDOFF): $$$$(wc -l < $($(1)_HANDOFF)/MANIFEST) files, commit $$$$(git rev-parse --short HEAD)"
+	@if [ -f $($(1)_CHECKS)/FAILED ]; then cat $($(1)_CHECKS)/FAILED; echo "release $(2) is handed off not signed off"; exit 1; fi
 endef
 
 # Estimates section of a README, $(1) the top's memory

@@ -157,6 +157,10 @@ assembled), clock report (flat core_clk skew 31.1 ps, insertion 410.5 ps
 and 347.5 ps), all pass. Flat timing fails on the two port paths of
 section 3; every other flat figure is met.
 
-Not run in this record: the release bars, the further DRC draws and the
-hand-off views, which the release run of record R28 runs from a clean
-clone.
+``make release`` then ran on the same build. The release bars gave FAIL
+on both levels, the slice on its open mutant item, which the bars do not
+allow, the top on slack and levels. The drc check alone passed on draws 2
+and 3 of the slice (36 of 112 windows each) and on draw 2 of the top (144
+of 720 windows, 35 minutes on a loaded machine). Draw 3 of the top was
+stopped, so that the release run of record R28 had the machine. The
+hand-off views are left to that run.
