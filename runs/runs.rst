@@ -335,3 +335,12 @@ which later runs are held to.
      - 0
      - 0 beyond stock
      - 5,431
+   * - R28
+     - all
+     - release run of b192291: 1.x, 2.0 and 1.2 final DEFs equal R26's and R27's; 2.0 and 1.2 SIGNOFF OPEN at both levels, 1.1 slice FAIL on mutants (13 of 20); run not ended at the record
+     - +4.6 (fast top)
+     - 0
+     - -1.6 (fast top, shift)
+     - 0
+     - 0 beyond stock
+     - 5,431
