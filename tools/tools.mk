@@ -15,7 +15,7 @@ SYNTH_THREADS ?= 8
 TOOL_THREADS  ?= 4
 
 # Router-only flow steps
-TOOL_HOOKS := tools/hooks/estimates.tcl tools/hooks/routed_repair.tcl
+TOOL_HOOKS := tools/hooks/estimates.tcl tools/hooks/routed_repair.tcl tools/hooks/hold_options.tcl
 
 # --------------------------------------------------------------------------
 # Libraries, slow corner
