@@ -421,22 +421,44 @@ ROUTED_CHECK := CHECK_SLICE_DB=$(SLICE_ECO)/final.odb CHECK_TOP_DB=$(TOP_ECO)/fi
 OWN_CHECKS   := cell-mix scan-shift scan-shift-bad reset-check memory-access eq-slice-final eq-top-final \
                 eq-top-final-bad
 
-.PHONY: signoff-checks
+.PHONY: signoff-checks signoff-fast
+
+# Sign-off runs of the configurations $(1), one at a time, each with its
+# own folder; status is set to 1 unless each gives SIGNOFF PASS
+define signoff_configs
+	for config in $(1); do \
+	  $(SIGNOFF_RUN) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$config.log; \
+	  tail -n 1 $(SIGNOFF_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done
+endef
+
+# Own checks and hand-off views of release 1.2
+define fast_signoff_checks
+	$(MAKE) --no-print-directory fast-checks FAST_OWN_CHECKS='$(FAST_ROUTED_CHECKS)' || status=1; \
+	$(MAKE) --no-print-directory handoff-fast || { echo "hand-off views of release 1.2 failed"; status=1; }
+endef
 
 signoff: signoff/ffu_top.bumps.toml signoff/ffu_top_wide.bumps.toml
 	$(MAKE) all top-views eco wide fast
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	for config in $(SIGNOFF_2_0) $(SIGNOFF_1_2) $(SIGNOFF_1_1) $(SIGNOFF_1_0); do \
-	  $(SIGNOFF_RUN) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config > $(SIGNOFF_OUT)/$$config.log 2>&1; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$config.log; \
-	  tail -n 1 $(SIGNOFF_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
-	done; \
+	$(call signoff_configs,$(SIGNOFF_2_0) $(SIGNOFF_1_2) $(SIGNOFF_1_1) $(SIGNOFF_1_0)); \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory wide-checks WIDE_OWN_CHECKS='$(WIDE_ROUTED_CHECKS)' || status=1; \
 	$(MAKE) --no-print-directory handoff-wide || { echo "hand-off views of release 2.0 failed"; status=1; }; \
-	$(MAKE) --no-print-directory fast-checks FAST_OWN_CHECKS='$(FAST_ROUTED_CHECKS)' || status=1; \
-	$(MAKE) --no-print-directory handoff-fast || { echo "hand-off views of release 1.2 failed"; status=1; }; \
+	$(call fast_signoff_checks); \
+	exit $$status
+
+# Release 1.2 alone: its levels and what they read (release 1.0's
+# floorplans, release 1.1's routed levels for the slot check), its two
+# sign-off runs, own checks and hand-off views, as in make signoff
+signoff-fast: signoff/ffu_top.bumps.toml
+	$(MAKE) eco fast
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	$(call signoff_configs,$(SIGNOFF_1_2)); \
+	$(call fast_signoff_checks); \
 	exit $$status
 
 # Own checks and hand-off views of the routed levels of release 1.1

@@ -953,14 +953,19 @@ Every cell of a failing path is first changed to LVT, since LVT has no limit
 and leaks about a tenth of SLVT. SLVT is used only where LVT is not enough.
 The SLVT share is counted at each level and over the assembled design, and
 the flow stops at 25%. The slice port registers take no SLVT, and at the
-top neither do the registers at the ports or at the slice pins.
+top neither do the registers at the slice pins. A register at a top port
+may take SLVT where LVT is not enough. One does: the ``axil_phase``
+register launches about 50 ps after the mean arrival, and flat timing
+takes its reference register in a slice, with less reconvergence credit
+than the top alone (record R27). The routed stage therefore times that
+output with 10 ps more margin than other paths.
 
 The changes are made by two scripted stages of the layout flow, one after
 placement repair and one after detailed routing. Each reports the cells it
-changed and the share of each flavour. Setup repair and the clock tree
-builder never choose SLVT cells. Hold repair may take the kit's SLVT hold
-buffers, since it is allowed every hold buffer: 62 of the top's 88 SLVT
-cells in record R27 are such buffers.
+changed and the share of each flavour. Setup repair, hold repair and the
+clock tree builder never choose SLVT cells: hold repair takes the RVT hold
+buffers only. In record R27 it was allowed every flavour, and 62 of the
+top's 88 SLVT cells were hold buffers.
 
 10.7 Hold
 ---------
@@ -970,7 +975,10 @@ cell is therefore checked in both modes at FF. This includes the scan hop
 that a changed flop launches, and the path from a slice output register
 into the top, which only the top and flat runs see. Hold is repaired with
 the shift constraints as well as the functional ones, and the hold buffers
-stay under 10% of the cell area.
+stay under 10% of the cell area. The repair pads only the ends that miss
+its margin, and the routed repair prices every net's wires exactly;
+in shift mode at the top its margin is 8 ps, since flat timing read a
+scan input's hold 3.4 ps worse than the top alone (record R27).
 
 10.8 Clock trees
 ----------------

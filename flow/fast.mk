@@ -29,13 +29,15 @@ $(SLICE)/floorplan.def: $(SLICE)/floorplan.odb ;
 $(TOP)/floorplan.def: $(TOP)/floorplan.odb ;
 
 # Threshold stage after placement repair, clock and scan-enable trees
-# within the fanout limit, threshold stage after detailed routing, then
-# the routed repair and fill as in 1.x.
+# within the fanout limit, early clocks for the registers that a level
+# names, threshold stage after detailed routing, then the routed repair
+# and fill as in 1.x.
 # $(1) level, $(2) constraints, $(3) setup files, $(4) shift constraints
 define fast_backend_rules
 $(call stage_rules,$(1),vt_place,flow/fast/vt.tcl,$(DIR_$(1))/place.odb $(2),$(3))
 $(call stage_rules,$(1),cts,flow/lib/cts.tcl,$(DIR_$(1))/vt_place.odb $(2),$(3))
-$(call stage_rules,$(1),shift,flow/lib/route.tcl,$(DIR_$(1))/cts.odb $(2) $(4),$(3))
+$(call stage_rules,$(1),skew,flow/fast/skew.tcl,$(DIR_$(1))/cts.odb $(2),$(3))
+$(call stage_rules,$(1),shift,flow/lib/route.tcl,$(DIR_$(1))/skew.odb $(2) $(4),$(3))
 $(call stage_rules,$(1),groute,flow/lib/route.tcl,$(DIR_$(1))/shift.odb $(2),$(3))
 $(call stage_rules,$(1),droute,flow/lib/route.tcl,$(DIR_$(1))/groute.odb $(2),$(3))
 $(call stage_rules,$(1),vt_route,flow/fast/vt.tcl,$(DIR_$(1))/droute.odb $(2),$(3))

@@ -9,8 +9,25 @@
 # The fast levels read the SLVT cells too. Setup repair and the tree
 # builder never pick them: the threshold stages (flow/fast/vt.tcl) place
 # SLVT on paths that LVT does not close, within the share the specification
-# allows. Hold repair lifts the bar on every hold buffer, SLVT ones too.
+# allows.
 set ::ffu::vts {R L SL}
+
+# Hold repair takes the RVT hold buffers only. A faster flavour gives less
+# delay for the same cell, and counts against the SLVT share: with every
+# flavour allowed, 62 of the top's 88 SLVT cells were hold buffers, three
+# of them on the scan input that missed hold (record R27).
+set ::ffu::hold_buffers {HB*xp67_ASAP7_75t_R}
+
+# Hold repair pads only the ends that miss its margin. By default it also
+# pads ends that meet it: at the fast top's shift-mode repair that added
+# 2,006 hold buffers for two failing ends, and padded the axil_phase
+# output, which met shift hold by 16.7 ps and then missed setup in flat
+# timing (record R29).
+set ::ffu::hold_misses_only 1
+
+# The routed repair prices every net exactly, not only those near the
+# worst slack (tools/hooks/routed_repair.tcl).
+set ::ffu::routed_extract_exact 1
 
 # An SLVT cell needs fill of its own flavour beside it, so every fill cell
 # of release 1.x is joined by its SLVT twin.
@@ -29,9 +46,11 @@ proc ffu::prepare_timing {{tree_built 0}} {
 # --------------------------------------------------------------------------
 
 # The threshold stages come after placement repair and after detailed
-# routing, so the clock stage reads vt_place in place of place, and the
-# shift-mode repair reads vt_route in place of droute.
-set ::ffu::stage_inputs {cts {place vt_place} eco_shift {droute vt_route}}
+# routing, and the early clock stage after the clock stage, so the clock
+# stage reads vt_place in place of place, the shift-mode hold repair reads
+# skew in place of cts, and the shift-mode routed repair reads vt_route in
+# place of droute.
+set ::ffu::stage_inputs {cts {place vt_place} shift {cts skew} eco_shift {droute vt_route}}
 
 proc ffu::load_stage {stage} {
     set consumer [expr {[info exists ::env(FFU_STAGE)] ? $::env(FFU_STAGE) : ""}]

@@ -73,13 +73,16 @@ proc report_flavours {label} {
 # Registers kept out of SLVT, registers held at LVT
 # ==========================================================================
 
-# Registers at the ports: the first ones after each input and the last
-# ones before each output. At the top, registers that talk to a slice pin
-# count too, since those are the broadcast and reassembly paths.
-proc boundary_registers {with_slices} {
-    set pins {}
-    set inputs [all_inputs -no_clocks]
-    set outputs [all_outputs]
+# Registers at the ports (the first ones after each input and the last
+# ones before each output), and at the top the registers that talk to a
+# slice pin, which carry the broadcast and reassembly paths.
+proc boundary_registers {with_ports with_slices} {
+    set inputs {}
+    set outputs {}
+    if {$with_ports} {
+        set inputs [all_inputs -no_clocks]
+        set outputs [all_outputs]
+    }
     if {$with_slices} {
         foreach inst [ffu::macros ffu_slice] {
             foreach iterm [$inst getITerms] {
@@ -96,9 +99,13 @@ proc boundary_registers {with_slices} {
             }
         }
     }
-    set names [concat \
-        [get_fanout -from $inputs -endpoints_only -only_cells] \
-        [get_fanin -to $outputs -startpoints_only -only_cells]]
+    set names {}
+    if {[llength $inputs] > 0} {
+        lappend names {*}[get_fanout -from $inputs -endpoints_only -only_cells]
+    }
+    if {[llength $outputs] > 0} {
+        lappend names {*}[get_fanin -to $outputs -startpoints_only -only_cells]
+    }
     set insts {}
     foreach name [lsort -unique [lmap cell $names {get_full_name $cell}]] {
         set inst [[ord::get_db_block] findInst $name]
@@ -125,12 +132,18 @@ proc swap_flavour {inst to} {
 
 # Every cell of each path that misses the margin at the slow corner moves
 # from one flavour to the next, round by round, until no path misses or no
-# cell is left to move. A budget bounds the cells moved.
-proc swap_failing {from to margin budget keep} {
+# cell is left to move. A budget bounds the cells moved. A port limits the
+# paths to those that end or start there.
+proc swap_failing {from to margin budget keep {port ""}} {
     set changed 0
+    set ends {}
+    if {$port ne ""} {
+        set object [get_ports $port]
+        set ends [expr {[get_property $object direction] eq "output" ? [list -to $object] : [list -from $object]}]
+    }
     for {set round 1} {$round <= 12 && $changed < $budget} {incr round} {
         set paths [find_timing_paths -path_delay max -corner slow -sort_by_slack \
-            -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin]
+            -group_path_count 20000 -endpoint_path_count 1 -slack_max $margin {*}$ends]
         if {[llength $paths] == 0} {
             break
         }
@@ -159,8 +172,8 @@ proc swap_failing {from to margin budget keep} {
                 }
             }
         }
-        puts [format "swap %s to %s, round %d: %d paths under %.0f ps, %d cells moved" \
-            $from $to $round [llength $paths] $margin $moved]
+        puts [format "swap %s to %s%s, round %d: %d paths under %.0f ps, %d cells moved" \
+            $from $to [expr {$port eq "" ? "" : " at $port"}] $round [llength $paths] $margin $moved]
         if {$moved == 0} {
             break
         }
@@ -174,7 +187,7 @@ set before [report_flavours before]
 # Port registers of a level that asks for them start in LVT
 set lvt_ports 0
 if {[info exists ::ffu::lvt_port_registers] && $::ffu::lvt_port_registers} {
-    foreach inst [boundary_registers 0] {
+    foreach inst [boundary_registers 1 0] {
         if {[flavour_of $inst] eq "R" && [swap_flavour $inst L]} {
             incr lvt_ports
         }
@@ -187,25 +200,38 @@ set to_lvt [swap_failing R L $::ffu::vt_setup_margin 1000000 [dict create]]
 ffu::report_timing_summary "$::env(FFU_STAGE) after LVT"
 
 # SLVT where LVT is not enough, within the share and never on the kept
-# registers
+# registers: the port registers where the level asks (the slice), and at
+# the top the registers at the slice pins
 set keep [dict create]
-if {$::ffu::slvt_keep_ports} {
-    foreach inst [boundary_registers [expr {[llength [ffu::macros ffu_slice]] > 0}]] {
+set keep_slices [expr {[llength [ffu::macros ffu_slice]] > 0}]
+if {$::ffu::slvt_keep_ports || $keep_slices} {
+    foreach inst [boundary_registers $::ffu::slvt_keep_ports $keep_slices] {
         dict set keep [$inst getName] 1
     }
 }
 set counts [flavour_counts]
 set total [tcl::mathop::+ {*}[dict values $counts]]
 set budget [expr {int($::ffu::slvt_share * $total) - [dict get $counts SL]}]
-puts "SLVT: [dict size $keep] boundary registers kept out, room for $budget cells"
+puts "SLVT: [dict size $keep] registers kept out, room for $budget cells"
 set to_slvt [swap_failing L SL $::ffu::vt_setup_margin [expr {max($budget, 0)}] $keep]
+
+# Ports whose paths a level times with a larger margin, where the stage
+# timing of the level alone reads them better than flat timing across both
+# levels does (the top's setup.tcl)
+if {[info exists ::ffu::vt_port_margins]} {
+    dict for {port margin} $::ffu::vt_port_margins {
+        incr to_lvt [swap_failing R L $margin 1000000 [dict create] $port]
+        set left [expr {int($::ffu::slvt_share * $total) - [dict get [flavour_counts] SL]}]
+        incr to_slvt [swap_failing L SL $margin [expr {max($left, 0)}] $keep $port]
+    }
+}
 
 ffu::report_timing_summary "$::env(FFU_STAGE) after"
 set after [report_flavours after]
 puts "threshold swaps $::env(FFU_STAGE): $lvt_ports port registers to LVT, $to_lvt cells RVT to LVT, $to_slvt cells LVT to SLVT"
 foreach inst [dict keys $keep] {
     if {[flavour_of [$block findInst $inst]] eq "SL"} {
-        ffu::fail "boundary register $inst took SLVT"
+        ffu::fail "kept register $inst took SLVT"
     }
 }
 

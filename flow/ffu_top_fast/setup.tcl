@@ -48,11 +48,28 @@ set ::ffu::constant_inputs    {scan_en test_mode}
 
 # Threshold stages. The registers at the ports start in LVT, since the
 # fused interface leaves 346 ps inside and axil_phase 171 ps. Registers at
-# the ports and at the slice pins never take SLVT.
+# the slice pins never take SLVT (vt.tcl keeps them at every top). A port
+# register may, where LVT is not enough: the axil_phase register launches
+# 51 ps after the mean arrival, and in flat timing its output missed setup
+# by 8.2 ps with the register in LVT (record R27). In SLVT the same
+# database met it by 15.1 ps more at the top, for 4.6 ps of its hold at FF
+# (15.2 ps left in functional mode, 16.3 ps in shift mode).
 set ::ffu::lvt_port_registers 1
 set ::ffu::vt_setup_margin    10
 set ::ffu::slvt_share         0.25
-set ::ffu::slvt_keep_ports    1
+set ::ffu::slvt_keep_ports    0
+
+# Flat timing takes its reference register in a slice, which shares less
+# of the tree with the axil_phase register than the top's own reference
+# does: 11.1 ps of reconvergence credit against 20.7 ps (record R27). The
+# stage therefore times that output with 10 ps more margin.
+set ::ffu::vt_port_margins [dict create axil_phase 20]
+
+# The axil_phase register takes its clock one level up the tree
+# (flow/fast/skew.tcl). With every cell of its path in SLVT it launched
+# 62.6 ps after the top's reference register and missed setup by 2.4 ps in
+# flat timing, where its hold at FF had 14.1 ps to spare (record R29).
+set ::ffu::early_clock_registers [list {u_clock_divider.axil_phase$_DFF_P_}]
 
 # Routed hold margin in shift mode. With the 3 ps of release 1.x, shift
 # hold at FF missed by 1.7 ps in the grade's first top sign-off, from

@@ -247,10 +247,18 @@ proc ffu::prepare_timing {{tree_built 0}} {
 # Hold repair with the kit's hold buffers (HB*xp67), which the dont-use
 # list bars elsewhere. At FF and a light load HB4xp67 gives about 2.5
 # times the delay of a BUFx2 for 1.4 times its area. With buffers alone
-# the top took 7,764 hold cells, 11.3% of its cell area.
+# the top took 7,764 hold cells, 11.3% of its cell area. A level may allow
+# fewer of them (::ffu::hold_buffers); every one is barred again after.
+# By default the repair also pads ends that meet the margin; a level may
+# have it pad only the ends that miss it (::ffu::hold_misses_only), with
+# the options of tools/hooks/hold_options.tcl.
+set ::ffu::hold_buffers     {HB*xp67_ASAP7*}
+set ::ffu::hold_misses_only 0
+
 proc ffu::repair_hold {margin} {
-    unset_dont_use {HB*xp67_ASAP7*}
-    repair_timing -hold -hold_margin $margin
+    unset_dont_use $::ffu::hold_buffers
+    ffu::hook hold_options
+    repair_timing -hold -hold_margin $margin {*}[ffu::hold_options]
     set_dont_use {HB*xp67_ASAP7*}
 
     # A hold buffer is weak, and one that landed on a long net to two

@@ -41,6 +41,13 @@ ffu::routed_repair 5 $hold_margin
 ffu::require supply
 ffu::save_stage $::env(FFU_STAGE)
 
+# The timer takes the extraction from its file, for each corner, as in the
+# final stage. Timed in the session that extracted, the fast top's worst
+# shift hold read -22.6 ps, against +1.5 ps from the file (record R29).
 extract_parasitics -ext_model_file $::ffu::platform/rcx_patterns.rules
+write_spef $reports/$::env(FFU_STAGE).spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $reports/$::env(FFU_STAGE).spef
+}
 ffu::report_area $::env(FFU_STAGE)
 ffu::report_timing_summary "$::env(FFU_STAGE) ($mode)"
