@@ -287,7 +287,7 @@ another place.
 The review of the fast grade, release 1.2, worked its plan through concrete
 cases in the same way. It gave G1 to G4 and three further points of low
 severity, G5 to G7. Each fix is described in the design specification,
-section 10, and record R27 is the grade's run record.
+section 10, and records R27, R29 and R30 are the grade's run records.
 
 .. list-table:: Fast grade
    :header-rows: 1
@@ -302,22 +302,22 @@ section 10, and record R27 is the grade's run record.
      - Port budgets scaled with the period relax the required figures. Keeping each budget's share of a 1,052 ps period cut the outside delays by 55 ps on metadata, embedding and table port, 62 ps on the gradient, 80 ps on the fused interface and 99 ps on AXI4-Lite, below the required 530, 590, 765 and 940 ps. At 1,052 ps the required figures leave 287 ps on the fused interface and 112 ps for ``axil_phase``.
      - high
      - The outside delays stay the required figures in ps, in the locked limits, and the grade runs at 900 MHz. This leaves 346 ps on the fused interface, 521 ps on the gradient input and 171 ps for ``axil_phase``, and the registers at those pins are LVT cells.
-     - Sign-off's port budgets of the fast top, and the slice budgets in all four placements (R27).
+     - Sign-off's port budgets of the fast top, and the slice budgets in all four placements (R2, R30).
    * - G2
      - An early clock branch on the broadcast works against the worst path. The worst top path of release 1.1, from the issue control to ``u_port3.slice_in_data[4]`` (+24.2 ps), ends at a port stage register, so early clock given to the port stages comes off its slack. A port stage lead of more than 10.5 ps also breaks hold at FF on the broadcast.
      - medium
-     - Only the launch registers of the issue control may take an early branch. The port stages are clocked no earlier than the mean arrival at the slices.
-     - The fast top's clock report, flat hold at FF on the broadcast, and setup on the issue control paths (R27).
+     - Only the launch registers of the issue control may take an early branch, and the ``axil_phase`` register, which drives no broadcast (R29). The port stages are clocked no earlier than the mean arrival at the slices.
+     - The fast top's clock report, flat hold at FF on the broadcast, and setup on the issue control paths (R27, R30).
    * - G3
      - The SLVT hold guard looks only at the repaired path. An SLVT scan flop at FF is 9 to 12 ps faster from clock to output, and it also launches its scan hop, seen in shift mode only, and for a slice output register the path into the top, seen only in the top and flat runs. Against the hold of release 1.1, +10.0 to +10.6 ps, this reaches about -1.5 ps.
      - medium
-     - Every path from or to a changed cell is checked in both modes at FF, the slice port registers take no SLVT, and hold is repaired with the shift constraints too.
-     - Sign-off hold in both modes at FF at both levels, and flat hold (R27).
+     - Every path from or to a changed cell is checked in both modes at FF, the slice port registers take no SLVT, and hold is repaired with the shift constraints too. Hold repair takes RVT hold buffers only and pads only the ends that miss its margin, since with every flavour and the default padding it took 62 SLVT hold buffers and padded a setup-critical output (R29).
+     - Sign-off hold in both modes at FF at both levels, and flat hold (R27, R30).
    * - G4
      - LVT is missing from the levers. The draft of the plan went straight to SLVT, which leaks about ten times as much as LVT (a BUFx2 at TT, 13.6 nW against 1.34 nW), while LVT has no limit and speeds a BUFx2 by about 22% at SS against 34% for SLVT.
      - medium
      - LVT first on every cell of a failing path, and SLVT only where LVT is not enough, within 28% of the cells at each level and assembled.
-     - The project's cell mix check of the fast levels, and the IR analysis against 0.5% and 1.5% (R27).
+     - The project's cell mix check of the fast levels, and the IR analysis against 0.5% and 1.5% (R2, R30).
    * - G5
      - At 950 MHz the top's worst path would have needed about 100 ps from a cell change and a move together, and the flat paths out of the slices reached about -78 ps, so 950 MHz was not shown credible. 900 MHz needs about 30 ps in the slice and 41 ps in the top.
      - low
@@ -332,4 +332,4 @@ section 10, and record R27 is the grade's run record.
      - The static IR drop scales with the clock to about 1.34% in the top and 0.37% in the slice.
      - low
      - None needed. The limits stay 1.5% in the top and 0.5% in the slice, and the SRAM power estimates scale with the clock.
-     - Sign-off IR analysis of both fast levels (R27).
+     - Sign-off IR analysis of both fast levels (R2, R30).

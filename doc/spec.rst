@@ -996,8 +996,12 @@ The clock trees are built within the limits below, across both levels.
    ===============================  ================
 
 Useful skew is applied only where a report shows that it pays. The launch
-registers of the issue control may take an early branch. The port stages
-are clocked no earlier than the mean arrival at the slices, because their
+registers of the issue control may take an early branch, and so does the
+``axil_phase`` register, which takes its clock one level up the tree
+(a scripted stage after the clock tree): in record R29 it launched 62.6 ps
+after the top's reference register and its output missed setup in flat
+timing by 2.4 ps, with 14.1 ps of hold to spare. The port stages are
+clocked no earlier than the mean arrival at the slices, because their
 paths into the slices are the hold-critical broadcast.
 
 The clock tree builder bounds its own fanout at the limit of 32
