@@ -344,3 +344,12 @@ which later runs are held to.
      - 0
      - 0 beyond stock
      - 5,431
+   * - R29
+     - fast top
+     - causes of R27's misses found (session-extracted stage reports, hold padding beyond the margin, SLVT hold buffers, late axil_phase clock); three rebuilds; slack and electrical pass at sign-off, own flat timing met, fast slice SIGNOFF OPEN on control mutants alone
+     - +6.8
+     - 0
+     - +3.7 (shift)
+     - 0
+     - 0 beyond stock
+     - 5,173
