@@ -38,18 +38,18 @@ ffu_slice_fast,bench_bwd_cycles_per_item,4
 ffu_slice_fast,bench_cycles,6188
 ffu_slice_fast,bench_fwd_beat_cycles_per_item,4
 ffu_slice_fast,bench_fwd_cycles_per_item,4
-ffu_slice_fast,cell_area_um2,2298.11
+ffu_slice_fast,cell_area_um2,2273.78
 ffu_slice_fast,core_area_um2,9221.09
 ffu_slice_fast,die_area_um2,10111.3
 ffu_slice_fast,excepted_endpoints,0
 ffu_slice_fast,exceptions,3
-ffu_slice_fast,hold_slack_ns,0.010105
+ffu_slice_fast,hold_slack_ns,0.008042
 ffu_slice_fast,period_ns,1.111
-ffu_slice_fast,power_mw,61.5176
-ffu_slice_fast,setup_slack_ns,0.049098
+ffu_slice_fast,power_mw,61.4957
+ffu_slice_fast,setup_slack_ns,0.030027
 ffu_slice_fast,synth_cells,15559
 ffu_slice_fast,timed_endpoints,9409
-ffu_slice_fast,wire_length_um,123167
+ffu_slice_fast,wire_length_um,122854
 ffu_slice_wide,bench_bwd_beat_cycles_per_item,4
 ffu_slice_wide,bench_bwd_cycles_per_item,4
 ffu_slice_wide,bench_cycles,6188
@@ -108,19 +108,19 @@ ffu_top_fast,bench_bwd_cycles_per_item,3.982
 ffu_top_fast,bench_cycles,13258
 ffu_top_fast,bench_fwd_beat_cycles_per_item,4
 ffu_top_fast,bench_fwd_cycles_per_item,3.982
-ffu_top_fast,cell_area_um2,5431.09
+ffu_top_fast,cell_area_um2,5172.52
 ffu_top_fast,core_area_um2,61875
 ffu_top_fast,die_area_um2,68005.8
 ffu_top_fast,excepted_endpoints,4
 ffu_top_fast,exceptions,7
-ffu_top_fast,hold_slack_ns,-0.00156
+ffu_top_fast,hold_slack_ns,0.003688
 ffu_top_fast,max_delays_ns,0.346
 ffu_top_fast,period_ns,1.111
-ffu_top_fast,power_mw,266.689
-ffu_top_fast,setup_slack_ns,0.004592
+ffu_top_fast,power_mw,266.532
+ffu_top_fast,setup_slack_ns,0.006768
 ffu_top_fast,synth_cells,19365
 ffu_top_fast,timed_endpoints,36219
-ffu_top_fast,wire_length_um,387940
+ffu_top_fast,wire_length_um,391073
 ffu_top_wide,bench_bwd_beat_cycles_per_item,4
 ffu_top_wide,bench_bwd_cycles_per_item,3.982
 ffu_top_wide,bench_cycles,13258
