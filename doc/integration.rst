@@ -273,13 +273,9 @@ of the sign-off configurations holds the first four.
                                  in R26; with the configurations' names
                                  swapped the verdicts swapped (record R26).
                                  The design is unaffected.
-   Release 1.2, top hold         shift-mode hold at FF misses by 1.6 ps from
-                                 ``scan_in[3]`` at sign-off, where the flow's
-                                 repair, timing the wires it extracted in its
-                                 own session, saw it met (record R27)
-   Release 1.2, flat timing      ``axil_phase`` setup -8.2 ps and the same
-                                 scan input's shift hold -5.0 ps across both
-                                 levels (record R27)
+   Release 1.2                   open on the slice's control mutant item
+                                 alone, as release 2.0, which the top's
+                                 levels check reads (record R30)
    SRAM views                    typical-only timing, and Liberty power plus the
                                  requirements' figures, so SRAM-based timing,
                                  power and IR figures are estimates
@@ -434,11 +430,11 @@ section 10). It has release 1.1's function, RTL, ports, memories, die, pins
 and slice placements, so it drops into release 1.1's slot unchanged, and
 is closed at a core clock of 1.111 ns. Its hand-off views are collected by
 ``make handoff-fast`` in ``build/handoff_fast``, in the form of section 8,
-with a README of their own. Release 1.2 is not signed off, and it is handed
-off from its routed databases all the same: the target collects the 56
-files and their checks (every constraint file read back in both orders,
-the models falling from SS to FF, all passing on the databases of record
-R28), and then fails, since flat timing misses two port paths.
+with a README of their own: 56 files, every constraint file read back in
+both orders and the models falling from SS to FF, all passing in the
+release run of record R30. Release 1.2 is not signed off, since its slice
+carries the control mutant item of releases 1.x and 2.0 (section 7), and
+it is handed off from its routed databases as release 2.0 is.
 
 The chip must change the following for release 1.2.
 
@@ -461,7 +457,7 @@ The chip must change the following for release 1.2.
    Cell flavours                   RVT, LVT and SLVT; the GDS merges all three
    ==============================  ==================================================
 
-The power and IR figures below come from sign-off's runs of record R27,
+The power and IR figures below come from sign-off's runs of record R30,
 with the SRAM figures scaled with the clock (1.59, 2.12 and 4.24 mW), on
 the bump array of section 6. They are estimates, since the memories' power
 is only what their views and the limits state.
@@ -471,23 +467,21 @@ is only what their views and the limits state.
    ==============================  ==================  ==================
    Figure                          Slice               Top
    ==============================  ==================  ==================
-   Power (mW)                      61.5                266.7, the four
+   Power (mW)                      61.5                266.5, the four
                                                        slices included
    Static IR drop (limit)          0.30% (0.5%)        1.33% (1.5%)
-   SLVT cells                      none                88, 0.3%
-   SLVT share, assembled           0.1% of cells       (limit 28%)
-   Hold buffers, share of area     2.0%                8.8%; 4.5% assembled
+   SLVT cells                      none                16, 0.1%
+   SLVT share, assembled           0.0% of cells       (limit 28%)
+   Hold buffers, share of area     1.0%                3.9%; 2.0% assembled
    ==============================  ==================  ==================
 
-Every register at a top port is LVT. SLVT is used on paths that LVT did not
-close, never on a register at a port or at a slice pin, and by the hold
-repair, which took 62 SLVT hold buffers at the top.
+Every register at a top port starts in LVT. SLVT is used on paths that LVT
+did not close, never on a register at a slice pin; hold repair takes RVT
+hold buffers only. The ``axil_phase`` register takes its clock one level up
+the tree, so that its output meets the AXI4-Lite budget in flat timing
+across both levels too (+3.0 ps at SS, record R30).
 
-Release 1.2 is not signed off (section 7, and the pending list). The fast
+Release 1.2 is not signed off (section 7, and the pending list): the fast
 slice stands open on the control mutant item that releases 1.x and 2.0
-carry. The fast top misses shift-mode hold at FF by 1.6 ps on
-``scan_in[3]``, which the flow's routed repair saw met, since it times
-the wires that it extracts in its own session, and those read more slack
-than the same wires read back from the written parasitics. The
-project's flat timing across both levels misses ``axil_phase`` setup by
-8.2 ps and the same input's shift hold by 5.0 ps (record R27).
+carry, and the fast top's levels check reads it. Every other sign-off item
+passes at both levels, and so do the project's own checks (record R30).

@@ -6,9 +6,10 @@
 Polegate-FFU run history
 =========================
 
-Releases 1.0, 1.1 and 2.0 of Polegate-FFU were built and signed off in the
-runs below, and each fact names the record of the run that gave it. Figures
-that rest on the macros' typical-only timing and power views are estimates.
+Releases 1.0, 1.1, 2.0 and 1.2 of Polegate-FFU were built and signed off
+in the runs below, and each fact names the record of the run that gave it.
+Figures that rest on the macros' typical-only timing and power views are
+estimates.
 
 1 Releases 1.0 and 1.1
 ======================
@@ -103,6 +104,21 @@ bars do not allow, and the drc draws passed (record R26).
 Release 1.1 keeps its sign-off of records R20 and R25, and the run of
 record R26 is recorded against it. Release 2.0 is released from commit
 10e11d0 as it stands and is not signed off.
+
+2.4 Records R28 to R30
+----------------------
+
+Release 1.2, the 900 MHz grade, joined ``make signoff`` in record R28,
+whose run of commit b192291 rebuilt the final DEFs of releases 1.0, 1.1 and
+2.0 as in record R26 and left the fast top open on one shift hold path.
+Record R29 found the causes and closed it. In record R30 two clean clones
+ran side by side: ``make signoff`` on commit dd8ef0a, and
+``make signoff-fast`` with ``--record`` and then ``make release`` on commit
+cb22d36, which differs in documents only. Every final DEF of releases 1.0,
+1.1 and 2.0 again equalled record R28's, and both runs built the same fast
+databases. Both fast levels gave SIGNOFF OPEN on the slice's control
+mutant item alone, which the top's levels check reads, and every own check
+of release 1.2 passed.
 
 3 Slice control mutants
 =======================
@@ -242,7 +258,20 @@ three scenarios on the derivative's RTL, and the bad case failed all three
 ``build/handoff_wide`` in the same way as ``make handoff``, with flat
 timing and the clock report run afresh (records R25 and R26).
 
-5.4 Hand-off
+5.4 Release 1.2
+---------------
+
+``make fast`` builds release 1.2 into ``build/ffu_slice_fast`` and
+``build/ffu_top_fast`` from release 1.0's floorplans, and
+``make fast-checks`` runs its own checks: flat timing, clock report, cell
+mix, scan shift with its broken chain, the slot check against release
+1.1's routed levels with its moved-pin case, and the equivalence of its
+synthesized and routed netlists. ``make handoff-fast`` collects its
+hand-off views in ``build/handoff_fast``. ``make signoff-fast`` builds what
+release 1.2 reads, signs off both fast levels and runs those checks, as
+``make signoff`` does for every release (record R30).
+
+5.5 Hand-off
 ------------
 
 ``make handoff`` collects the hand-off views of release 1.1 in
@@ -256,7 +285,7 @@ fall from SS to FF. The target fails, naming the file, when a view or
 report is missing. The views are described in the integration notes,
 section 8.
 
-5.5 Stage and check targets
+5.6 Stage and check targets
 ---------------------------
 
 The layout is built stage by stage with the targets below, and every stage

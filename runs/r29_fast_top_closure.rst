@@ -81,20 +81,20 @@ after the change, equal record R28's (section 4).
 
 .. table:: Fast top, flow figures on extracted wires read back from file
 
-   =================================  ==========  ==========  ==========
-   Figure                             Rebuild 1   Rebuild 2   Rebuild 3
-   =================================  ==========  ==========  ==========
-   RVT hold buffers, exact extraction yes         yes         yes
-   Hold repair pads misses only       no          yes         yes
-   Port register SLVT allowed         yes         yes         yes
-   Early clock for axil_phase         no          no          yes
-   Shift routed repair, hold buffers  2,006       67          90
-   Setup, SS, top (ps)                +2.0        +7.8        +6.7
-   axil_phase setup, top (ps)         +2.0        +7.8        +13.7
-   Hold, FF, top (ps)                 +12.8       +8.1        +8.0
-   Flat axil_phase setup (ps)         not run     -2.4        +3.0
-   Flat shift hold at FF (ps)         not run     +3.1        +3.0
-   =================================  ==========  ==========  ==========
+   ==================================  ==========  ==========  ==========
+   Figure                              Rebuild 1   Rebuild 2   Rebuild 3
+   ==================================  ==========  ==========  ==========
+   RVT hold buffers, exact extraction  yes         yes         yes
+   Hold repair pads misses only        no          yes         yes
+   Port register SLVT allowed          yes         yes         yes
+   Early clock for axil_phase          no          no          yes
+   Shift routed repair, hold buffers   2,006       67          90
+   Setup, SS, top (ps)                 +2.0        +7.8        +6.7
+   axil_phase setup, top (ps)          +2.0        +7.8        +13.7
+   Hold, FF, top (ps)                  +12.8       +8.1        +8.0
+   Flat axil_phase setup (ps)          not run     -2.4        +3.0
+   Flat shift hold at FF (ps)          not run     +3.1        +3.0
+   ==================================  ==========  ==========  ==========
 
 Rebuild 1 added the RVT hold buffers, the exact extraction and the SLVT
 rule; rebuild 2 the repair of misses only; rebuild 3 the early clock. The

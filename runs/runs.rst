@@ -353,3 +353,12 @@ which later runs are held to.
      - 0
      - 0 beyond stock
      - 5,173
+   * - R30
+     - all
+     - release runs of dd8ef0a (make signoff) and cb22d36 (make signoff-fast with --record, make release): 1.0, 1.1 and 2.0 final DEFs equal R28's; 1.2 SIGNOFF OPEN at both levels on the fast slice's control mutants alone, every own check passes; 1.1 SIGNOFF PASS; 2.0 OPEN on its slice's control mutants
+     - +6.8 (fast top)
+     - 0
+     - +3.7 (fast top, shift)
+     - 0
+     - 0 beyond stock
+     - 5,173
