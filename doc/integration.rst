@@ -272,6 +272,8 @@ of the sign-off configurations holds the first four.
                                  the slices of release 1.x 14 in R25 and 13
                                  in R26; with the configurations' names
                                  swapped the verdicts swapped (record R26).
+                                 In record R30 release 1.1's slice met 14
+                                 and release 1.0's 13, on one database.
                                  The design is unaffected.
    Release 1.2                   open on the slice's control mutant item
                                  alone, as release 2.0, which the top's

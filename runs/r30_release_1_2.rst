@@ -95,7 +95,22 @@ Run B, release bars and drc draws:
 - ``--release`` on ``ffu_top_fast``: SIGNOFF FAIL on levels alone (28
   checks passed), which reads that item;
 - drc alone on draws 2 and 3 of the fast slice: both passed, 36 of 112
-  windows each; on draws 2 and 3 of the fast top: running at this record.
+  windows each; on draws 2 and 3 of the fast top: both passed, 144 of 720
+  windows each (31 and 17 minutes).
+
+``make release`` ended after 113 minutes with an error, on the two
+``--release`` verdicts alone. The last lines of run B's sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ffu_slice_fast (not signed off): 26 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN ffu_top_fast (not signed off): 27 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL ffu_slice_fast (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL ffu_top_fast (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The first two are the sign-off runs with ``--record``, the last two the
+release bars. ``lock`` is not applicable in a clone, which has no lock to
+compare with; ``signoff lock`` passes in the project.
 
 3 Releases 1.0, 1.1 and 2.0
 ===========================
@@ -113,11 +128,19 @@ Run A:
    ffu_top_fanout      SIGNOFF PASS, 30 checks passed
    ffu_slice           SIGNOFF FAIL on its control mutants, 13 of 20 (three others
                        proved equivalent)
-   ffu_top             running at this record
+   ffu_top             SIGNOFF FAIL on levels alone, which reads its slice's run
    ==================  ==============================================================
 
-The own checks and hand-off views of releases 1.1, 2.0 and 1.2 that run A
-runs after the sign-off runs had not started at this record.
+Every own check that run A ran after the sign-off runs passed, and each
+bad case failed as it should: on release 1.1, cell mix, scan shift through
+44 chains, the four-state reset check (three scenarios), the memory access
+check (12 runs, and its three bad cases caught in 12 of 12), and the
+routed netlists proved equal to the RTL (slice 1,232 and top 1,121 points);
+on release 2.0, cell mix, scan shift through 44 chains, the reset check
+with its bad case, and the equivalence of its synthesized and routed top
+(2,265 and 2,221 points) and routed slice (1,232); on release 1.2, the
+checks of run B again. The three hand-offs collected 56 files each. ``make signoff`` ended
+after 210 minutes with an error, on the verdicts alone.
 
 4 The 'tool:' rows tried again
 ==============================
