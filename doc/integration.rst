@@ -76,7 +76,8 @@ on M6 where they are behind the SRAMs, since M1 to M4 are blocked there.
 ``clk`` is the only clock input. It carries core_clk at 850 MHz (1.176 ns)
 in functional mode and scan_clk at 100 MHz in shift mode. The block divides
 core_clk by two for its AXI4-Lite channels, and marks the divided clock's
-phase on ``axil_phase``.
+phase on ``axil_phase``, which is held low during a core reset (Polegate-FFU
+interface specification, section 2).
 
 The bus master outside runs on ``clk``. It launches AXI inputs at the
 ``clk`` edge that follows a cycle with ``axil_phase`` high, and samples AXI

@@ -84,14 +84,19 @@ The ports are listed below by interface. Direction is seen from the block.
    ``axil_rready``     in     1      AXI4-Lite read data ready
    ``axil_rdata``      out    32     AXI4-Lite read data
    ``axil_rresp``      out    2      AXI4-Lite read response
-   ``axil_phase``      out    1      high in each core cycle that ends in a rising edge of axil_clk
+   ``axil_phase``      out    1      high in each core cycle that ends in a rising edge of axil_clk, outside a core reset
    ==================  =====  =====  ====================================================
 
 The AXI4-Lite channels are sampled and driven on rising edges of ``axil_clk``,
 which is ``clk`` divided by two inside the block. ``axil_phase`` is high in the
 core cycle that ends with a rising edge of ``axil_clk``. A master on ``clk``
 changes AXI inputs only at the rising ``clk`` edge that follows a cycle in which
-``axil_phase`` was high, and samples AXI outputs at the same edges.
+``axil_phase`` was high, and samples AXI outputs at the same edges. In a core
+reset ``axil_phase`` is low from the cycle that ends in the 4th ``clk`` edge
+that sees ``rst_n`` low to the cycle that ends in the 3rd edge that sees it
+high, although ``axil_clk`` runs on. ``axil_clk`` then rises at the 4th edge
+that sees ``rst_n`` high, whatever its alignment before the reset. Each count
+is one edge later when a synchronizer's first stage goes metastable.
 
 3 Metadata word
 ===============
@@ -121,8 +126,9 @@ the port a plain 64-bit word.
 The segment table holds one entry for each non-empty sequence of the batch,
 in batch order: the start offset (24 bits), the length (15 bits) and the query
 timestamp (32 bits). It holds at most 2,048 entries. ``SEQ_COUNT`` is the
-number of entries and ``ITEM_TOTAL`` the sum of their lengths. Start offsets
-are not written by software. The segment-table write (section 5) computes each
+number of entries and ``ITEM_TOTAL`` the sum of their lengths modulo 2^24, as
+for the starts, so a batch holds fewer than 2^24 items. Start offsets are not
+written by software. The segment-table write (section 5) computes each
 start as the sum of the lengths before it.
 
 4.2 Starting a pass
@@ -135,7 +141,8 @@ is running or waiting and the previous operation's round trip has ended
 its last beat has been sent to the slices. Its round trip then follows, and
 ``STATUS.PASS_BUSY`` does not include it. A pass requested with
 ``ITEM_TOTAL`` equal to 0 ends at once and takes nothing. A START written while
-a pass is requested or running is ignored.
+a pass is requested or running is ignored; the write still writes
+``BACKWARD``, and the pass keeps its direction.
 
 ``meta_ready`` is low from reset until a pass starts, and low again once the
 pass has taken its last metadata word. ``emb_ready`` is high only during a
@@ -274,7 +281,8 @@ An accumulator drain (op 3) takes no data words. For each row it returns 16
 words on ``tbl_out``, and sets each accumulator it has read to +0. Word w
 holds dimension 2w in bits 31:0 and dimension 2w+1 in bits 63:32, as FP32
 values. ``tbl_out`` never loses a word: when ``tbl_out_ready`` is low the
-drain waits.
+drain waits. ``STATUS.TABLE_BUSY`` falls when a drain has read its last row;
+up to 8 of its words may then still wait for ``tbl_out``.
 
 5.5 Accumulator clear
 ---------------------
@@ -295,13 +303,16 @@ table-port operation. The block decides the order as follows.
    ==============================================  ===============================================
    Two updates to one accumulator in flight        merged; the result equals sequential addition
                                                    in item order (section 4.5)
-   Table header arrives during a pass              the header is taken; the operation starts after
+   Header while a pass is requested or running     the header is taken; the operation starts after
                                                    the pass and its round trip have ended
    START written during a table operation          the pass starts after the operation and its
                                                    round trip have ended
    Table header and START wait together            the operation that was requested first runs
                                                    first; a header and a START in the same cycle
-                                                   run the table operation first
+                                                   run the table operation first; a header taken
+                                                   between a START's address handshake and its
+                                                   write response may run before or after that
+                                                   pass
    Segment-table write after a pass                waits until the pass has ended, so a pass
                                                    always reads the table as it stood at its start
    Drain or load straight after a pass             waits for the round trip, so it sees every
@@ -314,7 +325,12 @@ table-port operation. The block decides the order as follows.
                                                    old or the new bound for each i
    Metadata before START                           waits (ready low); indexed from the table as
                                                    it stands when the pass starts
+   Error bit set and cleared in one cycle          the bit stays set (``SEQ_ERR`` and ``HDR_ERR``,
+                                                   cleared by a write of 1)
    ==============================================  ===============================================
+
+A GAIN or BOUND write issued after a STATUS read has returned
+``PASS_BUSY`` = 0 does not change that pass.
 
 The round trip is a fixed count of 40 cycles from the last beat or table word
 sent to the slices. It covers the port stages, the slice latency and the
@@ -342,6 +358,8 @@ ignored.
    0x100 + 4i       BOUND[i]    RW      0             time-bucket bound i, i = 0 to 62, unsigned
    0x200 + 4k       GAIN[k]     RW      0x3F800000    gain of dimension k, k = 0 to 31, FP32
    ===============  ==========  ======  ============  ====================================================
+
+Bits not listed read 0, and writes to them are ignored.
 
 Responses are OKAY (0) or SLVERR (2). An address outside the map gives SLVERR
 and reads 0. A write whose strobes are not all ones gives SLVERR and changes
@@ -414,12 +432,15 @@ when the synchronizer's first stage goes metastable.
    ``axil_aresetn``      AXI4-Lite ports                         4th ``axil_clk`` edge
    ====================  ======================================  ==================================
 
-Every ready and valid output then stays low until its domain is out of
-reset, so the AXI ports are closed before the core registers are reset. From
-an all-X power-up, the AXI outputs are known from 8 cycles after both resets
-are released, since ``axil_clk`` starts only at the release. The core ports are
-ready again within 16 cycles of ``rst_n`` rising, and the AXI ports within 24
-cycles.
+Every ready and valid output then stays low until its domain is out of reset,
+so the AXI ports are closed before the core registers are reset. While a reset
+holds a port closed, its source may withdraw valid or change data.
+``axil_phase`` marks no edge of ``axil_clk`` from the 4th ``clk`` edge (section
+2), so a handshake at the one unmarked edge before the AXI ports close belongs
+to the transaction that the reset drops. From an all-X power-up, the AXI
+outputs are known from 8 cycles after both resets are released, since
+``axil_clk`` starts only at the release. The core ports are ready again within
+16 cycles of ``rst_n`` rising, and the AXI ports within 24 cycles.
 
 9.2 AXI reset
 -------------

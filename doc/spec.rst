@@ -289,9 +289,11 @@ through a core register that changes only where ``axil_clk`` falls, and
 reaches the other core registers eight cycles later. The AXI ready outputs
 are therefore low before the register file resets. At release the core
 registers come out first and the AXI domain after them. The
-divider is cleared once, in the cycle after the first synchronizer stage
-releases, and then runs freely, so ``axil_clk`` has edges throughout the AXI
-domain's reset. Clock-gate enables are forced on while their domain is in
+divider is cleared in the cycle after the core synchronizer releases, at each
+release of ``rst_n``, and runs freely otherwise, so ``axil_clk`` has edges
+throughout the AXI domain's reset. The ``axil_phase`` pin register is held low
+while the synchronized core reset is high; the core's copy of the phase is
+not. Clock-gate enables are forced on while their domain is in
 reset.
 
 In mode ``shift``, ``scan_en`` = 1, ``test_mode`` = 1 and ``rst_n`` is inactive.
@@ -322,8 +324,10 @@ under way leaves the tables and accumulators unknown to the model, and they
 are reloaded before they are read again.
 
 Both resets act only through clocked logic, so ``clk`` must run for the
-whole pulse. ``axil_clk`` comes from the divider, which keeps running in
-either reset once it has been cleared.
+whole pulse. ``axil_clk`` comes from the divider, which runs in either
+reset and is cleared again at each release of ``rst_n``; the ``axil_phase``
+pin is held low in a core reset (Polegate-FFU interface specification,
+section 2).
 
 ``rst_n`` is held for at least 16 cycles of ``clk``. Its synchronizer takes
 two edges, or three with a metastable first stage. The delay line then
