@@ -137,7 +137,7 @@ judges against the design specification, section 4.1, outside sign-off.
    * - slice 112
      - lane 1 sum load enable stuck on in reset
      - slice bench run ``test=reset`` (R11)
-     - proved equivalent by sign-off in four of five runs of R11 and in R13, else a survivor or not drawn (R15), so the slice's control verdict moves; set aside by rule in release 2.0's slice in R21, and a survivor there in R25 and R26, where its configuration run under release 1.x's name set it aside again (R26)
+     - proved equivalent by sign-off in four of five runs of R11 and in R13, else a survivor or not drawn (R15), so the slice's control verdict moves; set aside by rule in release 2.0's slice in R21, and a survivor there in R25 and R26, where its configuration run under release 1.x's name set it aside again (R26); proved equivalent in release 1.1's slice and set aside in the fast slice's run of its own in R31, a survivor in the other slices of R31
    * - slice 96, 110, 102
      - accumulator read enables of the time and action tables on in extra cycles
      - slice bench run ``test=scatter`` (high-half updates on a word in flight, gaps 1 to 7) and the comparison (R11); the memory access check of design specification section 4.1, with bad cases of the same change (R14)
@@ -287,7 +287,7 @@ another place.
 The review of the fast grade, release 1.2, worked its plan through concrete
 cases in the same way. It gave G1 to G4 and three further points of low
 severity, G5 to G7. Each fix is described in the design specification,
-section 10, and records R27, R29 and R30 are the grade's run records.
+section 10, and records R27, R29, R30 and R31 are the grade's run records.
 
 .. list-table:: Fast grade
    :header-rows: 1

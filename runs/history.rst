@@ -120,6 +120,20 @@ databases. Both fast levels gave SIGNOFF OPEN on the slice's control
 mutant item alone, which the top's levels check reads, and every own check
 of release 1.2 passed.
 
+2.5 Record R31
+--------------
+
+The release run of commit 5dfc7da rebuilt every release from a clean
+clone; each sign-off run passed its record check, and release 1.2's
+figures equal record R30's. Release 1.1 gave SIGNOFF PASS at both levels,
+release 1.0 failed and releases 2.0 and 1.2 stood open on their slices'
+control mutants (13 of 20), and every own check and hand-off passed. The
+SHA-256 sums of all eight final DEFs are in the record. Signed off again
+alone afterwards, on the same databases, both fast levels gave SIGNOFF
+PASS (14 of 20 at the slice), so release 1.2 is signed off (record R31).
+At the release bars that followed, the fast slice met 13 of 20 and
+failed, and the fast top passed.
+
 3 Slice control mutants
 =======================
 
@@ -137,6 +151,11 @@ memory access check catches them (record R14). The item stays in the
 pending list as the 'tool:' row ``mutant_verdict``, whose key is the
 project's own, since a keyed row would fail every run in which the bar is
 met (record R26).
+
+In record R31 release 1.1's slice proved mutant 112 equivalent within the
+time that sign-off gives a proof, and met 14 of 20; the other slices did
+not, and met 13. The mutant check alone, on one database and
+configuration, met 14 of 20 at a load average of about 5 and 13 at 15.
 
 3.2 Release 2.0
 ---------------
