@@ -276,10 +276,10 @@ of the sign-off configurations holds the first four.
                                  In records R30 and R31 release 1.1's slice
                                  met 14 and release 1.0's 13, on one
                                  database. The design is unaffected.
-   Release 1.2                   SIGNOFF PASS at both levels in record R31;
-                                 open on the slice's control mutant item
-                                 alone in R30 and in R31's release run, on
-                                 the same databases
+   Release 1.2                   not signed off: SIGNOFF OPEN at both levels
+                                 in the make signoff runs of records R30 and
+                                 R31, on the slice's control mutant item
+                                 alone (13 of 20 against 14, a 'tool:' row)
    SRAM views                    typical-only timing, and Liberty power plus the
                                  requirements' figures, so SRAM-based timing,
                                  power and IR figures are estimates
@@ -436,10 +436,11 @@ is closed at a core clock of 1.111 ns. Its hand-off views are collected by
 ``make handoff-fast`` in ``build/handoff_fast``, in the form of section 8,
 with a README of their own: 56 files, every constraint file read back in
 both orders and the models falling from SS to FF, all passing in the
-release runs of records R30 and R31. Release 1.2 is signed off: both
-levels gave SIGNOFF PASS in record R31, where the release run's sign-off of
-the same databases stood open on the slice's control mutant item, whose
-verdict moves from run to run (section 7).
+release runs of records R30 and R31. Release 1.2 is released as it
+stands and is not signed off: in the ``make signoff`` runs of records R30
+and R31 both levels stood open on the slice's control mutant item alone,
+13 of 20 against a bar of 14, which the pending list keeps as a 'tool:'
+row (section 7). The project's own checks pass (records R30 and R31).
 
 The chip must change the following for release 1.2.
 
@@ -485,9 +486,3 @@ did not close, never on a register at a slice pin; hold repair takes RVT
 hold buffers only. The ``axil_phase`` register takes its clock one level up
 the tree, so that its output meets the AXI4-Lite budget in flat timing
 across both levels too (+3.0 ps at SS, record R30).
-
-Both levels of release 1.2 gave SIGNOFF PASS in record R31, with 14 of 20
-control mutants at the slice; the release runs of records R30 and R31
-gave 13 of 20 on the same databases, which the pending list keeps as a
-'tool:' row (section 7). The project's own checks pass (records R30 and
-R31).

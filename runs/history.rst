@@ -6,10 +6,10 @@
 Polegate-FFU run history
 =========================
 
-Releases 1.0, 1.1, 2.0 and 1.2 of Polegate-FFU were built and signed off
-in the runs below, and each fact names the record of the run that gave it.
-Figures that rest on the macros' typical-only timing and power views are
-estimates.
+Releases 1.0, 1.1, 2.0 and 1.2 of Polegate-FFU were built and taken
+through sign-off in the runs below, and each fact names the record of the
+run that gave it. Figures that rest on the macros' typical-only timing and
+power views are estimates.
 
 1 Releases 1.0 and 1.1
 ======================
@@ -128,11 +128,11 @@ clone; each sign-off run passed its record check, and release 1.2's
 figures equal record R30's. Release 1.1 gave SIGNOFF PASS at both levels,
 release 1.0 failed and releases 2.0 and 1.2 stood open on their slices'
 control mutants (13 of 20), and every own check and hand-off passed. The
-SHA-256 sums of all eight final DEFs are in the record. Signed off again
-alone afterwards, on the same databases, both fast levels gave SIGNOFF
-PASS (14 of 20 at the slice), so release 1.2 is signed off (record R31).
-At the release bars that followed, the fast slice met 13 of 20 and
-failed, and the fast top passed.
+SHA-256 sums of all eight final DEFs are in the record. Sign-off runs
+started by hand afterwards in a working build, outside ``make signoff``,
+gave SIGNOFF PASS at both fast levels on the same databases (14 of 20 at
+the slice), and at the release bars that followed the fast slice met 13
+of 20 and failed. Release 1.2 is not signed off.
 
 3 Slice control mutants
 =======================

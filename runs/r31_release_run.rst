@@ -131,13 +131,13 @@ release 1.1's slice. The other six survivors (94, 96, 99, 101, 102 and
 comparison, and the memory access check catches four (record R14). The
 rows stay as 'tool:' rows.
 
-4 Release 1.2 signed off
-========================
+4 Sign-off runs outside make signoff
+====================================
 
 After the release run had ended, with nothing else running, both fast
-levels were signed off again in the working build of commit 7f0fe0f, whose
-flow inputs equal 5dfc7da's and whose final DEFs, slice views and abstract
-equal the release run's (same SHA-256). The pending list's reasons were
+levels were signed off again by hand in the working build of commit
+7f0fe0f, whose flow inputs equal 5dfc7da's and whose final DEFs, slice
+views and abstract equal the release run's (same SHA-256). The pending list's reasons were
 being edited for this record meanwhile; nothing failed under any row, so
 the verdicts did not read them.
 
@@ -155,10 +155,9 @@ the verdicts did not read them.
    SIGNOFF PASS ffu_slice_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS ffu_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-Release 1.2 is therefore signed off, by these two runs, on the databases
-that the release run rebuilt from a clean clone and checked with every own
-check. The release run's own verdicts on the same databases (OPEN at both
-levels, section 2) stand beside them in this record.
+These two runs were made outside ``make signoff``, so they do not sign
+release 1.2 off; the ``make signoff`` run of this record gave OPEN at both
+levels on the same databases (section 2).
 
 The release bars followed at once, in the same build (``--release``, one
 level at a time, without the drc draws of ``make release``):
@@ -175,4 +174,5 @@ level at a time, without the drc draws of ``make release``):
    SIGNOFF PASS ffu_top_fast: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 So release 1.2 does not pass the release bars at the slice, on the item
-whose verdict moves from run to run; the pending rows stay.
+whose verdict moves from run to run; the pending rows stay and release
+1.2 is not signed off.

@@ -364,7 +364,7 @@ which later runs are held to.
      - 5,173
    * - R31
      - all
-     - release run of 5dfc7da: every final DEF recorded by checksum, figures within the record check; 1.1 SIGNOFF PASS (slice proved mutant 112 equivalent, 14 of 20); 1.0 slice FAIL, 1.2 and 2.0 OPEN on their slices' control mutants (13 of 20); the mutant check alone on one database met 14 of 20 at a load average of about 5 and 13 at 15; signed off alone afterwards, both fast levels SIGNOFF PASS (slice 14 of 20), release bars: slice FAIL (13 of 20), top PASS
+     - release run of 5dfc7da: every final DEF recorded by checksum, figures within the record check; 1.1 SIGNOFF PASS (slice proved mutant 112 equivalent, 14 of 20); 1.0 slice FAIL, 1.2 and 2.0 OPEN on their slices' control mutants (13 of 20); the mutant check alone on one database met 14 of 20 at a load average of about 5 and 13 at 15; signed off by hand afterwards, outside make signoff: both fast levels SIGNOFF PASS (slice 14 of 20), release bars: slice FAIL (13 of 20), top PASS; release 1.2 not signed off
      - +6.8 (fast top)
      - 0
      - +3.7 (fast top, shift)
