@@ -282,7 +282,7 @@ words on ``tbl_out``, and sets each accumulator it has read to +0. Word w
 holds dimension 2w in bits 31:0 and dimension 2w+1 in bits 63:32, as FP32
 values. ``tbl_out`` never loses a word: when ``tbl_out_ready`` is low the
 drain waits. ``STATUS.TABLE_BUSY`` falls when a drain has read its last row;
-up to 8 of its words may then still wait for ``tbl_out``.
+up to 9 of its words may then still wait for ``tbl_out``.
 
 5.5 Accumulator clear
 ---------------------
